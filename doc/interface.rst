@@ -1,0 +1,557 @@
+Interface
+=========
+
+``l4lb_rewrite`` takes one packet head and its descriptor per core clock cycle, looks the
+destination service (VIP) up in a two-way table, chooses a backend (DIP) from a weighted pool
+by flow hash, and either rewrites the destination address in place (DNAT) or inserts an outer
+IPv4/UDP or IPv6/UDP header after the L2 header. Tables and configuration are written over APB.
+This page states what is seen at the ports and registers. Every number that a testbench needs
+is here.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 909 ps (1.1 GHz). Every port except APB and scan is timed to its rising edge.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous to ``clk`` at the pin
+   * - ``pclk``
+     - in
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - APB reset, active low, asynchronous to ``pclk`` at the pin
+
+Each reset is synchronized into its own clock domain by two flip-flops for both assertion and
+release. Every register then resets synchronously. When ``test_mode`` is 1 the synchronizers
+are bypassed and the pin drives the internal reset directly.
+
+Ingress
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``in_valid``
+     - in
+     - A head and descriptor are offered
+   * - ``in_ready``
+     - out
+     - The block can take a head. Driven from a flip-flop (gated only by the internal reset).
+   * - ``in_head[511:0]``
+     - in
+     - The first 64 bytes of the packet. Byte 0, the first on the wire, is ``in_head[511:504]``.
+   * - ``in_desc[383:0]``
+     - in
+     - Descriptor from the parser, fields below
+
+A head is accepted at a rising edge of ``clk`` at which ``in_valid`` and ``in_ready`` are both
+sampled high. ``in_valid`` may rise and fall at any edge. The parser must provide a head whose
+packet is at least the L2 header plus 20 bytes long (``pkt_len`` counts the L2 header).
+
+Input descriptor
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 383:256
+     - ``src_addr``
+     - Source address. IPv4 is given in IPv4-mapped form: bits 31:0 hold the address, bits 47:32 are 0xFFFF, the rest 0.
+   * - 255:128
+     - ``dst_addr``
+     - Destination address, same form
+   * - 127:112
+     - ``src_port``
+     - L4 source port
+   * - 111:96
+     - ``dst_port``
+     - L4 destination port
+   * - 95:88
+     - ``protocol``
+     - L4 protocol (IPv4 Protocol, or the IPv6 Next Header that leads to the L4 header)
+   * - 87:86
+     - ``l3_type``
+     - 0 non-IP, 1 IPv4, 2 IPv6, 3 reserved (handled as non-IP)
+   * - 85:84
+     - ``l2_code``
+     - L2 header length: 0 is 14 bytes, 1 is 18, 2 is 22, 3 reserved (handled as non-IP)
+   * - 83:68
+     - ``pkt_len``
+     - Packet length in bytes, L2 header included, FCS excluded
+   * - 67:0
+     - reserved
+     - Ignored
+
+In what follows ``L`` is the L2 header length in bytes (14, 18 or 22), and byte offsets count
+from byte 0 of the packet.
+
+Egress
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``out_valid``
+     - out
+     - A packet head and its descriptor are offered. Driven from a flip-flop (gated only by the internal reset).
+   * - ``out_ready``
+     - in
+     - The deparser takes it
+   * - ``out_data[1023:0]``
+     - out
+     - The rewritten head. Byte 0 is ``out_data[1023:1016]``.
+   * - ``out_desc[63:0]``
+     - out
+     - Output descriptor, fields below
+
+A transfer happens at a rising edge at which ``out_valid`` and ``out_ready`` are both high.
+While ``out_valid`` is high and the transfer has not happened, ``out_data`` and ``out_desc``
+hold. ``out_ready`` may change at any edge. Heads leave in the order in which they were accepted.
+
+``out_data`` holds the packet's first ``64 + I`` bytes, where ``I`` is the number of inserted
+bytes (0, 28 or 48). The output is made as follows, and every byte beyond ``64 + I`` is zero:
+
+* bytes 0 to ``L - 1``: the L2 header of the head, with its last two bytes (the EtherType) set
+  to 0x0800 (outer IPv4) or 0x86DD (outer IPv6) when a header is inserted
+* bytes ``L`` to ``L + I - 1``: the outer header, when one is inserted
+* bytes ``L + I`` to ``63 + I``: head bytes ``L`` to 63, after the DNAT rewrite where that applies
+
+No byte is masked by ``pkt_len``. A head whose packet is shorter than 64 bytes therefore carries
+the parser's padding through.
+
+Output descriptor
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:48
+     - ``out_len``
+     - New packet length, ``pkt_len + I`` modulo 65,536
+   * - 47:41
+     - ``valid_bytes``
+     - Bytes of ``out_data`` that belong to the packet, ``min(pkt_len, 64) + I``
+   * - 40
+     - ``hit``
+     - The VIP lookup hit
+   * - 39:38
+     - ``encap``
+     - Encapsulation type of the hit entry, 0 when ``hit`` is 0
+   * - 37:35
+     - ``reason``
+     - Outcome code, table below
+   * - 34:19
+     - ``csum_adjust``
+     - Ones' complement adjustment for an L4 checksum that lies beyond the head
+   * - 18:12
+     - ``csum_offset``
+     - Byte offset of that checksum in the output packet
+   * - 11
+     - ``csum_flag``
+     - The deparser must apply ``csum_adjust`` at ``csum_offset``
+   * - 10
+     - ``csum_udp``
+     - That checksum is a UDP checksum
+   * - 9:0
+     - ``dip_index``
+     - DIP table index used, 0 unless ``reason`` is 0
+
+``csum_adjust``, ``csum_offset`` and ``csum_udp`` are 0 when ``csum_flag`` is 0.
+
+.. list-table:: Outcome codes
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - DONE
+     - Rewritten (encap 0) or encapsulated (encap 1 or 2)
+   * - 1
+     - MISS
+     - No valid entry of either way has the key. Head unchanged.
+   * - 2
+     - NOT_IP
+     - ``l3_type`` is 0 or 3, ``l2_code`` is 3, or an IPv4 head has an IHL below 5. No lookup is made. Head unchanged.
+   * - 3
+     - NO_BACKEND
+     - The hit's pool entry has a member count of 0 or above ``MEMBERS``, or a total weight of 0. Head unchanged.
+   * - 4
+     - UNSUPPORTED
+     - The hit entry has encapsulation type 3. Head unchanged.
+   * - 5
+     - EXT_HEADERS
+     - DNAT hit on an IPv6 head whose Next Header (byte ``L + 6``) differs from ``protocol``. Head unchanged.
+
+Codes 6 and 7 are not used. When a head is unchanged, ``out_data`` is the head followed by 64
+zero bytes, ``I`` is 0, and the checksum fields are 0.
+
+Lookup
+------
+
+Hashes
+~~~~~~
+
+The VIP key is 152 bits, ``{dst_addr, dst_port, protocol}``, so ``key[151:24]`` is the address,
+``key[23:8]`` the port and ``key[7:0]`` the protocol. The 19 key bytes, most significant first,
+give the VIP index as CRC-8 with polynomial 0x07, initial value 0x00, no reflection and no final
+XOR (the CRC-8/SMBUS parameters).
+
+The flow hash is CRC-16 with polynomial 0x1021, initial value 0xFFFF, no reflection and no final
+XOR (CRC-16/IBM-3740) over 37 bytes in this order: ``src_addr`` (16 bytes, most significant
+first), ``dst_addr`` (16), ``src_port`` (2), ``dst_port`` (2), ``protocol`` (1).
+
+VIP table
+~~~~~~~~~
+
+The table has two ways of 256 entries. Each entry holds a 152-bit key, a 6-bit pool index, a
+2-bit encapsulation type, a valid bit and an active-version bit. Both ways are read at the VIP
+index. Way ``w`` hits when its valid bit is set and its key equals the head's key. When both
+ways hit, way 0 is used. A core reset clears every valid bit and every version bit.
+
+Pool table
+~~~~~~~~~~
+
+There are two versions of 64 pool entries. A hit reads entry ``pool`` of the version that the
+hit entry's active-version bit selects. A pool entry is 256 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``15*i + 14 : 15*i``, for ``i`` = 0 to 15
+     - ``cum[i]``, cumulative weight of member ``i``
+   * - 244:240
+     - ``count``, number of members
+   * - 254:245
+     - ``base``, first DIP index of the pool
+   * - 255
+     - reserved
+
+``MEMBERS`` is the number of members that the design supports. It is a parameter of the RTL
+with the value given in the specification. ``cum[i]`` for ``i`` of ``MEMBERS`` or more is
+ignored.
+
+Member select
+~~~~~~~~~~~~~
+
+With ``c = count`` and flow hash ``h``:
+
+1. When ``c`` is 0 or above ``MEMBERS``, there is no backend.
+2. The total weight is ``T = cum[c - 1]``. When ``T`` is 0, there is no backend.
+3. The target is ``t = (h * T) >> 16``, so ``t < T``.
+4. The member ``m`` is the smallest ``i < c`` with ``cum[i] > t``. One always exists, because
+   ``cum[c - 1] > t``. The weights need not be increasing.
+5. The DIP index is ``(base + m) mod 1024``.
+
+DIP table
+~~~~~~~~~
+
+The DIP table holds 1,024 entries of 128 bits. Entry ``i`` lies in bank ``i[9:8]`` at row
+``i[7:0]``. Bit 127 is the first bit on the wire of an IPv6 address. An IPv4 address is in bits
+31:0.
+
+Rewrite
+-------
+
+Checksum arithmetic
+~~~~~~~~~~~~~~~~~~~
+
+Every checksum uses the 16-bit ones' complement sum ``+'``, computed as the full sum of the
+operands folded (``s = (s & 0xFFFF) + (s >> 16)``) until it fits in 16 bits. The sum is 0 only
+when every operand is 0. ``~x`` is the 16-bit complement. An update after the destination
+address changes from old words ``m`` to new words ``n`` is, as in RFC 1624 equation 3,
+``C' = ~(~C +' ~m_1 +' ... +' ~m_k +' n_1 +' ... +' n_k)``, with ``k`` = 2 for IPv4 and 8 for
+IPv6. The old words are taken from the head, not from the descriptor.
+
+DNAT (encapsulation type 0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The destination address in the head is replaced by the DIP: bytes ``L + 16`` to ``L + 19``
+with DIP bits 31:0 for IPv4, bytes ``L + 24`` to ``L + 39`` with all 128 bits for IPv6.
+
+For IPv4 the header checksum at bytes ``L + 10`` and ``L + 11`` is updated.
+
+The L4 checksum is updated for TCP (``protocol`` 6, checksum at L4 offset 16) and UDP
+(``protocol`` 17, L4 offset 6) only. The L4 header starts at ``L + 4 * IHL`` for IPv4, where IHL
+is the low nibble of byte ``L``, and at ``L + 40`` for IPv6. An IPv4 head whose fragment offset
+(the low 13 bits of bytes ``L + 6`` and ``L + 7``) is not zero has no L4 header, so its L4
+checksum is left alone. Other protocols keep their L4 bytes.
+
+Where the checksum's two bytes lie within the head (offset at most 62), they are updated in
+place:
+
+* a UDP checksum of 0x0000 over IPv4 means no checksum and stays 0x0000
+* a computed UDP checksum of 0x0000 is sent as 0xFFFF
+
+Where they lie beyond the head (IPv6 TCP at every L2 length, IPv6 UDP behind 18 or 22 bytes of
+L2, and IPv4 with long options), the head's L4 bytes are left alone, ``csum_flag`` is set,
+``csum_offset`` gives the offset, ``csum_udp`` is set for UDP, and
+``csum_adjust = ~m_1 +' ... +' ~m_k +' n_1 +' ... +' n_k``. The deparser then writes
+``C' = ~(~C +' csum_adjust)``, except that it keeps a UDP checksum of 0x0000 over IPv4, and
+sends a computed UDP result of 0x0000 as 0xFFFF.
+
+An IPv6 head whose Next Header byte differs from ``protocol`` has extension headers. A DNAT hit
+on it leaves the head unchanged with reason EXT_HEADERS.
+
+Encapsulation (types 1 and 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Type 1 inserts 28 bytes (IPv4 and UDP) and type 2 inserts 48 bytes (IPv6 and UDP) at byte
+``L``. The inner packet is not changed. With ``P = pkt_len - L`` (modulo 65,536):
+
+.. list-table:: Outer IPv4 header, type 1
+   :header-rows: 1
+
+   * - Bytes
+     - Value
+   * - 0 to 1
+     - 0x4500
+   * - 2 to 3
+     - total length ``P + 28``
+   * - 4 to 5
+     - identification 0x0000
+   * - 6 to 7
+     - 0x4000 (DF)
+   * - 8, 9
+     - TTL from ``CONFIG.ttl``, protocol 17
+   * - 10 to 11
+     - header checksum, ``~`` of the ones' complement sum of the other nine words
+   * - 12 to 15
+     - source from ``CONFIG.ipv4_src``
+   * - 16 to 19
+     - destination, DIP bits 31:0
+
+.. list-table:: Outer IPv6 header, type 2
+   :header-rows: 1
+
+   * - Bytes
+     - Value
+   * - 0 to 3
+     - version 6, traffic class 0, flow label ``{4'h0, h}``
+   * - 4 to 5
+     - payload length ``P + 8``
+   * - 6, 7
+     - next header 17, hop limit from ``CONFIG.hop_limit``
+   * - 8 to 23
+     - source from ``CONFIG.ipv6_src``
+   * - 24 to 39
+     - destination, DIP bits 127:0
+
+The UDP header that follows has source port ``h`` (the flow hash), destination port
+``CONFIG.udp_port``, length ``P + 8`` and checksum 0x0000. A zero UDP checksum is allowed for
+tunnels over IPv6 by RFC 6935.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Latency
+     - A head accepted at edge ``n`` is loaded into the egress register at edge ``n + 12`` and
+       ``out_valid`` is high after it, when ``out_ready`` has been high. Back-pressure adds its
+       cycles.
+   * - Throughput
+     - One head per cycle while ``out_ready`` is high, less one cycle per table write
+   * - Back-pressure
+     - When ``out_ready`` is low, at most two more heads are accepted before ``in_ready`` falls.
+       None is lost.
+
+The pipeline stops only for back-pressure. ``in_ready`` falls for one cycle for each table write
+and otherwise follows the egress.
+
+Table writes
+------------
+
+Software stages one write in the APB registers and then writes GO. The core performs it in an
+empty pipeline slot, which it makes by holding ``in_ready`` low for one cycle. A write takes
+effect for every head accepted after that slot and for none accepted before it. A VIP write
+changes both macros, the valid bit and the version bit of the entry in the same cycle.
+
+Writes are performed in the order of their GO. Only one write is open at a time: a GO while
+BUSY reads 1 is refused. BUSY rises with GO and falls when the core has performed the write and
+the handshake between the clock domains has completed.
+
+.. list-table:: Write targets
+   :header-rows: 1
+
+   * - Code
+     - Target
+     - Index
+     - Data
+   * - 0
+     - VIP entry
+     - ``INDEX.way``, ``INDEX.index[7:0]``; ``INDEX.valid`` and ``INDEX.version`` set the entry's valid and active-version bits
+     - ``DATA[151:0]`` key, ``DATA[157:152]`` pool index, ``DATA[159:158]`` encapsulation type
+   * - 1
+     - Pool entry
+     - ``INDEX.version``, ``INDEX.index[5:0]``
+     - ``DATA[255:0]``, the pool entry
+   * - 2
+     - DIP entry
+     - ``INDEX.index[9:0]``
+     - ``DATA[127:0]``
+   * - 3
+     - FLIP
+     - ``INDEX.way``, ``INDEX.index[7:0]``; sets the entry's active-version bit to ``INDEX.version``
+     - none; the key, valid bit, pool index and type are unchanged
+   * - 4
+     - CONFIG
+     - none
+     - ``DATA[127:0]`` ``ipv6_src``, ``DATA[159:128]`` ``ipv4_src``, ``DATA[175:160]`` ``udp_port``, ``DATA[183:176]`` ``ttl``, ``DATA[191:184]`` ``hop_limit``
+
+FLIP sets the version rather than toggling it, so software can repeat a FLIP whose outcome it
+doesn't know (after an APB reset, for example) without harm. To move a VIP to new backends,
+write the pool entry of the inactive version and then FLIP the VIP to it. Every head then uses
+either the old pool or the new one, never a mix.
+
+The VIP macros keep 64 bits for the upper key part: bits 23:0 hold ``key[151:128]``, 29:24 the
+pool index, 31:30 the type and 63:32 are written as zero.
+
+The configuration resets to ``ttl`` = 64, ``hop_limit`` = 64 and every other field 0.
+
+APB registers
+-------------
+
+The APB port has no wait states once out of reset. ``apb_paddr[1:0]`` is ignored. A read of an
+unmapped address returns 0 with ``apb_pslverr``. A write to an unmapped address, a write to a
+staging register or CONTROL while BUSY is 1, and a GO with a reserved target are ignored and
+answered with ``apb_pslverr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4C344C42
+   * - 0x004
+     - CONTROL
+     - RW
+     - write: bit 0 GO. read: bit 0 BUSY
+   * - 0x008
+     - TARGET
+     - RW
+     - bits 2:0 target code; 5 to 7 are reserved
+   * - 0x00C
+     - INDEX
+     - RW
+     - bits 9:0 ``index``, bit 16 ``way``, bit 20 ``version``, bit 24 ``valid``
+   * - 0x020 to 0x03C
+     - DATA0 to DATA7
+     - RW
+     - staged data; DATA0 is bits 31:0, DATA7 bits 255:224
+
+Staging registers and CONTROL reset to 0 with the APB domain, so a GO before any staging write
+is a VIP write of key 0 with valid 0 to way 0, entry 0.
+
+Resets
+------
+
+Core reset
+~~~~~~~~~~
+
+Let ``k`` be the first ``clk`` edge that samples ``rst_n`` low. ``in_ready`` and ``out_valid``
+are low after edge ``k + 1``, so the last transfers are at edge ``k + 1``. Every core register
+resets at edges ``k + 2`` onward. Heads accepted and not yet delivered are dropped, the VIP
+valid and version bits clear, and the configuration returns to its defaults. ``rst_n`` must be
+low for at least two ``clk`` periods.
+
+Let ``r`` be the first edge that samples ``rst_n`` high again. ``in_ready`` rises after edge
+``r + 1`` and a head can be accepted at edge ``r + 2``.
+
+A core reset alone leaves APB in operation. BUSY reads 1 while the core is in reset. An open
+write waits and is performed after the reset ends. A write that the core had performed before
+the reset, whose handshake had not completed, is performed again, which changes nothing.
+
+APB reset
+~~~~~~~~~
+
+``presetn`` is handled the same way with ``pclk``: ``apb_pready`` is low after edge ``k + 1``
+and high again after edge ``r + 1``, so an access can complete at edge ``r + 2``. Every APB
+register returns to its reset value.
+
+An APB reset alone leaves traffic flowing. A write that is open when it comes is either
+performed whole or not at all. After the reset, BUSY reads 1 until the core holds no pending
+write and its acknowledge is low, so a new GO never meets the old write's acknowledge.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Table write and a head on the same entry
+     - The head sees the new contents if it was accepted after the write's slot, the old ones if before
+   * - FLIP and a VIP write to the same entry
+     - Performed in GO order, one at a time
+   * - GO while BUSY
+     - Refused with ``apb_pslverr``; nothing changes
+   * - Staging write while BUSY
+     - Refused with ``apb_pslverr``; the register keeps its value
+   * - Both ways hit
+     - Way 0 is used
+   * - Head at edge ``r + 2`` after a core reset
+     - Accepted and handled as any other (every VIP misses until written)
+   * - APB access at edge ``r + 2`` after an APB reset
+     - Completed normally
+   * - Core reset during a write's handshake
+     - The write is performed after the reset (again, if it already was)
+   * - APB reset during an open write
+     - Performed whole or not at all; BUSY stays 1 until the core is idle
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``scan_en``
+     - in
+     - Shift enable. Opens every clock gate.
+   * - ``test_mode``
+     - in
+     - Bypasses the reset synchronizers. Held at 0 in functional mode.
+   * - ``scan_in[23:0]``
+     - in
+     - Chain inputs
+   * - ``scan_out[23:0]``
+     - out
+     - Chain outputs
+
+The 24 chains are stitched in the layout and their lengths differ by at most one. In shift mode
+both clocks run at 10 ns.
