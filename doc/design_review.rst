@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by working concrete
+cases through it. Each finding below was fixed in the plan, and each names the bench run or
+layout run that covers it. Bench runs are named by their ``+test`` argument (see
+:doc:`verification`).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two hits on different VIPs back to back, egress skid fills while the first is at the VIP macro output. A stalled macro that reads again from the stage before reads the second head's entry, so the first leaves as a miss. Pool and DIP reads fail alike, and a write slot behind it writes twice.
+     - serious
+     - While stopped, each macro reads from a copy of its address in its own output stage (S2, S4, S9). A slot writes once.
+     - ``backpressure``
+   * - R2
+     - Back-to-back traffic, ``out_ready`` falls. ``in_ready`` was already loaded high, so the parser hands over a head into a frozen S0 and it is lost.
+     - serious
+     - One-entry ingress skid for the head offered in the first stalled cycle.
+     - ``backpressure`` (sequence numbers, heads in equal heads out)
+   * - R3
+     - Pool write, then FLIP. With one staging buffer and the version in the macro word, FLIP toggles a weight bit of the pool entry.
+     - serious
+     - Valid and version of each VIP entry are flops. FLIP carries only way, index and version and writes one flop.
+     - ``flip``
+   * - R4
+     - IPv6 TCP DNAT behind 14 bytes of L2. The TCP checksum lies beyond the 64-byte head and leaves stale.
+     - serious
+     - ``out_desc`` carries the ones' complement adjustment, its offset and a flag.
+     - ``vectors``, ``checksum``; the model's whole-packet check
+   * - R5
+     - Pool count above ``MEMBERS`` or 17 to 31. The total weight is read from a member that does not exist.
+     - serious
+     - Count 0, count above ``MEMBERS`` or total weight 0 gives no backend.
+     - ``members``, on RTL and netlists (gate simulation)
+   * - R6
+     - Write A captured while the egress is stalled, APB reset, software issues B. The core acknowledges A while B's request is high, so B is never written.
+     - serious
+     - Capture on the synchronized request, commit three cycles later, acknowledge only the captured request. After an APB reset BUSY stays 1 until the core is idle.
+     - ``apb_reset``
+   * - R7
+     - IPv6 DNAT with the DIP in the far bank: read, bank select, reduction of nine or more operands and the end-around add take about 935 ps.
+     - serious
+     - S10 does bank select and the carry-save reduction, S11 the end-around add.
+     - placed timing of S10 and S11 in the run records
+   * - R8
+     - Every fakeram input needs about 50 ps of hold. The area estimate left out the 4,500 to 7,500 buffers this takes, and the macro channels were to stay empty.
+     - minor
+     - Channels open for logic and buffers, soft blockages only on wire-only gaps, 5,000 hold buffers counted.
+     - hold repair report after the clock tree
+   * - R9
+     - Unclear whether a head leaves after 12 or 13 cycles.
+     - minor
+     - Latency counts from the accepting edge to the edge that loads the egress register: 12.
+     - ``FIGURE latency_cycles`` in every run
+   * - R10
+     - The kit's macro models OR a write into the old word, so re-keyed entries keep old bits in simulation.
+     - minor
+     - Own overwrite models of all three macros for every simulator.
+     - ``flip`` (DIP rewrite and VIP re-key in mid-traffic)
+   * - R11
+     - Nothing says for how many edges the ports still accept after the reset pin falls.
+     - minor
+     - :doc:`interface` gives the counts.
+     - ``core_reset``, ``apb_reset_traffic``
+   * - R12
+     - GO before any staging write drives an unknown index into a macro.
+     - minor
+     - Staging registers reset with the APB domain.
+     - ``apb_reset`` (GO first), four-state simulation after reset
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - IPv6 UDP DNAT, checksum 0x0001, DIP one above the old address in its last word. The update gives 0x0000, which UDP must send as 0xFFFF. Behind 18 or 22 bytes of L2 the deparser could not tell the checksum is UDP.
+     - serious
+     - A computed UDP checksum of 0x0000 is sent as 0xFFFF. ``out_desc`` has a ``csum_udp`` bit.
+     - ``vectors``, ``checksum``
+   * - S2
+     - FLIP toggles the version. After an APB reset during a FLIP, software can't tell whether it was performed, and repeating it can undo it.
+     - serious
+     - FLIP sets the version to a given value, so a repeat is harmless.
+     - ``flip`` (repeated FLIP)
+   * - S3
+     - DNAT of IPv4 with options (IHL 6): the TCP checksum at byte 54 is neither updated in place nor adjusted.
+     - serious
+     - The L4 offset follows IHL. A checksum beyond the head is adjusted through ``out_desc``. IPv6 with extension headers leaves the head unchanged with reason EXT_HEADERS.
+     - ``vectors``, ``checksum``
+   * - S4
+     - Short core reset during the acknowledge. The core captures the still-high request again, BUSY falls, and the next write replaces the data under the waiting slot.
+     - serious
+     - The write register never changes while a write is pending. A request that fell while pending gets no acknowledge. BUSY includes the core's pending state.
+     - ``core_reset``
+
+Not found faulty
+----------------
+
+These figures were recomputed and held: macro area of 12,944 um2 and an L near 240 by 240 um at
+46%, the ten macros in their regions with pins facing their logic, 900 west, 1,090 south and
+133 east-leg pins, S3 near 640 ps, member select always finding a member for a count from 1 to
+``MEMBERS`` with a non-zero total, and the longest output of 112 bytes.

@@ -1,0 +1,313 @@
+Kisangani-L4LB specification
+============================
+
+``l4lb_rewrite`` is the VIP-to-DIP rewrite and encapsulation stage of one packet pipeline of a
+layer-4 load-balancing switch. The switch carries eight copies. Each takes a 512-bit packet head
+and a 384-bit descriptor from the parser in every core clock cycle, finds the destination
+service (VIP) in a two-way table, picks a backend (DIP) from a weighted pool by flow hash, and
+either rewrites the destination address in place (DNAT) or inserts an outer IPv4/UDP or
+IPv6/UDP header after the L2 header. The result leaves on a 1,024-bit bus with a 64-bit
+descriptor towards the deparser.
+
+The block is one flat level on ASAP7, timed at 1.1 GHz at the slow corner (SS, 0.63 V,
+100 C). It holds about 50,000 placed instances and ten SRAM macros in an L-shaped outline.
+Everything that is seen at its ports and registers is specified in :doc:`interface`. This page
+gives the structure, the pipeline, the memories, the clocking and the floorplan.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Core clock ``clk``
+     - 909 ps at SS 0.63 V 100 C with 5% OCV, hold also at FF
+   * - APB clock ``pclk``
+     - 10 ns, asynchronous to ``clk``
+   * - Scan shift
+     - 10 ns on both clocks
+   * - Uncertainty
+     - 27 ps setup, 8 ps hold
+   * - Port budgets
+     - 320 ps on ``in_*``, 450 ps on ``out_*``, 4 ns on ``apb_*``
+   * - Latency
+     - at most 13 cycles, hit or miss; the design takes 12
+   * - Throughput
+     - one head per cycle, less one cycle per table write
+   * - Vt mix
+     - LVT base, SLVT at most 35% of instances
+   * - Scan
+     - 24 chains, lengths within one flop
+   * - Utilization
+     - 46% at the start of placement
+   * - Routing
+     - signals on M2 to M7, M8 and M9 for supply only
+   * - Static IR drop
+     - at most 3% per rail, with 3 mW per 256x128 macro and 2 mW per other macro
+
+Units
+-----
+
+Every unit is one module in one file. SRAMs, clock gates and synchronizers sit behind wrappers
+(``sram_256x128``, ``sram_256x64``, ``sram_64x256``, ``clock_gate``, ``sync_2ff``,
+``reset_sync``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``ingress_stage``
+     - valid/ready boundary: ``in_ready`` from a flop, a one-entry skid, the S0 register
+   * - ``hash_unit``
+     - VIP index (CRC-8 of the 152-bit key) and 16-bit flow hash (CRC-16 of the 5-tuple)
+   * - ``vip_match``
+     - reads both ways (four macros) and the valid and version flops, compares the key, selects the way
+   * - ``pool_array``
+     - two 64x256 macros, one per version; reads the hit's pool entry
+   * - ``member_select``
+     - scales the flow hash by the total weight, picks the first member above it, forms the DIP index
+   * - ``dip_table``
+     - four 256x128 banks of 1,024 backend addresses
+   * - ``header_builder``
+     - DNAT rewrite or outer header, checksums, EtherType, ``out_desc``
+   * - ``insert_shifter``
+     - places the outer header after the L2 header on the 1,024-bit bus
+   * - ``egress_stage``
+     - egress register, one-entry skid, the stall flop
+   * - ``head_pipe``
+     - carries the head and the needed descriptor fields beside the lookup chain
+   * - ``pipe_ctrl``
+     - stage valids, stall, write slots, clock-gate enables
+   * - ``apb_regs``
+     - APB registers and table-write staging (``pclk`` domain)
+   * - ``table_write_sync``
+     - request and acknowledge handshake, capture and commit of staged writes (``clk`` domain)
+
+Pipeline
+--------
+
+A head accepted at edge ``n`` is in S0 after that edge and in the egress register after edge
+``n + 12``. The lookup chain is dependent from end to end: the pool address comes from the VIP
+read and the DIP address from the pool read. Each macro read therefore takes a stage of its own,
+and the compare, the multiply and the member search lie between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work before the edge that loads it
+   * - S0
+     - ingress register
+   * - S1
+     - VIP index, key, non-IP check, first part of the flow hash
+   * - S2
+     - VIP macros and VIP state flops read, address from S1
+   * - S3
+     - 152-bit compare of both ways, way select: hit, pool index, version, type
+   * - S4
+     - pool macro of the hit's version read, address from S3
+   * - S5
+     - pool word registered, total weight chosen by member count
+   * - S6
+     - multiply, partial products reduced
+   * - S7
+     - final add: target ``(h * T) >> 16``
+   * - S8
+     - 16 comparators, priority encoder, DIP index, no-backend check
+   * - S9
+     - DIP bank read, address from S8
+   * - S10
+     - bank select, header fields, checksum operands reduced to two by carry-save, one-hot insertion selects
+   * - S11
+     - end-around add and complement, head and outer header assembled
+   * - S12
+     - byte insertion into the egress register
+
+The latency limit is 13 cycles, so one cycle is kept in reserve. It can be spent on the longest
+wire of the floorplan, but only on evidence from placed timing.
+
+Stage budget
+~~~~~~~~~~~~
+
+Of the 909 ps period, the setup uncertainty takes 27 ps, the 5% late derate on an 800 ps path
+about 40 ps, and a flop's clock-to-output and setup together about 90 ps at SS. That leaves
+about 750 ps for logic and wire in each stage.
+
+S3 is the hardest stage, because the requirements fix the VIP read, the compare across both ways
+and the way select to one cycle. The fakeram's clock-to-output is 218 ps, and 240 ps with the
+10% derate that applies to a macro with only a typical view. A wire to the comparator, an XOR,
+a 152-input AND tree per way and the way mux follow, about 640 ps in all. S10 starts from the
+DIP read (240 ps) and does bank select and a carry-save reduction of up to 17 checksum operands,
+about 610 ps. The end-around add sits in S11 for that reason. S6 and S8 fit with the least
+margin after S3.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+Both boundaries are register slices. The egress register drives the ports. When it is full
+and not taken, a one-entry skid takes the next head, and the skid's full flag stops every
+stage through its clock gate enable. ``out_ready`` therefore drives only the egress enables,
+and the rest of the pipeline sees a registered stall. ``in_ready`` is a flop, so the parser can
+hand over one more head in the first stalled cycle, and a one-entry skid at the ingress takes
+it.
+
+While the pipeline is stopped, each macro reads again from a copy of its address held in its
+own output stage (S2, S4, S9), so its output stays valid. The address from the stage before
+would already belong to the next head. A write slot never writes twice.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Content
+   * - ``u_vip_way0_lo``, ``u_vip_way1_lo``
+     - fakeram_256x128
+     - key bits 127:0
+   * - ``u_vip_way0_hi``, ``u_vip_way1_hi``
+     - fakeram_256x64
+     - key bits 151:128, pool index, type
+   * - ``u_pool_v0``, ``u_pool_v1``
+     - fakeram7_64x256
+     - cumulative weights, member count, DIP base
+   * - ``u_dip_bank0`` to ``u_dip_bank3``
+     - fakeram_256x128
+     - backend addresses
+
+The valid bit and active version of each VIP entry are flops beside the macros (2 ways x 256 x
+2 bits), read in S2 with the macros. The core reset clears them, so a lookup never trusts
+power-up SRAM content, and a version change is a write to one flop. Pool and DIP words are only
+used behind a valid hit.
+
+The kit's models of the 256x128 and 256x64 macros OR a write into the old word, and the kit
+has no model of fakeram7_64x256. The project keeps its own models of all three in sim/macros
+with plain overwrite, and every simulation and the sign-off use them. Their Liberty views are
+typical only, so figures that depend on macro timing at SS or FF are estimates.
+
+``MEMBERS`` sets the number of pool members and the size of the member-select unit. The plan
+is 16, and 12 to 16 are accepted after trial synthesis with the throughput unchanged.
+
+Table writes
+------------
+
+APB writes stage one whole entry in ``pclk`` registers, which don't change while a request is
+open. GO raises a level request. The core synchronizes it, captures the staged fields into its
+write register as soon as it sees it, and commits the write only if the request is still high
+three cycles later. A capture torn by an APB reset is dropped that way. The write register then
+stays unchanged until the write has been performed.
+
+A committed write holds ``in_ready`` low for one cycle once the pipeline runs. The empty slot
+carries the write down the pipeline and performs it at the read stage of its table (S1 for the
+VIP macros and state flops, S3 for the pool, S8 for the DIP banks, S10 for the configuration),
+so heads before the slot see the old contents and heads after it the new. The core then raises
+its acknowledge, and the four-phase handshake completes. If the request fell while the write
+was pending, there is no acknowledge, and a new request is captured afresh. Because no
+quasi-static signal crosses the domains, the configuration registers are a target of the same
+channel.
+
+Resets
+------
+
+Scan flops have no asynchronous reset, so each reset pin is synchronized into its own domain
+by two flops for both assertion and release, and every register resets synchronously. When
+``test_mode`` is 1 the synchronizers are bypassed. :doc:`interface` gives the cycle counts. No
+port accepts a transfer while the logic behind it is in reset.
+
+Clocks and scan
+---------------
+
+``clk`` enters at the middle of the west edge and drives one tree. Each pipeline stage's data
+registers sit behind one clock gate (a kit ICG with its test enable on ``scan_en``), enabled
+when a valid head is loaded into the stage. The SRAM clock pins hang on the register tree, so
+that the macros and the flops that launch into them see nearly the same arrival. ``pclk``
+enters on the east leg and drives the APB registers only.
+
+The flops are swapped for the kit's scan flops after the floorplan and stitched by location
+after a first global placement into 24 chains whose lengths differ by at most one. A lockup
+latch (DLLx1) sits wherever a chain passes from ``pclk`` flops to ``clk`` flops. In shift mode
+both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are 1, and every clock gate is open.
+
+Floorplan
+---------
+
+The outline is an L: a bounding box with its north-east quadrant removed for the switch's meter
+block. Nothing of this block lies in the notch, on any layer.
+
+Size
+~~~~
+
+The ten macros cover 12,944 um2 (six 256x128 of 1,404 um2, two 256x64 of 702 um2, two 64x256
+of 1,556 um2). The plan counted about 7,000 um2 of standard cells: 12,500 scan flops, about
+5,000 hold buffers at the macro inputs and the logic. At 46% utilization that needs an L of
+about 43,000 um2. An L is three quarters of its bounding box, so the box is near 240 by 240 um
+and the notch near 120 by 120 um. The first synthesis gives the real cell area, and the flow
+derives the outline from it.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West band
+     - ingress pins, ingress registers, hash
+   * - North of the west leg
+     - VIP group: two facing columns, way 0 west and way 1 east, each a 256x128 over a 256x64, pins towards the compare logic between them
+   * - Inner corner, west leg side
+     - the two pool macros, member select, the core write register
+   * - North edge of the south-east quadrant
+     - the four DIP banks in two facing pairs, under the notch
+   * - South band, full width
+     - header builder, insertion shifter and egress registers along the egress pins
+   * - East leg below the notch
+     - APB unit, ``pclk`` logic, scan ports
+
+The head pipeline runs from the west band across the south-west quadrant to the shifter. The
+lookup chain runs north to the VIP group, to the inner corner, then south to the DIP banks and
+the header builder. Every fakeram has its pins on one edge, so each macro is turned to face its
+logic. Channels between facing macros hold their logic and their hold buffers, because every
+fakeram input needs about 50 ps of hold. Only gaps that carry wires alone get soft placement
+blockages.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+   * - West
+     - ``in_*``, ``clk``, ``rst_n``
+     - 900
+   * - South
+     - ``out_*``
+     - 1,090
+   * - East leg below the notch
+     - ``apb_*``, ``pclk``, ``presetn``, scan
+     - 133
+
+Power
+~~~~~
+
+The grid has M1 and M2 rails, straps on M5 and M6, and a mesh on M8 and M9 that reaches the
+macros through straps over them. Supply enters at the switch's flip-chip bumps, on a 50 um pitch
+for each rail, and the drop analysis feeds each rail at those points on its M9 straps. This
+block is flat, so the whole 3% of the drop limit is its own.
+
+Kit update
+----------
+
+A later kit update bans inverters and buffers below x2 in every Vt and the SLVT scan flops, and
+raises the capacitance of M1 to M4 by 12%. The cell list is not restricted ahead of it, but
+placement keeps whitespace near 46% and setup margin so that the update can be closed by an
+ECO on the frozen database.
