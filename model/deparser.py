@@ -1,0 +1,605 @@
+#!/usr/bin/env python3
+"""Whole-packet check of the reference model"""
+
+import argparse
+import binascii
+import random
+import sys
+from dataclasses import dataclass, field
+
+import l4lb_model as model
+
+ETHERTYPE_VLAN = 0x8100
+ETHERTYPE_QINQ = 0x88A8
+PROTOCOL_ICMP = 1
+PROTOCOL_SCTP = 132
+PROTOCOL_HOP_BY_HOP = 0
+
+
+# Independent arithmetic for the checks
+
+def internet_sum(data):
+    if len(data) % 2:
+        data = data + b"\x00"
+    total = 0
+    for i in range(0, len(data), 2):
+        total += (data[i] << 8) | data[i + 1]
+        total = (total & 0xFFFF) + (total >> 16)
+    return total
+
+
+def internet_checksum(data):
+    return ~internet_sum(data) & 0xFFFF
+
+
+def reference_flow_hash(data):
+    return binascii.crc_hqx(data, 0xFFFF)
+
+
+# Packet building
+
+@dataclass
+class Packet:
+    data: bytes
+    desc: int
+    l2_length: int
+    ipv4: bool
+    protocol: int
+    l4_start: int = None
+    checksum_offset: int = None
+    zero_udp: bool = False
+
+
+def mapped(address):
+    return (0xFFFF << 32) | address
+
+
+def l2_header(rng, l2_code, ethertype):
+    header = rng.randbytes(12)
+    if l2_code >= 2:
+        header += ETHERTYPE_QINQ.to_bytes(2, "big") + rng.randbytes(2)
+    if l2_code >= 1:
+        header += ETHERTYPE_VLAN.to_bytes(2, "big") + rng.randbytes(2)
+    return header + ethertype.to_bytes(2, "big")
+
+
+def pseudo_header(ipv4, src, dst, protocol, length):
+    if ipv4:
+        return (src.to_bytes(4, "big") + dst.to_bytes(4, "big")
+                + bytes([0, protocol]) + length.to_bytes(2, "big"))
+    return (src.to_bytes(16, "big") + dst.to_bytes(16, "big")
+            + length.to_bytes(4, "big") + bytes([0, 0, 0, protocol]))
+
+
+def l4_checksum_field(protocol):
+    return 16 if protocol == model.PROTOCOL_TCP else 6
+
+
+def segment_checksum(ipv4, src, dst, protocol, segment):
+    offset = l4_checksum_field(protocol)
+    blank = segment[:offset] + bytes(2) + segment[offset + 2:]
+    return internet_checksum(pseudo_header(ipv4, src, dst, protocol, len(segment)) + blank)
+
+
+def l4_segment(rng, protocol, src_port, dst_port, payload):
+    if protocol == model.PROTOCOL_TCP:
+        header = (src_port.to_bytes(2, "big") + dst_port.to_bytes(2, "big")
+                  + rng.randbytes(8) + bytes([0x50, 0x18]) + rng.randbytes(2)
+                  + bytes(2) + bytes(2))
+        return header + payload
+    if protocol == model.PROTOCOL_UDP:
+        length = 8 + len(payload)
+        return (src_port.to_bytes(2, "big") + dst_port.to_bytes(2, "big")
+                + length.to_bytes(2, "big") + bytes(2) + payload)
+    return payload
+
+
+def set_l4_checksum(ipv4, src, dst, protocol, segment, wanted=None, zero_udp=False):
+    """Fill in the checksum, or steer a payload word so that the valid checksum is wanted."""
+    offset = l4_checksum_field(protocol)
+    segment = bytearray(segment)
+    if zero_udp:
+        segment[offset:offset + 2] = bytes(2)
+        return bytes(segment)
+
+    # Steer payload word 0 so that the other words sum to ~wanted
+    if wanted is not None:
+        knob = 20 if protocol == model.PROTOCOL_TCP else 8
+        segment[knob:knob + 2] = bytes(2)
+        rest = internet_sum(pseudo_header(ipv4, src, dst, protocol, len(segment)) + bytes(segment))
+        target = ~wanted & 0xFFFF
+        value = target + (~rest & 0xFFFF)
+        value = (value & 0xFFFF) + (value >> 16)
+        segment[knob:knob + 2] = value.to_bytes(2, "big")
+
+    checksum = segment_checksum(ipv4, src, dst, protocol, bytes(segment))
+    if protocol == model.PROTOCOL_UDP and checksum == 0:
+        checksum = 0xFFFF
+    segment[offset:offset + 2] = checksum.to_bytes(2, "big")
+    if wanted is not None and checksum != wanted:
+        raise ValueError(f"could not steer checksum to {wanted:#06x}")
+    return bytes(segment)
+
+
+def ipv4_header(rng, ihl, total_length, protocol, src, dst, fragment_offset, more_fragments):
+    flags = (more_fragments << 13) | fragment_offset
+    header = bytearray(bytes([0x40 | ihl, 0]) + total_length.to_bytes(2, "big")
+                       + rng.randbytes(2) + flags.to_bytes(2, "big")
+                       + bytes([rng.randrange(1, 256), protocol]) + bytes(2)
+                       + src.to_bytes(4, "big") + dst.to_bytes(4, "big")
+                       + bytes([1] * (4 * ihl - 20)))
+    header[10:12] = internet_checksum(bytes(header)).to_bytes(2, "big")
+    return bytes(header)
+
+
+def ipv6_header(rng, payload_length, next_header, src, dst):
+    first = (6 << 28) | rng.getrandbits(28)
+    return (first.to_bytes(4, "big") + payload_length.to_bytes(2, "big")
+            + bytes([next_header, rng.randrange(1, 256)])
+            + src.to_bytes(16, "big") + dst.to_bytes(16, "big"))
+
+
+def build_packet(rng, l2_code=0, ipv4=True, protocol=model.PROTOCOL_TCP, ihl=5,
+                 fragment_offset=0, extension=False, payload_length=None,
+                 src=None, dst=None, src_port=None, dst_port=None,
+                 wanted_checksum=None, zero_udp=False):
+    if payload_length is None:
+        payload_length = rng.randrange(40, 200)
+    address_bits = 32 if ipv4 else 128
+    src = rng.getrandbits(address_bits) if src is None else src
+    dst = rng.getrandbits(address_bits) if dst is None else dst
+    has_ports = protocol in (model.PROTOCOL_TCP, model.PROTOCOL_UDP) and fragment_offset == 0
+    src_port = (rng.getrandbits(16) if src_port is None else src_port) if has_ports else 0
+    dst_port = (rng.getrandbits(16) if dst_port is None else dst_port) if has_ports else 0
+    payload = rng.randbytes(payload_length)
+
+    # Build the L4 part
+    if has_ports:
+        segment = l4_segment(rng, protocol, src_port, dst_port, payload)
+        segment = set_l4_checksum(ipv4, src, dst, protocol, segment,
+                                  wanted_checksum, zero_udp)
+    else:
+        segment = payload
+
+    # Build L3 and L2
+    if ipv4:
+        l3 = ipv4_header(rng, ihl, 4 * ihl + len(segment), protocol, src, dst,
+                         fragment_offset, 0)
+        l2 = l2_header(rng, l2_code, model.ETHERTYPE_IPV4)
+    else:
+        next_header = PROTOCOL_HOP_BY_HOP if extension else protocol
+        options = bytes([protocol, 0, 1, 4, 0, 0, 0, 0]) if extension else b""
+        l3 = ipv6_header(rng, len(options) + len(segment), next_header, src, dst) + options
+        l2 = l2_header(rng, l2_code, model.ETHERTYPE_IPV6)
+    data = l2 + l3 + segment
+
+    l2_length = len(l2)
+    l4_start = l2_length + len(l3) if has_ports else None
+    checksum_offset = l4_start + l4_checksum_field(protocol) if has_ports else None
+    desc = model.make_descriptor(
+        mapped(src) if ipv4 else src, mapped(dst) if ipv4 else dst,
+        src_port, dst_port, protocol, 1 if ipv4 else 2, l2_code, len(data),
+        reserved=rng.getrandbits(68))
+    return Packet(data, desc, l2_length, ipv4, protocol, l4_start, checksum_offset,
+                  zero_udp)
+
+
+def find_src_port(packet_fields, wanted_hash):
+    """Return the source port that gives the wanted flow hash."""
+    src_addr, dst_addr, dst_port, protocol = packet_fields
+    prefix = binascii.crc_hqx(src_addr.to_bytes(16, "big") + dst_addr.to_bytes(16, "big"), 0xFFFF)
+    tail = dst_port.to_bytes(2, "big") + bytes([protocol])
+    for port in range(1 << 16):
+        if binascii.crc_hqx(port.to_bytes(2, "big") + tail, prefix) == wanted_hash:
+            return port
+    raise ValueError("no source port gives that hash")
+
+
+# Deparser
+
+def deparser_adjust(packet, offset, adjustment, udp, ipv4):
+    """Apply an out_desc checksum adjustment to the whole output packet."""
+    checksum = int.from_bytes(packet[offset:offset + 2], "big")
+    if udp and ipv4 and checksum == 0:
+        return
+    checksum = model.apply_adjustment(checksum, adjustment)
+    if udp and checksum == 0:
+        checksum = 0xFFFF
+    packet[offset:offset + 2] = checksum.to_bytes(2, "big")
+
+
+def deparse(packet, ipv4, out_data, out_desc):
+    fields = model.parse_out_desc(out_desc)
+    out_head = out_data.to_bytes(model.OUT_BYTES, "big")[:fields["valid_bytes"]]
+    result = bytearray(out_head + packet[model.HEAD_BYTES:])
+    if fields["csum_flag"]:
+        deparser_adjust(result, fields["csum_offset"], fields["csum_adjust"],
+                        fields["csum_udp"], ipv4)
+    return bytes(result)
+
+
+# Table setup, as the testbench does it for every vector
+
+def default_pool_word(dip_index):
+    return model.make_pool_word([1], 1, dip_index)
+
+
+def load_tables(rewrite, desc, encap, pool_word, dip_index, dip_value, config_word):
+    descriptor = model.parse_descriptor(desc)
+    key = model.vip_key(descriptor)
+    rewrite.write(model.TARGET_CONFIG, 0, config_word)
+    rewrite.write(model.TARGET_VIP, model.make_index(model.vip_index(key), way=0, version=0, valid=1),
+                  model.make_vip_data(key, 0, encap))
+    rewrite.write(model.TARGET_POOL, model.make_index(0, version=0), pool_word)
+    rewrite.write(model.TARGET_DIP, model.make_index(dip_index), dip_value)
+
+
+def random_config(rng):
+    return model.Config(ipv6_src=rng.getrandbits(128), ipv4_src=rng.getrandbits(32),
+                        udp_port=rng.getrandbits(16), ttl=rng.randrange(1, 256),
+                        hop_limit=rng.randrange(1, 256)).word()
+
+
+# Cases
+
+@dataclass
+class Case:
+    name: str
+    packet: Packet
+    encap: int = 0
+    dip_index: int = 0
+    dip_value: int = 0
+    pool_word: int = None
+    config_word: int = 0
+    reason: int = model.DONE
+    head_padding: bytes = b""
+    load: bool = True
+    extra: dict = field(default_factory=dict)
+
+    def __post_init__(self):
+        if self.pool_word is None:
+            self.pool_word = default_pool_word(self.dip_index)
+
+    def head(self):
+        data = self.packet.data[:model.HEAD_BYTES]
+        padding = self.head_padding.ljust(model.HEAD_BYTES, b"\x00")
+        return data + padding[len(data):]
+
+
+def expected_dnat(case):
+    packet = case.packet
+    start = packet.l2_length
+    expected = bytearray(packet.data)
+
+    # Replace the destination address
+    if packet.ipv4:
+        expected[start + 16:start + 20] = (case.dip_value & 0xFFFFFFFF).to_bytes(4, "big")
+        ihl = expected[start] & 0x0F
+        header = expected[start:start + 4 * ihl]
+        header[10:12] = bytes(2)
+        expected[start + 10:start + 12] = internet_checksum(bytes(header)).to_bytes(2, "big")
+        src = int.from_bytes(expected[start + 12:start + 16], "big")
+        dst = int.from_bytes(expected[start + 16:start + 20], "big")
+    else:
+        expected[start + 24:start + 40] = case.dip_value.to_bytes(16, "big")
+        src = int.from_bytes(expected[start + 8:start + 24], "big")
+        dst = case.dip_value
+
+    # Recompute the L4 checksum in full
+    if packet.checksum_offset is not None:
+        offset = packet.checksum_offset
+        udp = packet.protocol == model.PROTOCOL_UDP
+        if not (udp and packet.ipv4 and packet.zero_udp):
+            segment = bytes(expected[packet.l4_start:])
+            checksum = segment_checksum(packet.ipv4, src, dst, packet.protocol, segment)
+            if udp and checksum == 0:
+                checksum = 0xFFFF
+            expected[offset:offset + 2] = checksum.to_bytes(2, "big")
+    return bytes(expected)
+
+
+def expected_encap(case, hash_value):
+    packet = case.packet
+    start = packet.l2_length
+    config = model.config_from_data(case.config_word)
+    inner_length = len(packet.data) - start
+
+    if case.encap == 1:
+        outer = bytearray(bytes([0x45, 0]) + (inner_length + 28).to_bytes(2, "big")
+                          + bytes([0, 0, 0x40, 0, config.ttl, 17, 0, 0])
+                          + config.ipv4_src.to_bytes(4, "big")
+                          + (case.dip_value & 0xFFFFFFFF).to_bytes(4, "big"))
+        outer[10:12] = internet_checksum(bytes(outer)).to_bytes(2, "big")
+        ethertype = model.ETHERTYPE_IPV4
+    else:
+        outer = bytearray(bytes([0x60, 0]) + hash_value.to_bytes(2, "big")
+                          + (inner_length + 8).to_bytes(2, "big")
+                          + bytes([17, config.hop_limit])
+                          + config.ipv6_src.to_bytes(16, "big")
+                          + case.dip_value.to_bytes(16, "big"))
+        ethertype = model.ETHERTYPE_IPV6
+    outer += (hash_value.to_bytes(2, "big") + config.udp_port.to_bytes(2, "big")
+              + (inner_length + 8).to_bytes(2, "big") + bytes(2))
+
+    return (packet.data[:start - 2] + ethertype.to_bytes(2, "big") + bytes(outer)
+            + packet.data[start:])
+
+
+def first_difference(left, right):
+    for i, (a, b) in enumerate(zip(left, right)):
+        if a != b:
+            return f"byte {i}: {a:#04x} expected {b:#04x}"
+    return f"length {len(left)} expected {len(right)}"
+
+
+def run_case(case, rewrite=None):
+    """Run one case through the model and the deparser; return the outputs and failures."""
+    packet = case.packet
+    failures = []
+    if rewrite is None:
+        rewrite = model.L4lbRewrite()
+    if case.load:
+        load_tables(rewrite, packet.desc, case.encap, case.pool_word, case.dip_index,
+                    case.dip_value, case.config_word)
+    head = case.head()
+    out_data, out_desc = rewrite.process(packet.desc, head)
+    fields = model.parse_out_desc(out_desc)
+    descriptor = model.parse_descriptor(packet.desc)
+    hash_value = reference_flow_hash(model.flow_hash_bytes(descriptor))
+
+    # Check the descriptor fields
+    inserted = model.INSERTED_BYTES[case.encap] if case.reason == model.DONE else 0
+    hit = int(case.reason not in (model.MISS, model.NOT_IP))
+    wanted = {
+        "reason": case.reason,
+        "hit": hit,
+        "encap": case.encap if hit else 0,
+        "out_len": (len(packet.data) + inserted) & 0xFFFF,
+        "valid_bytes": min(len(packet.data), 64) + inserted,
+        "dip_index": case.dip_index if case.reason == model.DONE else 0,
+    }
+    for name, value in wanted.items():
+        if fields[name] != value:
+            failures.append(f"{name} {fields[name]} expected {value}")
+    if not fields["csum_flag"] and (fields["csum_adjust"] or fields["csum_offset"] or fields["csum_udp"]):
+        failures.append("checksum fields set without csum_flag")
+
+    # Check the bytes beyond the packet
+    out_bytes = out_data.to_bytes(model.OUT_BYTES, "big")
+    if any(out_bytes[model.HEAD_BYTES + inserted:]):
+        failures.append("non-zero bytes beyond 64 + I")
+    if out_bytes[fields["valid_bytes"]:model.HEAD_BYTES + inserted] != head[len(packet.data):]:
+        failures.append("padding not carried through")
+
+    # Check the whole packet
+    result = deparse(packet.data, packet.ipv4, out_data, out_desc)
+    if case.reason != model.DONE:
+        expected = packet.data
+    elif case.encap == 0:
+        expected = expected_dnat(case)
+    else:
+        expected = expected_encap(case, hash_value)
+    if result != expected:
+        failures.append("packet differs, " + first_difference(result, expected))
+
+    # Check the checksum hand-off
+    if case.reason == model.DONE and case.encap == 0 and packet.checksum_offset is not None:
+        beyond = packet.checksum_offset + 1 >= model.HEAD_BYTES
+        if fields["csum_flag"] != int(beyond):
+            failures.append(f"csum_flag {fields['csum_flag']} expected {int(beyond)}")
+        if beyond and fields["csum_offset"] != packet.checksum_offset:
+            failures.append(f"csum_offset {fields['csum_offset']} expected {packet.checksum_offset}")
+        if beyond and fields["csum_udp"] != int(packet.protocol == model.PROTOCOL_UDP):
+            failures.append("csum_udp wrong")
+    elif fields["csum_flag"]:
+        failures.append("csum_flag set where no checksum is handed on")
+
+    for key, value in case.extra.items():
+        if key == "l4_checksum" and case.packet.checksum_offset is not None:
+            offset = case.packet.checksum_offset
+            got = int.from_bytes(result[offset:offset + 2], "big")
+            if got != value:
+                failures.append(f"L4 checksum {got:#06x} expected {value:#06x}")
+    return out_data, out_desc, failures
+
+
+# Directed cases
+
+def dnat_cases(rng):
+    cases = []
+    for l2_code in (0, 1, 2):
+        def add(name, reason=model.DONE, encap=0, **options):
+            packet = build_packet(rng, l2_code=l2_code, **options)
+            ipv4 = options.get("ipv4", True)
+            dip_value = rng.getrandbits(32 if ipv4 else 128)
+            cases.append(Case(f"{name} L2 {model.L2_LENGTHS[l2_code]}", packet, encap=encap,
+                              dip_index=rng.randrange(1024), dip_value=dip_value,
+                              config_word=random_config(rng), reason=reason,
+                              head_padding=rng.randbytes(model.HEAD_BYTES)))
+
+        add("IPv4 TCP")
+        add("IPv4 UDP", protocol=17)
+        add("IPv4 UDP zero checksum", protocol=17, zero_udp=True)
+        add("IPv4 ICMP", protocol=PROTOCOL_ICMP)
+        add("IPv4 TCP IHL 6", ihl=6)
+        add("IPv4 UDP IHL 11", protocol=17, ihl=11)
+        add("IPv4 TCP IHL 15", ihl=15)
+        add("IPv4 UDP IHL 15 zero checksum", protocol=17, ihl=15, zero_udp=True)
+        add("IPv4 TCP fragment", fragment_offset=185)
+        add("IPv4 UDP fragment", protocol=17, fragment_offset=7)
+        add("IPv4 TCP short", payload_length=0)
+        add("IPv4 UDP short", protocol=17, payload_length=6)
+        add("IPv6 TCP", ipv4=False)
+        add("IPv6 UDP", ipv4=False, protocol=17)
+        add("IPv6 UDP checksum 0xFFFF", ipv4=False, protocol=17, wanted_checksum=0xFFFF)
+        add("IPv6 SCTP", ipv4=False, protocol=PROTOCOL_SCTP)
+        add("IPv6 TCP hop-by-hop", reason=model.EXT_HEADERS, ipv4=False, extension=True)
+        add("IPv6 UDP short", ipv4=False, protocol=17, payload_length=2)
+        for encap in (1, 2):
+            add(f"encap {encap} IPv4 TCP", encap=encap)
+            add(f"encap {encap} IPv6 UDP", encap=encap, ipv4=False, protocol=17)
+            add(f"encap {encap} IPv6 hop-by-hop", encap=encap, ipv4=False, extension=True)
+            add(f"encap {encap} IPv4 short", encap=encap, protocol=17, payload_length=4)
+        add("type 3", reason=model.UNSUPPORTED, encap=3)
+    return cases
+
+
+def udp_zero_cases(rng):
+    """Cases whose updated UDP checksum computes to zero and must leave as 0xFFFF."""
+    cases = []
+    plans = [("IPv6 UDP 0x0001 L2 14", 0, False), ("IPv6 UDP 0x0001 L2 18", 1, False),
+             ("IPv6 UDP 0x0001 L2 22", 2, False), ("IPv4 UDP 0x0001 L2 14", 0, True)]
+    for name, l2_code, ipv4 in plans:
+        bits = 32 if ipv4 else 128
+        dst = rng.getrandbits(bits) & ~0xFFFF | rng.randrange(0xFFFF)
+        packet = build_packet(rng, l2_code=l2_code, ipv4=ipv4, protocol=17, dst=dst,
+                              wanted_checksum=0x0001)
+        cases.append(Case(name, packet, dip_index=rng.randrange(1024), dip_value=dst + 1,
+                          config_word=random_config(rng), extra={"l4_checksum": 0xFFFF}))
+    return cases
+
+
+def other_outcome_cases(rng):
+    cases = []
+    packet = build_packet(rng)
+    cases.append(Case("miss", packet, reason=model.MISS, load=False))
+    packet = build_packet(rng)
+    packet.desc &= ~(3 << 86)
+    cases.append(Case("l3_type 0", packet, reason=model.NOT_IP))
+    packet = build_packet(rng, l2_code=1)
+    packet.desc |= 3 << 84
+    cases.append(Case("l2_code 3", packet, reason=model.NOT_IP))
+    packet = build_packet(rng)
+    data = bytearray(packet.data)
+    data[14] = 0x44
+    packet.data = bytes(data)
+    cases.append(Case("IHL 4", packet, reason=model.NOT_IP))
+    return cases
+
+
+def member_cases(rng, members):
+    """Member-select corners, with the expected DIP index worked out by hand."""
+    ramp = [(32767 * (i + 1)) // members for i in range(members)]
+    corners = [
+        ("count 0", [1] * 16, 0, 0x1234, None),
+        ("count 1 total 1 hash 0", [1], 1, 0x0000, 0),
+        ("count 1 total 1 hash FFFF", [1], 1, 0xFFFF, 0),
+        ("count 1 total 0", [0], 1, 0x8000, None),
+        (f"count {members} total 32767 hash 0", ramp, members, 0x0000, 0),
+        (f"count {members} total 32767 hash FFFF", ramp, members, 0xFFFF, members - 1),
+        (f"count {members} total 0", ramp[:-1] + [0], members, 0x4000, None),
+        (f"count {members} total 1 hash FFFF", [0] * (members - 1) + [1], members, 0xFFFF, members - 1),
+        (f"count {members + 1}", ramp + [32767] * (16 - members), members + 1, 0x0000, None),
+        ("count 31", [32767] * 16, 31, 0xFFFF, None),
+        ("unordered weights hash 0", [5, 1, 9], 3, 0x0000, 0),
+        ("unordered weights target 5", [5, 1, 9], 3, 36409, 2),
+        ("unordered weights target 4", [5, 1, 9], 3, 36408, 0),
+    ]
+    if members < 16:
+        corners.append((f"weights above {members} ignored", ramp + [1] * (16 - members),
+                        members, 0xFFFF, members - 1))
+
+    cases = []
+    for name, cum, count, hash_value, member in corners:
+        base = rng.choice([0, 1015, rng.randrange(1024)])
+        dst = rng.getrandbits(32)
+        dst_port = rng.getrandbits(16)
+        src = rng.getrandbits(32)
+        src_port = find_src_port((mapped(src), mapped(dst), dst_port, model.PROTOCOL_TCP), hash_value)
+        packet = build_packet(rng, src=src, dst=dst, src_port=src_port, dst_port=dst_port)
+        dip_index = (base + member) % 1024 if member is not None else base
+        reason = model.DONE if member is not None else model.NO_BACKEND
+        cases.append(Case(f"MEMBERS {members} {name}", packet, dip_index=dip_index,
+                          dip_value=rng.getrandbits(32), reason=reason,
+                          pool_word=model.make_pool_word(cum, count, base)))
+    return cases
+
+
+def random_cases(rng, number):
+    cases = []
+    for i in range(number):
+        ipv4 = rng.random() < 0.5
+        protocol = rng.choice([6, 6, 17, 17, 47])
+        options = {"ipv4": ipv4, "protocol": protocol, "l2_code": rng.randrange(3),
+                   "payload_length": rng.choice([0, 5, 30, 100, 1400])}
+        if ipv4:
+            options["ihl"] = rng.choice([5, 5, 5, 6, 9, 13])
+        packet = build_packet(rng, **options)
+        cases.append(Case(f"random {i}", packet, encap=rng.randrange(3),
+                          dip_index=rng.randrange(1024), dip_value=rng.getrandbits(128),
+                          config_word=random_config(rng)))
+    return cases
+
+
+def self_test():
+    failures = []
+    if model.crc8_smbus(b"123456789") != 0xF4:
+        failures.append("CRC-8/SMBUS check value")
+    if model.crc16_ibm3740(b"123456789") != 0x29B1:
+        failures.append("CRC-16/IBM-3740 check value")
+    return failures
+
+
+def break_udp_zero_rule():
+    """Replace the in-place L4 update by one that sends a computed UDP zero as zero."""
+    def update(out, offset, adjustment, udp, ipv4):
+        checksum = int.from_bytes(out[offset:offset + 2], "big")
+        if udp and ipv4 and checksum == 0:
+            return
+        out[offset:offset + 2] = model.apply_adjustment(checksum, adjustment).to_bytes(2, "big")
+    model.update_l4_checksum = update
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run whole packets through the model.")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--random", type=int, default=60, help="number of random cases")
+    parser.add_argument("--wrong-model", action="store_true",
+                        help="drop the rule that a computed UDP zero leaves as 0xFFFF")
+    arguments = parser.parse_args()
+    if arguments.wrong_model:
+        print("model altered: computed UDP zero is sent as zero")
+        break_udp_zero_rule()
+
+    rng = random.Random(arguments.seed)
+    failed = self_test()
+    for name in failed:
+        print(f"FAIL {name}")
+
+    members = model.MEMBERS
+    groups = [("DNAT and encapsulation", dnat_cases(rng), members),
+              ("UDP zero results", udp_zero_cases(rng), members),
+              ("other outcomes", other_outcome_cases(rng), members),
+              ("random", random_cases(rng, arguments.random), members)]
+    for corner_members in (16, 12):
+        groups.append((f"member select, MEMBERS {corner_members}",
+                       member_cases(rng, corner_members), corner_members))
+
+    total = 0
+    for title, cases, group_members in groups:
+        model.MEMBERS = group_members
+        bad = 0
+        for case in cases:
+            try:
+                _, _, failures = run_case(case)
+            except Exception as error:
+                failures = [f"model raised {error!r}"]
+            total += 1
+            if failures:
+                bad += 1
+                failed.append(case.name)
+                print(f"FAIL {case.name}: {'; '.join(failures)}")
+        print(f"{title}: {len(cases) - bad} of {len(cases)} pass")
+    model.MEMBERS = members
+
+    if failed:
+        print(f"{len(failed)} of {total} cases failed")
+        print("MODEL FAIL")
+        return 1
+    print(f"{total} cases pass")
+    print("MODEL PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
