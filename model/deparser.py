@@ -498,10 +498,12 @@ def member_cases(rng, members):
     if members < 16:
         corners.append((f"weights above {members} ignored", ramp + [1] * (16 - members),
                         members, 0xFFFF, members - 1))
+    wrapping = f"count {members} base 1020 wraps"
+    corners.append((wrapping, ramp, members, 0xFFFF, members - 1))
 
     cases = []
     for name, cum, count, hash_value, member in corners:
-        base = rng.choice([0, 1015, rng.randrange(1024)])
+        base = 1020 if name == wrapping else rng.randrange(1024)
         dst = rng.getrandbits(32)
         dst_port = rng.getrandbits(16)
         src = rng.getrandbits(32)
