@@ -204,7 +204,9 @@ Output descriptor
      - EXT_HEADERS
      - DNAT hit on an IPv6 head whose Next Header (byte ``L + 6``) differs from ``protocol``. Head unchanged.
 
-Codes 6 and 7 are not used. When a head is unchanged, ``out_data`` is the head followed by 64
+Codes 6 and 7 are not used. When a hit meets more than one rule, the first of NO_BACKEND,
+UNSUPPORTED and EXT_HEADERS applies. The choice between TCP, UDP and other protocols, and the
+extension-header test, use the descriptor's ``protocol``, never the head's Protocol byte. When a head is unchanged, ``out_data`` is the head followed by 64
 zero bytes, ``I`` is 0, and the checksum fields are 0.
 
 Lookup
@@ -312,6 +314,10 @@ L2, and IPv4 with long options), the head's L4 bytes are left alone, ``csum_flag
 ``csum_adjust = ~m_1 +' ... +' ~m_k +' n_1 +' ... +' n_k``. The deparser then writes
 ``C' = ~(~C +' csum_adjust)``, except that it keeps a UDP checksum of 0x0000 over IPv4, and
 sends a computed UDP result of 0x0000 as 0xFFFF.
+
+ICMPv6 checksums also cover the addresses but are not updated, so a DNAT VIP should not be
+keyed on protocol 58. ``out_desc`` carries no address family, so the deparser takes the family
+from its own parse to apply the IPv4 UDP zero rule.
 
 An IPv6 head whose Next Header byte differs from ``protocol`` has extension headers. A DNAT hit
 on it leaves the head unchanged with reason EXT_HEADERS.
