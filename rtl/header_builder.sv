@@ -156,25 +156,24 @@ module header_builder (
   assign ipv4_length = payload_length + 16'd28;
   assign udp_length = payload_length + 16'd8;
 
-  // Reduce the head's checksum operands while the DIP is read
-  logic [15:0] l4_early [9];
+  // Reduce the old address words while the DIP is read
+  logic [15:0] l4_early [8];
   logic [15:0] l4_early_a [6];
   logic [15:0] l4_early_b [4];
   logic [15:0] l4_early_c [3];
   logic [15:0] l4_early_d [2];
 
-  assign l4_early[0] = l4_in_head ? ~l4_csum_old : 16'd0;
-
   for (genvar w = 0; w < 6; w++) begin : g_l4_early
-    assign l4_early[1 + w] = ipv6 ? ~ipv6_dst_old[w] : 16'd0;
+    assign l4_early[w] = ipv6 ? ~ipv6_dst_old[w] : 16'd0;
   end
 
-  assign l4_early[7] = ipv6 ? ~ipv6_dst_old[6] : ~ipv4_dst_old[0];
-  assign l4_early[8] = ipv6 ? ~ipv6_dst_old[7] : ~ipv4_dst_old[1];
+  assign l4_early[6] = ipv6 ? ~ipv6_dst_old[6] : ~ipv4_dst_old[0];
+  assign l4_early[7] = ipv6 ? ~ipv6_dst_old[7] : ~ipv4_dst_old[1];
 
   assign {l4_early_a[1], l4_early_a[0]} = compress(l4_early[0], l4_early[1], l4_early[2]);
   assign {l4_early_a[3], l4_early_a[2]} = compress(l4_early[3], l4_early[4], l4_early[5]);
-  assign {l4_early_a[5], l4_early_a[4]} = compress(l4_early[6], l4_early[7], l4_early[8]);
+  assign l4_early_a[4] = l4_early[6];
+  assign l4_early_a[5] = l4_early[7];
   assign {l4_early_b[1], l4_early_b[0]} = compress(l4_early_a[0], l4_early_a[1], l4_early_a[2]);
   assign {l4_early_b[3], l4_early_b[2]} = compress(l4_early_a[3], l4_early_a[4], l4_early_a[5]);
   assign {l4_early_c[1], l4_early_c[0]} = compress(l4_early_b[0], l4_early_b[1], l4_early_b[2]);
@@ -220,23 +219,24 @@ module header_builder (
   assign l4_late[6] = dip_word[6];
   assign l4_late[7] = dip_word[7];
 
-  // Add the DIP words, five levels after the bank select
-  logic [15:0] l4_late_a [7];
-  logic [15:0] l4_late_b [5];
+  // Add the DIP words, five levels after the bank select. The head's pair joins after two
+  // levels, where it arrives about as late as the DIP's partial sums.
+  logic [15:0] l4_late_a [6];
+  logic [15:0] l4_late_b [6];
   logic [15:0] l4_late_c [4];
   logic [15:0] l4_late_d [3];
   logic [15:0] l4_late_e [2];
 
   assign {l4_late_a[1], l4_late_a[0]} = compress(l4_late[0], l4_late[1], l4_late[2]);
   assign {l4_late_a[3], l4_late_a[2]} = compress(l4_late[3], l4_late[4], l4_late[5]);
-  assign {l4_late_a[5], l4_late_a[4]} = compress(l4_late[6], l4_late[7], l4_early_d[0]);
-  assign l4_late_a[6] = l4_early_d[1];
+  assign l4_late_a[4] = l4_late[6];
+  assign l4_late_a[5] = l4_late[7];
   assign {l4_late_b[1], l4_late_b[0]} = compress(l4_late_a[0], l4_late_a[1], l4_late_a[2]);
   assign {l4_late_b[3], l4_late_b[2]} = compress(l4_late_a[3], l4_late_a[4], l4_late_a[5]);
-  assign l4_late_b[4] = l4_late_a[6];
+  assign l4_late_b[4] = l4_early_d[0];
+  assign l4_late_b[5] = l4_early_d[1];
   assign {l4_late_c[1], l4_late_c[0]} = compress(l4_late_b[0], l4_late_b[1], l4_late_b[2]);
-  assign l4_late_c[2] = l4_late_b[3];
-  assign l4_late_c[3] = l4_late_b[4];
+  assign {l4_late_c[3], l4_late_c[2]} = compress(l4_late_b[3], l4_late_b[4], l4_late_b[5]);
   assign {l4_late_d[1], l4_late_d[0]} = compress(l4_late_c[0], l4_late_c[1], l4_late_c[2]);
   assign l4_late_d[2] = l4_late_c[3];
   assign {l4_late_e[1], l4_late_e[0]} = compress(l4_late_d[0], l4_late_d[1], l4_late_d[2]);
@@ -278,6 +278,7 @@ module header_builder (
   logic [11:0]  s10_l4_at;
   logic         s10_udp;
   logic         s10_keep_zero;
+  logic [15:0]  s10_l4_csum_old;
   logic         s10_csum_flag;
   logic [15:0]  s10_ip_sum;
   logic [15:0]  s10_ip_carry;
@@ -313,6 +314,7 @@ module header_builder (
     s10_l4_at <= l4_at;
     s10_udp <= udp;
     s10_keep_zero <= keep_zero;
+    s10_l4_csum_old <= l4_in_head ? l4_csum_old : 16'hFFFF;
     s10_csum_flag <= l4_beyond;
     s10_ip_sum <= ip_late_b[0];
     s10_ip_carry <= ip_late_b[1];
@@ -349,7 +351,12 @@ module header_builder (
 
   assign ip_total = fold(s10_ip_sum, s10_ip_carry);
   assign ip_csum_new = ~ip_total;
-  assign l4_total = fold(s10_l4_sum, s10_l4_carry);
+  // Add the old L4 checksum here, since its position decode is too slow for the S10 tree. It is
+  // 0xFFFF where none is read, so that its complement adds nothing.
+  logic [15:0] l4_pair [2];
+
+  assign {l4_pair[1], l4_pair[0]} = compress(s10_l4_sum, s10_l4_carry, ~s10_l4_csum_old);
+  assign l4_total = fold(l4_pair[0], l4_pair[1]);
   assign l4_complement = ~l4_total;
 
   // Send a computed UDP checksum of zero as 0xFFFF
