@@ -1,0 +1,48 @@
+# Synthesis of l4lb_rewrite with gatesyn
+#
+# gatesyn tools/synth.tcl TOP OUT_DIR SDC FILES...
+
+lassign $argv top out_dir sdc
+set sources [lrange $argv 3 end]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
+file mkdir $out_dir
+set_thread_count $threads
+
+# Read libraries, slow corner, LVT first
+foreach vt {L R SL} {
+    set tag [dict get {L LVT R RVT SL SLVT} $vt]
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
+    foreach group {INVBUF_220122 AO_211120 OA_211120 SIMPLE_211120} {
+        lassign [split $group _] kind date
+        read_liberty $lib_dir/asap7sc7p5t_${kind}_${tag}_SS_nldm_${date}.lib.gz
+    }
+}
+set macros {fakeram_256x128 fakeram_256x64 fakeram7_64x256}
+foreach macro $macros {
+    read_liberty $lib_dir/$macro.lib
+}
+
+# Keep cells that scan and layout expect
+# DFFHQx4 has no scan twin, and the scan swap maps DFFHQNx1..3 to SDFHx1..3 in LVT.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*}
+set_dont_use {DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+
+# Keep registers by name for the equivalence check
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Read the design, macros as cells of their Liberty
+read_rtl -top $top {*}$sources
+read_sdc -read_dir /opt/signoff $sdc
+
+synthesize -stages $out_dir/stages
+
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cell_usage.txt
+report_design_area > $out_dir/area.txt
+report_checks -path_count 20 > $out_dir/paths.txt
+write_netlist $out_dir/$top.v

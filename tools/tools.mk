@@ -1,0 +1,29 @@
+# Tool commands, included by the top-level Makefile
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+EQUIV_EXE ?= eqcheck
+
+# Synthesis: netlist, reports and the inner stages that guide the equivalence check
+define synth_run
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_EXE) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log
+endef
+
+# Layout: the flow's scripts run in the place-and-route tool
+ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
+
+# Equivalence of a netlist with the RTL: $(1) names the run, $(2) is the netlist
+EQUIV_WALL_S ?= 1800
+define equiv_run
+	rm -rf $(EQUIV_DIR)/$(1) && mkdir -p $(EQUIV_DIR)/$(1)/in
+	$(SYNTH_EXE) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
+	    -o $(EQUIV_DIR)/$(1)/in/ref.v --findings $(EQUIV_DIR)/$(1)/in/ref.findings $(RTL_FILES) > $(EQUIV_DIR)/$(1)/ref.log 2>&1 \
+	    || (tail -20 $(EQUIV_DIR)/$(1)/ref.log; exit 1)
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/$(1)/in/stages
+	python3 tools/equiv_prepare.py --netlist $(2) --top $(TOP) --remove-ports $(SCAN_OUTPUTS) \
+	    --drop-cells 'TAPCELL_*' --wall $(EQUIV_WALL_S) --threads $(NUM_CORES) --libs $(EQUIV_LIBS) --out $(EQUIV_DIR)/$(1)
+	cd $$(realpath $(EQUIV_DIR)/$(1)) && timeout $$(( $(EQUIV_WALL_S) + 120 )) $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
+	    status=$$?; tail -4 $$(realpath $(EQUIV_DIR)/$(1))/run.log; exit $$status
+endef
