@@ -1,0 +1,105 @@
+# l4lb_rewrite build
+
+TOP := l4lb_rewrite
+BUILD := build/flow
+SYNTH_DIR := $(BUILD)/synth
+STAMPS := $(BUILD)/stamps
+EQUIV_DIR := $(BUILD)/eqcheck
+ORFS_WORK := $(abspath $(BUILD)/orfs)
+RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
+LOGS := $(ORFS_WORK)/logs/asap7/$(TOP)/base
+REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
+NUM_CORES ?= 8
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+FLOW_CONFIG := flow/config.mk
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# RTL sources from the design description
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+SCAN_OUTPUTS := $(foreach bit,$(shell seq 0 23),scan_out[$(bit)])
+MACRO_LIBS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(foreach kind,INVBUF_$(vt)_SS_nldm_220122 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120,\
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind).lib.gz)) $(MACRO_LIBS)
+
+include tools/tools.mk
+
+# The flow reruns a stage only when a stamp of its inputs' content changes. It never resynthesizes,
+# because the netlist comes from the synthesis step here.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS := cd $(ORFS_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) \
+    DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOL_VARS) \
+    -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+FLOORPLAN_INPUTS = $(STAMPS)/synth.sha $(FLOW_CONFIG) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
+    flow/macros.tcl flow/channels.tcl flow/pdn.tcl flow/check_supply.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/check_constraints.tcl flow/report_place.tcl
+
+.PHONY: all synth floorplan place eqcheck eqcheck-synth eqcheck-place check-floorplan early check-bad-floorplan clean FORCE
+
+all: place
+
+# Stamp of the content of a stage's inputs, rewritten only when that content changes
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@test -n "$(strip $($(shell echo $* | tr a-z A-Z)_INPUTS))"
+	@sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* inputs changed"; fi
+
+$(STAMPS)/floorplan.sha: $(RESULTS)/1_synth.odb
+$(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb
+
+# Synthesis
+synth: $(RESULTS)/1_synth.odb
+
+$(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth.sha
+	@test -n "$(RTL_FILES)" || (echo "synth: no RTL files (design.json or RTL_FILES)"; exit 1)
+	$(synth_run)
+
+$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/$(TOP).v
+	mkdir -p $(RESULTS) $(ORFS_WORK)
+	cp $(SYNTH_DIR)/$(TOP).v $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+# Floorplan, macros, taps and grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(ORFS) do-floorplan
+
+# Placement with scan stitched after the first global placement
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha
+	$(ORFS) do-place
+
+# Equivalence of the synthesized and the placed netlist with the RTL
+eqcheck: eqcheck-synth eqcheck-place
+
+eqcheck-synth: $(SYNTH_DIR)/$(TOP).v
+	$(call equiv_run,synth,$(SYNTH_DIR)/$(TOP).v)
+
+eqcheck-place: $(RESULTS)/3_place.odb
+	$(call equiv_run,place,$(RESULTS)/3_place.v)
+
+# Floorplan and scan targets held against the placed design
+check-floorplan: $(RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config $(FLOW_CONFIG)
+
+check-bad-floorplan:
+	python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --config $(FLOW_CONFIG) --expect-fail
+
+# Constraints and taps by the sign-off command, before routing
+early: $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff_early
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

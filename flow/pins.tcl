@@ -1,0 +1,19 @@
+# Pin sides
+
+set side $::env(DIE_SIDE)
+set middle [expr {$side / 2.0}]
+set leg_top [expr {$::env(NOTCH_Y) - 2.0}]
+set leg_middle [expr {$::env(NOTCH_Y) / 2.0}]
+
+# Clock and reset of the core at the middle of the west edge
+set_io_pin_constraint -pin_names {clk rst_n} -region left:[expr {$middle - 4}]-[expr {$middle + 4}]
+
+# Ingress on the west edge
+set_io_pin_constraint -pin_names [get_ports {in_valid in_ready in_head[*] in_desc[*]}] -region left:*
+
+# Egress on the south edge
+set_io_pin_constraint -pin_names [get_ports {out_valid out_ready out_data[*] out_desc[*]}] -region bottom:*
+
+# APB clock and reset, APB and scan on the east leg below the notch
+set_io_pin_constraint -pin_names {pclk presetn} -region right:[expr {$leg_middle - 4}]-[expr {$leg_middle + 4}]
+set_io_pin_constraint -pin_names [get_ports {apb_* scan_en test_mode scan_in[*] scan_out[*]}] -region right:2-$leg_top
