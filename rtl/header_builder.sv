@@ -351,6 +351,7 @@ module header_builder (
 
   assign ip_total = fold(s10_ip_sum, s10_ip_carry);
   assign ip_csum_new = ~ip_total;
+
   // Add the old L4 checksum here, since its position decode is too slow for the S10 tree. It is
   // 0xFFFF where none is read, so that its complement adds nothing.
   logic [15:0] l4_pair [2];
