@@ -144,6 +144,7 @@ proc port_net {block name} {
 set latch_master [$db findMaster $::env(LOCKUP_LATCH)]
 set buffer_master [$db findMaster $::env(SCAN_BUFFER)]
 set latches 0
+set kept {}
 set index 0
 foreach chain $chains {
     set previous [port_net $block "scan_in\[$index\]"]
@@ -157,6 +158,7 @@ foreach chain $chains {
             [$latch findITerm D] connect $previous
             set previous [odb::dbNet_create $block scan_lockup_net_$latches]
             [$latch findITerm Q] connect $previous
+            lappend kept $latch
             incr latches
         }
         set si [$inst findITerm SI]
@@ -242,5 +244,5 @@ while {[llength $loads] > $fanout} {
     incr level
 }
 
-# Keep the later buffer removal and repair off the tree
-foreach buffer $tree { $buffer setDoNotTouch 1 }
+# Keep the later buffer removal and repair off the tree and the latches
+foreach inst [concat $tree $kept] { $inst setDoNotTouch 1 }
