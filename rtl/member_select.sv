@@ -57,32 +57,80 @@ module member_select #(
         s5_count_bad <= count_bad;
     end
 
-    // Multiply in two halves of the total weight
-    logic [23:0] product_low;
-    logic [22:0] product_high;
+    // Form the partial products of hash * total
+    localparam int PRODUCT_BITS = 31;
 
-    assign product_low  = s5_flow_hash * s5_total[7:0];
-    assign product_high = s5_flow_hash * s5_total[14:8];
+    typedef logic [PRODUCT_BITS-1:0] row_t;
+
+    row_t partial [15];
+
+    always_comb begin
+        for (int i = 0; i < 15; i++) begin
+            partial[i] = s5_total[i] ? (row_t'(s5_flow_hash) << i) : '0;
+        end
+    end
+
+    // Add three rows into a sum row and a carry row
+    function automatic logic [1:0][PRODUCT_BITS-1:0] compress(input row_t a, input row_t b, input row_t c);
+        row_t sum;
+        row_t carry;
+        sum   = a ^ b ^ c;
+        carry = ((a & b) | (a & c) | (b & c)) << 1;
+        return {carry, sum};
+    endfunction
+
+    // Reduce 15 rows to two in six levels of full adders
+    row_t level1 [10];
+    row_t level2 [7];
+    row_t level3 [5];
+    row_t level4 [4];
+    row_t level5 [3];
+    row_t level6 [2];
+
+    always_comb begin
+        for (int g = 0; g < 5; g++) begin
+            {level1[2*g+1], level1[2*g]} = compress(partial[3*g], partial[3*g+1], partial[3*g+2]);
+        end
+
+        for (int g = 0; g < 3; g++) begin
+            {level2[2*g+1], level2[2*g]} = compress(level1[3*g], level1[3*g+1], level1[3*g+2]);
+        end
+        level2[6] = level1[9];
+
+        for (int g = 0; g < 2; g++) begin
+            {level3[2*g+1], level3[2*g]} = compress(level2[3*g], level2[3*g+1], level2[3*g+2]);
+        end
+        level3[4] = level2[6];
+
+        {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
+        level4[2] = level3[3];
+        level4[3] = level3[4];
+
+        {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
+        level5[2] = level4[3];
+
+        {level6[1], level6[0]} = compress(level5[0], level5[1], level5[2]);
+    end
 
     // Stage 6
     logic [MEMBERS-1:0][14:0] s6_cum;
     logic [9:0]               s6_base;
-    logic [23:0]              s6_product_low;
-    logic [22:0]              s6_product_high;
+    row_t                     s6_sum;
+    row_t                     s6_carry;
     logic                     s6_no_backend;
 
     always_ff @(posedge gclk_s6) begin
-        s6_cum          <= s5_cum;
-        s6_base         <= s5_base;
-        s6_product_low  <= product_low;
-        s6_product_high <= product_high;
-        s6_no_backend   <= s5_count_bad || (s5_total == 15'd0);
+        s6_cum        <= s5_cum;
+        s6_base       <= s5_base;
+        s6_sum        <= level6[0];
+        s6_carry      <= level6[1];
+        s6_no_backend <= s5_count_bad || (s5_total == 15'd0);
     end
 
     // Target = (hash * total) >> 16
-    logic [30:0] product;
+    row_t product;
 
-    assign product = 31'(s6_product_low) + {s6_product_high, 8'd0};
+    assign product = s6_sum + s6_carry;
 
     // Stage 7
     logic [MEMBERS-1:0][14:0] s7_cum;
