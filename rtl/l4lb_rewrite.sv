@@ -63,25 +63,25 @@ module l4lb_rewrite #(
     logic         core_busy;
 
     apb_regs u_apb_regs (
-        .pclk       (pclk),
-        .rst_n      (apb_rst_n),
-        .psel       (apb_psel),
-        .penable    (apb_penable),
-        .pwrite     (apb_pwrite),
-        .paddr      (apb_paddr),
-        .pwdata     (apb_pwdata),
-        .prdata     (apb_prdata),
-        .pready     (apb_pready),
-        .pslverr    (apb_pslverr),
-        .wr_req     (wr_req),
-        .wr_target  (wr_target),
-        .wr_index   (wr_index),
-        .wr_way     (wr_way),
-        .wr_version (wr_version),
-        .wr_valid   (wr_valid),
-        .wr_data    (wr_data),
-        .core_ack   (core_ack),
-        .core_busy  (core_busy)
+        .pclk        (pclk),
+        .rst_n       (apb_rst_n),
+        .apb_psel    (apb_psel),
+        .apb_penable (apb_penable),
+        .apb_pwrite  (apb_pwrite),
+        .apb_paddr   (apb_paddr),
+        .apb_pwdata  (apb_pwdata),
+        .apb_prdata  (apb_prdata),
+        .apb_pready  (apb_pready),
+        .apb_pslverr (apb_pslverr),
+        .wr_req      (wr_req),
+        .wr_target   (wr_target),
+        .wr_index    (wr_index),
+        .wr_way      (wr_way),
+        .wr_version  (wr_version),
+        .wr_valid    (wr_valid),
+        .wr_data     (wr_data),
+        .core_ack    (core_ack),
+        .core_busy   (core_busy)
     );
 
     logic         write_pending;

@@ -90,19 +90,38 @@ module pipe_ctrl (
 
     assign egress_load = !stall && stage_head[11];
 
+    // Decode the target one cycle ahead
+    // The write register is stable from commit to slot_done, and a slot
+    // reaches S1 two cycles after commit at the earliest, so the registered
+    // decode is always current where it is used.
+    logic [5:0] target_q;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            target_q <= '0;
+        end else begin
+            target_q[0] <= (w_target == TARGET_VIP);
+            target_q[1] <= (w_target == TARGET_POOL);
+            target_q[2] <= (w_target == TARGET_DIP);
+            target_q[3] <= (w_target == TARGET_FLIP);
+            target_q[4] <= (w_target == TARGET_CONFIG);
+            target_q[5] <= (w_target > TARGET_CONFIG);
+        end
+    end
+
     // Perform the write at its table's read stage
     logic config_write;
     logic other_write;
 
-    assign vip_write    = !stall && valid_q[1] && slot_q[1] && (w_target == TARGET_VIP);
-    assign flip_write   = !stall && valid_q[1] && slot_q[1] && (w_target == TARGET_FLIP);
-    assign pool_write   = !stall && valid_q[3] && slot_q[3] && (w_target == TARGET_POOL);
-    assign dip_write    = !stall && valid_q[8] && slot_q[8] && (w_target == TARGET_DIP);
-    assign config_write = !stall && valid_q[9] && slot_q[9] && (w_target == TARGET_CONFIG);
+    assign vip_write    = !stall && slot_q[1] && target_q[0];
+    assign pool_write   = !stall && slot_q[3] && target_q[1];
+    assign dip_write    = !stall && slot_q[8] && target_q[2];
+    assign flip_write   = !stall && slot_q[1] && target_q[3];
+    assign config_write = !stall && slot_q[9] && target_q[4];
 
     // Retire a slot with a reserved target at stage 1 without a write, so
     // that it can never hold the channel.
-    assign other_write = !stall && valid_q[1] && slot_q[1] && (w_target > TARGET_CONFIG);
+    assign other_write = !stall && slot_q[1] && target_q[5];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
