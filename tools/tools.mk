@@ -24,6 +24,6 @@ define equiv_run
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/$(1)/in/stages
 	python3 tools/equiv_prepare.py --netlist $(2) --top $(TOP) --remove-ports $(SCAN_OUTPUTS) \
 	    --drop-cells 'TAPCELL_*' --wall $(EQUIV_WALL_S) --threads $(NUM_CORES) --libs $(EQUIV_LIBS) --out $(EQUIV_DIR)/$(1)
-	cd $$(realpath $(EQUIV_DIR)/$(1)) && timeout $$(( $(EQUIV_WALL_S) + 120 )) $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
-	    status=$$?; tail -4 $$(realpath $(EQUIV_DIR)/$(1))/run.log; exit $$status
+	dir=$$(realpath $(EQUIV_DIR)/$(1)); cd $$dir && timeout $$(( $(EQUIV_WALL_S) + 120 )) $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep -h "Verdict" $$dir/run.log || tail -4 $$dir/run.log; exit $$status
 endef
