@@ -152,13 +152,34 @@ module member_select #(
     logic [MEMBERS-1:0] first;
     logic [9:0]         dip_index;
 
+    // Compare as a tree of greater and equal terms, four levels deep
+    function automatic logic greater(input logic [15:0] a, input logic [15:0] b);
+        logic [15:0] more;
+        logic [15:0] same;
+        more = a & ~b;
+        same = ~(a ^ b);
+        for (int width = 1; width < 16; width = width * 2) begin
+            for (int i = 0; i + width < 16; i = i + 2 * width) begin
+                more[i] = more[i+width] || (same[i+width] && more[i]);
+                same[i] = same[i+width] && same[i];
+            end
+        end
+        return more[0];
+    endfunction
+
     always_comb begin
-        logic seen;
-        seen = 1'b0;
         for (int i = 0; i < MEMBERS; i++) begin
-            above[i] = s7_cum[i] > s7_target;
-            first[i] = above[i] && !seen;
-            seen = seen || above[i];
+            above[i] = greater({1'b0, s7_cum[i]}, {1'b0, s7_target});
+        end
+    end
+
+    // Each member checks all members below it at once, so the search is a
+    // short OR tree rather than a chain through the members.
+    always_comb begin
+        logic [MEMBERS-1:0] below;
+        for (int i = 0; i < MEMBERS; i++) begin
+            below    = (MEMBERS'(1) << i) - MEMBERS'(1);
+            first[i] = above[i] && ((above & below) == '0);
         end
     end
 
