@@ -34,7 +34,7 @@ module apb_regs (
 
     localparam logic [2:0] TARGET_LAST = 3'd4;
 
-    // Core handshake synchronizers
+    // Synchronize the core's handshake
     logic ack_synced;
     logic core_busy_synced;
 
@@ -47,8 +47,8 @@ module apb_regs (
         .q     (ack_synced)
     );
 
-    // Reset to busy, because the core's state is unknown until the
-    // synchronizer has delivered it.
+    // Reset this one to busy, because the core may still hold a write until
+    // the synchronizer has shown otherwise.
     sync_2ff #(
         .RESET_VALUE (1'b1)
     ) u_core_busy_sync (
@@ -62,7 +62,7 @@ module apb_regs (
 
     assign busy = wr_req || ack_synced || core_busy_synced;
 
-    // Address decode
+    // Decode the word address
     logic [9:0] word;
     logic       select_id;
     logic       select_control;
@@ -81,7 +81,7 @@ module apb_regs (
     assign select_staging = select_target || select_index || select_data;
     assign mapped         = select_id || select_control || select_staging;
 
-    // Access and write checks
+    // Refuse writes by the register map's rules
     logic access;
     logic write_access;
     logic go;
@@ -94,11 +94,11 @@ module apb_regs (
     assign write_refused = !mapped || (busy && (select_control || select_staging)) || (go && (wr_target > TARGET_LAST));
     assign write_done    = write_access && !write_refused;
 
-    // Transfer response
+    // Answer without wait states
     assign apb_pready  = rst_n;
     assign apb_pslverr = access && (apb_pwrite ? write_refused : !mapped);
 
-    // Read data
+    // Select the read data
     logic [31:0] read_word;
     logic [31:0] data_word;
 
@@ -128,7 +128,7 @@ module apb_regs (
 
     assign apb_prdata = (apb_psel && !apb_pwrite) ? read_word : '0;
 
-    // Staging registers
+    // Load the staging registers
     always_ff @(posedge pclk) begin
         if (!rst_n) begin
             wr_target  <= '0;
@@ -157,7 +157,7 @@ module apb_regs (
         end
     end
 
-    // Request level, raised by GO and lowered by the acknowledge
+    // Raise the request on GO and drop it on the acknowledge
     always_ff @(posedge pclk) begin
         if (!rst_n) begin
             wr_req <= 1'b0;

@@ -36,7 +36,7 @@ module table_write_sync (
 
     localparam logic [1:0] COUNT_LAST = 2'd2;
 
-    // Request synchronizer
+    // Synchronize the request
     logic request;
 
     sync_2ff #(
@@ -48,7 +48,7 @@ module table_write_sync (
         .q     (request)
     );
 
-    // Handshake state
+    // Track the handshake
     state_t     state_q;
     state_t     state_next;
     logic [1:0] count_q;
@@ -61,6 +61,15 @@ module table_write_sync (
     // a reset and after a write whose request fell. core_busy stays high
     // through it, so that BUSY never reads 0 while a stale request can still
     // be captured.
+    //
+    // CHECK commits a capture only if the request stays high for three more
+    // cycles. A request cleared by an APB reset has reached the synchronizer's
+    // output by then, so a capture of half-cleared staging is dropped.
+    //
+    // PENDING acknowledges only a request that stayed high since its capture.
+    // A request that fell was cleared by an APB reset, or acknowledged before
+    // a core reset, so whatever is open afterwards is captured afresh from
+    // SETTLE once the slot is done.
     always_comb begin
         state_next = state_q;
         count_next = count_q;
@@ -135,7 +144,7 @@ module table_write_sync (
         end
     end
 
-    // Write register, loaded only from the synchronized request
+    // Capture the staged write, enabled only by the synchronized request
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             w_target  <= '0;
