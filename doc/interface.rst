@@ -508,7 +508,14 @@ register returns to its reset value.
 
 An APB reset alone leaves traffic flowing. A write that is open when it comes is either
 performed whole or not at all. After the reset, BUSY reads 1 until the core holds no pending
-write and its acknowledge is low, so a new GO never meets the old write's acknowledge.
+write and its acknowledge is low, so a new GO never meets the old write's acknowledge. This
+takes at least the accesses that complete at edges ``r + 2`` and ``r + 3``, so the first GO or
+staging write that can be accepted completes at edge ``r + 4`` or later. After a core reset
+BUSY also stays 1 for three ``clk`` cycles and about two ``pclk`` cycles more.
+
+A write to ID is ignored without an error. A CONTROL write with bit 0 clear does nothing.
+TARGET accepts the reserved codes and GO refuses them. Unused bits of TARGET and INDEX read as
+0.
 
 Requests that meet
 ------------------
@@ -531,7 +538,7 @@ Requests that meet
    * - Head at edge ``r + 2`` after a core reset
      - Accepted and handled as any other (every VIP misses until written)
    * - APB access at edge ``r + 2`` after an APB reset
-     - Completed normally
+     - A read completes normally; a staging write or GO is refused with ``apb_pslverr``, because BUSY still reads 1
    * - Core reset during a write's handshake
      - The write is performed after the reset (again, if it already was)
    * - APB reset during an open write
