@@ -54,10 +54,11 @@ set_output_delay {*}$apb_edge -max 4000 $apb_out
 set_output_delay {*}$apb_edge -min 0 $apb_out
 
 # Scan ports
-# The chains also run in this mode with scan_en low, so the ports get a half-period budget on the core clock.
-set_input_delay {*}$core_edge -max 450 [get_ports {scan_in[*]}]
+# The chains are also timed in this mode with scan_en low. They carry no functional data, so the ports
+# keep a fifth of the period outside and the chain ends may lie far from the east leg.
+set_input_delay {*}$core_edge -max 180 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -max 180 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 
 # Resets
