@@ -14,4 +14,6 @@ foreach {group pattern} {vip *u_vip_way* pool *u_pool_v* dip *u_dip_bank*} {
     report_checks -path_delay max -scenes slow -from $macros -group_path_count 3 -digits 1 > $reports/3_place_setup_$group.rpt
 }
 report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $reports/3_place_hold_end.rpt
-puts "report_place: setup WNS [format %.1f [sta::worst_slack_cmd max]] ps, TNS [format %.1f [sta::total_negative_slack_cmd max]] ps"
+set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+puts "report_place: setup WNS [format %.1f $wns] ps, TNS [format %.1f $tns] ps at placement"

@@ -308,7 +308,7 @@ def next_in_chain(net):
                 master = components[inst]["master"]
                 if (pin == "SI" and inst in scan_flops) or (master.startswith(lockup_kind) and pin == "D"):
                     found.append((inst, pin))
-                elif pin == "A" and re.match(r"^(BUF|INV|HB)", master):
+                elif pin == "A" and re.match(r"^(BUF|INV|HB|CKINV)", master):
                     if drives_scan_out(inst) and inst.startswith("scan_out"):
                         found.append((inst, pin))
                     else:
