@@ -18,8 +18,8 @@ args = parser.parse_args()
 
 text = open(args.netlist).read()
 
-# Take the scan outputs off the port list and their declarations
-for port in args.remove_ports:
+# Take the scan outputs off the port list and their declarations, a bus at a time
+for port in sorted({name.split("[")[0] for name in args.remove_ports}):
     text = re.sub(r"(module\s+%s\s*\()([^;]*?)\);" % re.escape(args.top),
                   lambda m: m.group(1) + ", ".join(p.strip() for p in m.group(2).split(",") if p.strip() != port) + ");",
                   text, count=1, flags=re.S)

@@ -27,3 +27,16 @@ define equiv_run
 	dir=$$(realpath $(EQUIV_DIR)/$(1)); cd $$dir && timeout $$(( $(EQUIV_WALL_S) + 120 )) $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
 	    status=$$?; grep -h "Verdict" $$dir/run.log || tail -4 $$dir/run.log; exit $$status
 endef
+
+# Planted faults that each flow check must stop at
+FLOW_FAULTS = unmatched_query unconstrained_reset illegal_macro unconnected_supply
+define flow_faults_run
+	mkdir -p $(BUILD)/faults
+	@for fault in $(FLOW_FAULTS); do \
+	    echo "flow fault: $$fault"; \
+	    FAULT_CASE=$$fault FAULT_LIBS="$(EQUIV_LIBS)" RESULTS_DIR=$(RESULTS) FAULT_DIR=$(abspath $(BUILD)/faults) NOTCH_X=$(NOTCH_X) NOTCH_Y=$(NOTCH_Y) \
+	        $(PNR_EXE) -exit tools/flow_fault.tcl > $(BUILD)/faults/$$fault.log 2>&1 \
+	        || { echo "flow fault $$fault was not caught"; tail -5 $(BUILD)/faults/$$fault.log; exit 1; }; \
+	    grep -h "^flow_fault:" $(BUILD)/faults/$$fault.log; \
+	done
+endef
