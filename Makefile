@@ -19,7 +19,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 # RTL sources from the design description
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-SCAN_OUTPUTS := $(foreach bit,$(shell seq 0 23),scan_out[$(bit)])
+SCAN_OUTPUTS := scan_out
 MACRO_LIBS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
     $(foreach kind,INVBUF_$(vt)_SS_nldm_220122 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120,\
@@ -37,10 +37,10 @@ ORFS := cd $(ORFS_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 FLOORPLAN_INPUTS = $(STAMPS)/synth.sha $(FLOW_CONFIG) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
-    flow/macros.tcl flow/channels.tcl flow/pdn.tcl flow/check_supply.tcl
+    flow/macros.tcl flow/check_macros.tcl flow/channels.tcl flow/pdn.tcl flow/check_supply.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/check_constraints.tcl flow/report_place.tcl
 
-.PHONY: all synth floorplan place eqcheck eqcheck-synth eqcheck-place check-floorplan early check-bad-floorplan clean FORCE
+.PHONY: all synth floorplan place eqcheck eqcheck-synth eqcheck-place check-floorplan check-bad-floorplan check-flow-faults early clean FORCE
 
 all: place
 
@@ -94,6 +94,12 @@ check-floorplan: $(RESULTS)/3_place.odb
 
 check-bad-floorplan:
 	python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --config $(FLOW_CONFIG) --expect-fail
+
+# Planted faults: an unmatched query, an unconstrained endpoint, an illegal macro, an unconnected supply
+NOTCH_X := $(shell sed -n 's/^export NOTCH_X = //p' $(FLOW_CONFIG))
+NOTCH_Y := $(shell sed -n 's/^export NOTCH_Y = //p' $(FLOW_CONFIG))
+check-flow-faults: $(RESULTS)/3_place.odb
+	$(flow_faults_run)
 
 # Constraints and taps by the sign-off command, before routing
 early: $(RESULTS)/3_place.odb
