@@ -14,6 +14,20 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Scan ports in functional mode, a fifth of the core period outside
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.18]
+output_ns = [0.0, 0.18]
+
+# Every port in scan shift, against the tester
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # The project's own overwrite models of the three SRAMs
 [[macro]]
 name = "fakeram_256x128"

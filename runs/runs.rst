@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is setup at the slow corner with ideal
+clocks and placement parasitics, so it is an estimate until the clock tree is
+built. Area is standard cells (taps included) plus the 12,944 um2 of SRAM
+macros. Hold, overflow and DRC are not measured before routing.
+
+====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
+Run   RTL                             Stage reached        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)      Record
+====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
+r01   flow stand-in (not the design)  global placement     n/a       n/a       n/a     n/a       n/a    16,255          ``r01_reset_inputs.rst``
+r02   first full RTL synthesis        synthesis            -36.7     -490      n/a     n/a       n/a    18,896          ``r02_core_size.rst``
+r03   same RTL, 245 um outline        detailed placement   -4.1      -4.1      n/a     n/a       n/a    not kept        ``r03_first_placement.rst``
+r04   RTL at 70a72ff                  detailed placement   -2.2      -2.2      n/a     n/a       n/a    20,814          ``r03_first_placement.rst``
+====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
+
+The synthesis slack of r02 is by ideal clocks and wire loads by fan-out, before
+any repair; the estimate of the layout that synthesis reports met the clock by
+1 ps.
