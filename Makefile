@@ -40,7 +40,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.sha $(FLOW_CONFIG) flow/floorplan.tcl flow/sc
     flow/macros.tcl flow/check_macros.tcl flow/channels.tcl flow/pdn.tcl flow/check_supply.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/check_constraints.tcl flow/report_place.tcl
 
-.PHONY: all synth floorplan place eqcheck eqcheck-synth eqcheck-place check-floorplan check-bad-floorplan check-flow-faults early clean FORCE
+.PHONY: all synth floorplan place eqcheck eqcheck-synth eqcheck-place check-floorplan check-bad-floorplan check-flow-faults power-sources early clean FORCE
 
 all: place
 
@@ -100,6 +100,10 @@ NOTCH_X := $(shell sed -n 's/^export NOTCH_X = //p' $(FLOW_CONFIG))
 NOTCH_Y := $(shell sed -n 's/^export NOTCH_Y = //p' $(FLOW_CONFIG))
 check-flow-faults: $(RESULTS)/3_place.odb
 	$(flow_faults_run)
+
+# Bump feed points on the M9 straps, for the [power] table of the sign-off configuration
+power-sources: $(RESULTS)/3_place.odb
+	python3 scripts/power_sources.py --def $(RESULTS)/3_place.def --notch $(NOTCH_X) $(NOTCH_Y)
 
 # Constraints and taps by the sign-off command, before routing
 early: $(RESULTS)/3_place.odb

@@ -86,4 +86,4 @@ reason = "staged entry, held while the request is open and captured once the syn
 # Feed points at the bumps, 50 um apart on each rail, on the M9 straps (scripts/power_sources.py)
 [power]
 sources.VDD = [["M9", 8.080, 12.500], ["M9", 8.080, 62.500], ["M9", 8.080, 112.500], ["M9", 8.080, 162.500], ["M9", 8.080, 212.500], ["M9", 58.080, 12.500], ["M9", 58.080, 62.500], ["M9", 58.080, 112.500], ["M9", 58.080, 162.500], ["M9", 58.080, 212.500], ["M9", 108.080, 12.500], ["M9", 108.080, 62.500], ["M9", 108.080, 112.500], ["M9", 108.080, 162.500], ["M9", 108.080, 212.500], ["M9", 158.080, 12.500], ["M9", 158.080, 62.500], ["M9", 158.080, 112.500], ["M9", 208.080, 12.500], ["M9", 208.080, 62.500], ["M9", 208.080, 112.500]]
-sources.VSS = [["M9", 41.580, 37.500], ["M9", 41.580, 87.500], ["M9", 41.580, 137.500], ["M9", 41.580, 187.500], ["M9", 41.580, 237.500], ["M9", 91.580, 37.500], ["M9", 91.580, 87.500], ["M9", 91.580, 137.500], ["M9", 91.580, 187.500], ["M9", 91.580, 237.500], ["M9", 141.580, 37.500], ["M9", 141.580, 87.500], ["M9", 191.580, 37.500], ["M9", 191.580, 87.500], ["M9", 229.080, 37.500], ["M9", 229.080, 87.500]]
+sources.VSS = [["M9", 41.580, 37.500], ["M9", 41.580, 87.500], ["M9", 41.580, 137.500], ["M9", 41.580, 187.500], ["M9", 41.580, 237.500], ["M9", 91.580, 37.500], ["M9", 91.580, 87.500], ["M9", 91.580, 137.500], ["M9", 91.580, 187.500], ["M9", 91.580, 237.500], ["M9", 141.580, 37.500], ["M9", 141.580, 87.500], ["M9", 191.580, 37.500], ["M9", 191.580, 87.500], ["M9", 241.580, 37.500], ["M9", 241.580, 87.500]]
