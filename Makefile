@@ -40,7 +40,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.sha $(FLOW_CONFIG) flow/floorplan.tcl flow/sc
     flow/macros.tcl flow/check_macros.tcl flow/channels.tcl flow/pdn.tcl flow/check_supply.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/check_constraints.tcl flow/report_place.tcl
 
-.PHONY: all synth floorplan place eqcheck eqcheck-synth eqcheck-place check-floorplan check-bad-floorplan check-flow-faults power-sources early clean FORCE
+.PHONY: all synth floorplan place eqcheck eqcheck-synth eqcheck-place check-floorplan check-bad-floorplan check-flow-faults power-sources picture early clean FORCE
 
 all: place
 
@@ -104,6 +104,10 @@ check-flow-faults: $(RESULTS)/3_place.odb
 # Bump feed points on the M9 straps, for the [power] table of the sign-off configuration
 power-sources: $(RESULTS)/3_place.odb
 	python3 scripts/power_sources.py --def $(RESULTS)/3_place.def --notch $(NOTCH_X) $(NOTCH_Y)
+
+# Picture of the placed layout
+picture: $(RESULTS)/3_place.odb
+	klayout -zz -r scripts/layout_picture.py -rd def=$(RESULTS)/3_place.def -rd png=$(abspath $(BUILD))/3_place.png
 
 # Constraints and taps by the sign-off command, before routing
 early: $(RESULTS)/3_place.odb
