@@ -13,8 +13,16 @@ r01   flow stand-in (not the design)  global placement     n/a       n/a       n
 r02   first full RTL synthesis        synthesis            -36.7     -490      n/a     n/a       n/a    18,896          ``r02_core_size.rst``
 r03   same RTL, 245 um outline        detailed placement   -4.1      -4.1      n/a     n/a       n/a    not kept        ``r03_first_placement.rst``
 r04   RTL at 70a72ff                  detailed placement   -2.2      -2.2      n/a     n/a       n/a    20,814          ``r03_first_placement.rst``
+r05   RTL at 8c68070, from clean      detailed placement   -2.2      -2.2      n/a     n/a       n/a    20,814          this table
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 
 The synthesis slack of r02 is by ideal clocks and wire loads by fan-out, before
 any repair; the estimate of the layout that synthesis reports met the clock by
 1 ps.
+
+r05 rebuilt everything from an empty build folder with the targets that CI
+runs: placement, the floorplan check, its failing case, the planted flow
+faults, both equivalence checks and the early sign-off run. Synthesis gave the
+same 39,641 cells, and every figure of r04 came back unchanged. Both
+equivalence checks passed, and the early sign-off run ended SIGNOFF PARTIAL
+with lock, placement, exceptions, constrained and sdc passed.
