@@ -117,3 +117,12 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Continuous integration: bench by the sign-off command, flow through placement, its checks
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: ci signoff-function
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff_function
+
+ci: signoff-function place check-floorplan check-bad-floorplan check-flow-faults eqcheck early
