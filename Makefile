@@ -11,6 +11,7 @@ LOGS := $(ORFS_WORK)/logs/asap7/$(TOP)/base
 REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
 NUM_CORES ?= 8
 FUNC_SDC := constraints/func.sdc
+SYNTH_SDC := $(FUNC_SDC) constraints/synthesis.sdc
 SHIFT_SDC := constraints/shift.sdc
 FLOW_CONFIG := flow/config.mk
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -29,13 +30,13 @@ include tools/tools.mk
 
 # The flow reruns a stage only when a stamp of its inputs' content changes. It never resynthesizes,
 # because the netlist comes from the synthesis step here.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* SDF* ICG* DFFHQx4*
 ORFS := cd $(ORFS_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) \
     DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOL_VARS) \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 FLOORPLAN_INPUTS = $(STAMPS)/synth.sha $(FLOW_CONFIG) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
     flow/macros.tcl flow/check_macros.tcl flow/channels.tcl flow/pdn.tcl flow/check_supply.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/check_constraints.tcl flow/report_place.tcl
