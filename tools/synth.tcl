@@ -1,8 +1,8 @@
 # Synthesis of l4lb_rewrite with gatesyn
 #
-# gatesyn tools/synth.tcl TOP OUT_DIR SDC FILES...
+# gatesyn tools/synth.tcl TOP OUT_DIR SDC_LIST FILES...
 
-lassign $argv top out_dir sdc
+lassign $argv top out_dir sdc_files
 set sources [lrange $argv 3 end]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
@@ -25,7 +25,9 @@ foreach macro $macros {
 
 # Keep cells that scan and layout expect
 # DFFHQx4 has no scan twin, and the scan swap maps DFFHQNx1..3 to SDFHx1..3 in LVT.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+# FAx1 is the kit's only full adder and has no stronger size, so chains of it in the S6 and S10 carry-save
+# trees stayed slow after repair. Without it the trees map to XOR and majority gates that repair can size.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7*}
 set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*}
 set_dont_use {DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
@@ -37,7 +39,9 @@ set_keep_registers
 
 # Read the design, macros as cells of their Liberty
 read_rtl -top $top {*}$sources
-read_sdc -read_dir /opt/signoff $sdc
+foreach sdc $sdc_files {
+    read_sdc -read_dir /opt/signoff $sdc
+}
 
 synthesize -stages $out_dir/stages
 

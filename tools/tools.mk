@@ -7,7 +7,7 @@ EQUIV_EXE ?= eqcheck
 # Synthesis: netlist, reports and the inner stages that guide the equivalence check
 define synth_run
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_EXE) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	$(SYNTH_EXE) tools/synth.tcl $(TOP) $(SYNTH_DIR) "$(SYNTH_SDC)" $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log
 endef
 
