@@ -114,6 +114,36 @@ picture: $(RESULTS)/3_place.odb
 early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff_early
 
+# Scan shift, unknown outputs after reset, Vt share and size, each with its failing case.
+# Give SCAN_NETLIST and VT_DEF the final netlist and DEF once the design is routed.
+CHECK_DIR := build/own
+SCAN_CHAINS := $(shell sed -n 's/^export SCAN_CHAINS = //p' $(FLOW_CONFIG))
+SCAN_NETLIST ?= $(RESULTS)/3_place.v
+VT_DEF ?= $(RESULTS)/3_place.def
+SLVT_MAX_PCT := 35
+
+.PHONY: scan-sim scan-sim-bad x-check x-check-bad vt-share vt-share-bad
+scan-sim: $(RESULTS)/3_place.odb
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(CHECK_DIR)/scan
+
+scan-sim-bad: $(RESULTS)/3_place.odb
+	python3 scripts/plant_fault.py --netlist $(SCAN_NETLIST) --case tests/cases/scan_enable_stuck.json --out $(CHECK_DIR)/scan_bad/$(TOP).v
+	python3 scripts/scan_shift.py --netlist $(CHECK_DIR)/scan_bad/$(TOP).v --chains $(SCAN_CHAINS) --out $(CHECK_DIR)/scan_bad --expect-fail
+
+x-check: $(SYNTH_DIR)/$(TOP).v
+	python3 scripts/x_check.py --out $(CHECK_DIR)/x_rtl
+	python3 scripts/x_check.py --netlist $(SYNTH_DIR)/$(TOP).v --out $(CHECK_DIR)/x_synth
+
+x-check-bad: $(SYNTH_DIR)/$(TOP).v
+	python3 scripts/plant_fault.py --netlist $(SYNTH_DIR)/$(TOP).v --case tests/cases/unknown_ready.json --out $(CHECK_DIR)/x_bad/$(TOP).v
+	python3 scripts/x_check.py --netlist $(CHECK_DIR)/x_bad/$(TOP).v --out $(CHECK_DIR)/x_bad --expect-fail
+
+vt-share: $(RESULTS)/3_place.odb
+	python3 scripts/vt_share.py --def $(VT_DEF) --limits signoff/$(TOP).limits.toml --slvt-max-pct $(SLVT_MAX_PCT)
+
+vt-share-bad:
+	python3 scripts/vt_share.py --def tests/cases/vt_heavy.def --limits signoff/$(TOP).limits.toml --slvt-max-pct $(SLVT_MAX_PCT) --expect-fail
+
 clean:
 	rm -rf $(BUILD)
 
