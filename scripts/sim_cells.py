@@ -28,18 +28,19 @@ def kit_model_dir():
 def read_kit_models(kit_dir):
     """Return each RVT cell's ports and whether it stores state, and the files that hold them."""
     files = sorted(glob.glob(os.path.join(kit_dir, "asap7sc7p5t_*_RVT_*.v")))
+    files += glob.glob(os.path.join(kit_dir, "empty.v"))
     if not files:
         raise FileNotFoundError(f"no RVT cell models in {kit_dir}")
     cells = {}
     for path in files:
         text = open(path).read()
-        for found in re.finditer(r"^module\s+(\w+)_ASAP7_75t_R\s*\(([^)]*)\);(.*?)^endmodule", text, re.S | re.M):
-            base, order, body = found.group(1), found.group(2), found.group(3)
+        for found in re.finditer(r"^module\s+(\w+)_ASAP7_75t_R\s*(?:\(([^)]*)\))?\s*;(.*?)^endmodule", text, re.S | re.M):
+            base, order, body = found.group(1), found.group(2) or "", found.group(3)
             directions = {}
             for direction, names in re.findall(r"^\s*(input|output)\s+([^;]+);", body, re.M):
                 for name in names.split(","):
                     directions[name.strip()] = direction
-            ports = [(name.strip(), directions[name.strip()]) for name in order.split(",")]
+            ports = [(name.strip(), directions[name.strip()]) for name in order.split(",") if name.strip()]
             stores = bool(re.search(r"\baltos_(dff|latch)", body))
             cells[base] = {"ports": ports, "stores": stores}
     return cells, files
@@ -61,7 +62,7 @@ def write_kit_copy(files, out_dir):
 
 def wrapper(master, base, cell):
     ports = cell["ports"]
-    lines = [f"module {master} ({', '.join(name for name, _ in ports)});"]
+    lines = [f"module {master} ({', '.join(name for name, _ in ports)});" if ports else f"module {master};"]
     for name, direction in ports:
         lines.append(f"    {direction} {name};")
     stores_state = cell["stores"] and not any(name == "GCLK" for name, _ in ports)
