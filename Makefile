@@ -156,4 +156,4 @@ SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff_function
 
-ci: signoff-function place check-floorplan check-bad-floorplan check-flow-faults eqcheck early
+ci: signoff-function place check-floorplan check-bad-floorplan check-flow-faults eqcheck early scan-sim scan-sim-bad x-check x-check-bad vt-share vt-share-bad
