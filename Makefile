@@ -40,8 +40,12 @@ SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 FLOORPLAN_INPUTS = $(STAMPS)/synth.sha $(FLOW_CONFIG) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
     flow/macros.tcl flow/check_macros.tcl flow/channels.tcl flow/pdn.tcl flow/check_supply.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/check_constraints.tcl flow/report_place.tcl
+CTS_INPUTS = $(STAMPS)/place.sha flow/cts_prepare.tcl flow/cts_finish.tcl flow/report_slack.tcl
+GRT_INPUTS = $(STAMPS)/cts.sha flow/grt_prepare.tcl flow/report_grt.tcl
+ROUTE_INPUTS = $(STAMPS)/grt.sha
+FINISH_INPUTS = $(STAMPS)/route.sha flow/final_prepare.tcl
 
-.PHONY: all synth floorplan place eqcheck eqcheck-synth eqcheck-place check-floorplan check-bad-floorplan check-flow-faults power-sources picture early clean FORCE
+.PHONY: all synth floorplan place cts grt route finish views eqcheck eqcheck-synth eqcheck-place check-floorplan check-bad-floorplan check-flow-faults power-sources picture doc-picture signoff early clean FORCE
 
 all: place
 
@@ -54,6 +58,10 @@ $(STAMPS)/%.sha: FORCE
 
 $(STAMPS)/floorplan.sha: $(RESULTS)/1_synth.odb
 $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb
+$(STAMPS)/cts.sha: $(RESULTS)/3_place.odb
+$(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb
+$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb
+$(STAMPS)/finish.sha: $(RESULTS)/5_route.odb
 
 # Synthesis
 synth: $(RESULTS)/1_synth.odb
@@ -79,6 +87,59 @@ place: $(RESULTS)/3_place.odb
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	$(ORFS) do-place
+
+# Clock trees, SRAM clocks on the register tree, setup and hold repair at both corners
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+
+# Global route with repair; the congestion report and the slack on its parasitics
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(ORFS) do-5_1_grt
+
+# Detailed route, antenna repair and filler cells
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF, netlist, parasitics and the merged GDS
+finish: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(STAMPS)/finish.sha
+	$(ORFS) do-finish do-gds
+
+# Hand-off views: GDS, abstract, a timing model and parasitics for each corner, netlist and constraints by mode
+VIEWS := $(BUILD)/views
+VIEW_LIBS_slow := $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(foreach kind,INVBUF_$(vt)_SS_nldm_220122 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120,\
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind).lib.gz)) $(MACRO_LIBS)
+VIEW_LIBS_fast := $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+    $(foreach kind,INVBUF_$(vt)_FF_nldm_220122 AO_$(vt)_FF_nldm_211120 OA_$(vt)_FF_nldm_211120 SIMPLE_$(vt)_FF_nldm_211120,\
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind).lib.gz)) $(MACRO_LIBS)
+VIEW_ENV = DESIGN_NAME=$(TOP) VIEWS_DIR=$(abspath $(VIEWS)) FINAL_DB=$(RESULTS)/6_final.odb RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+
+.PHONY: views
+views: $(RESULTS)/6_final.gds
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	sed '/set_driving_cell/d' $(FUNC_SDC) > $(VIEWS)/func_no_driver.sdc
+	@for corner in slow fast; do \
+	    echo "views: corner $$corner"; \
+	    libs="$(VIEW_LIBS_slow)"; [ $$corner = fast ] && libs="$(VIEW_LIBS_fast)"; \
+	    $(VIEW_ENV) VIEW_TASK=corner VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_SDC=$(abspath $(VIEWS))/func_no_driver.sdc \
+	        $(PNR_EXE) -exit flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+	done
+	@for mode in func shift; do \
+	    echo "views: mode $$mode"; \
+	    $(VIEW_ENV) VIEW_TASK=mode VIEW_MODE=$$mode VIEW_LIBS="$(VIEW_LIBS_slow)" VIEW_SDC=$(abspath constraints)/$$mode.sdc \
+	        $(PNR_EXE) -exit flow/views.tcl > $(VIEWS)/$$mode.log 2>&1 || { tail -20 $(VIEWS)/$$mode.log; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
+	ls -l $(VIEWS)
 
 # Equivalence of the synthesized and the placed netlist with the RTL
 eqcheck: eqcheck-synth eqcheck-place
@@ -109,6 +170,22 @@ power-sources: $(RESULTS)/3_place.odb
 # Picture of the placed layout
 picture: $(RESULTS)/3_place.odb
 	klayout -zz -r scripts/layout_picture.py -rd def=$(RESULTS)/3_place.def -rd png=$(abspath $(BUILD))/3_place.png
+
+# Picture of the routed layout for the documents
+doc-picture: $(RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(abspath doc/layout.png) \
+	    openroad -no_init -exit scripts/routed_picture.tcl > $(BUILD)/doc_picture.log 2>&1 || (tail -5 $(BUILD)/doc_picture.log; exit 1)
+	@tail -1 $(BUILD)/doc_picture.log
+
+# Sign-off: every stage from an empty build folder, the sign-off command, then the project's own checks
+SIGNOFF_SCRIPTS ?= check-floorplan
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) finish
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
+	exit $$status
 
 # Constraints and taps by the sign-off command, before routing
 early: $(RESULTS)/3_place.odb

@@ -68,7 +68,27 @@ export SCAN_FLOP_MASTER_PREFIX = SDFH
 export LOCKUP_LATCH = DLLx1_ASAP7_75t_L
 export SCAN_BUFFER = BUFx4_ASAP7_75t_L
 
+# Clock tree
+# The trees are built for skew, not for useful skew. The targets hold at the slow corner for the registers of clk.
+export CLOCK_SKEW_TARGET = 30
+export CLOCK_INSERTION_TARGET = 360
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl
+export FUNCTIONAL_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+
 # Repair
+# Setup keeps 20 ps in hand for the later kit update. Hold keeps 10 ps at both corners for extraction.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/report_grt.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finishing
+# The kit has no metal density rules, so the rows get filler cells and no metal fill is drawn.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_prepare.tcl

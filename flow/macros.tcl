@@ -39,9 +39,10 @@ set pool_height 46.8
 set stack_gap 1.08
 set halo 2.0
 
-# VIP group at the north of the west leg: way 0 faces east, way 1 faces west, compare logic in between
+# VIP group at the north of the west leg: way 0 faces east, way 1 faces west, compare logic in between.
+# The VIP channel gives 4 um to the channel on its east, where the 512 data pins of each pool fan out.
 set ingress_band 12.0
-set vip_channel 24.0
+set vip_channel 20.0
 set way0_x [expr {$core_lx + $ingress_band}]
 set way1_x [expr {$way0_x + $ram128_width + $vip_channel}]
 set vip_lo_y [expr {$core_uy - $halo - $ram128_height}]
@@ -58,10 +59,13 @@ set pool_v1_y [expr {$pool_v0_y + $pool_height + $halo}]
 put_macro fakeram7_64x256 u_pool_v0 $pool_x $pool_v0_y R0
 put_macro fakeram7_64x256 u_pool_v1 $pool_x $pool_v1_y R0
 
-# DIP banks under the notch in two facing pairs; the pairs stand back to back
+# DIP banks under the notch in two facing pairs; the pairs stand back to back.
+# The row stands 8 um below the notch. M1 to M4 can't cross the banks, so the wires between the inner corner
+# and the east leg (APB, scan) take this channel. With 2 um they overflowed at global route.
 set dip_channel 20.0
 set dip_back_gap 4.0
-set dip_y [expr {$notch_y - $halo - $ram128_height}]
+set east_crossing 8.0
+set dip_y [expr {$notch_y - $east_crossing - $ram128_height}]
 set bank0_x [expr {$notch_x + 4.0}]
 set bank1_x [expr {$bank0_x + $ram128_width + $dip_channel}]
 set bank2_x [expr {$bank1_x + $ram128_width + $dip_back_gap}]

@@ -92,10 +92,19 @@ proc serpentine {insts strip} {
 
 # Put pclk flops ahead of clk flops, so that a chain changes clock at most once.
 # The last pclk flop feeds the lockup latch, so it must not be a synchronizer's first stage.
+# Within a clock, the flops behind one clock gate stay together. Neighbours on a chain then share a branch
+# of the tree and the shift paths need little hold padding, where two gates' branches differ by tens of ps.
 set order {}
 foreach clock {pclk clk} {
-    set members [lmap inst $flops { expr {[dict get $domain $inst] eq $clock ? $inst : [continue]} }]
-    set sorted [serpentine $members $strip]
+    set groups [dict create]
+    foreach inst $flops {
+        if {[dict get $domain $inst] ne $clock} continue
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set sorted {}
+    foreach net [lsort [dict keys $groups]] {
+        lappend sorted {*}[serpentine [dict get $groups $net] $strip]
+    }
     if {$clock eq "pclk"} {
         for {set at [expr {[llength $sorted] - 1}]} {$at >= 0} {incr at -1} {
             if {![dict exists $first_stage [lindex $sorted $at]]} break
