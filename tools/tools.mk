@@ -12,7 +12,10 @@ define synth_run
 endef
 
 # Layout: the flow's scripts run in the place-and-route tool
-ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it, so the written skew target is
+# passed as that bound.
+CLOCK_SKEW_TARGET := $(shell sed -n 's/^export CLOCK_SKEW_TARGET = //p' $(FLOW_CONFIG))
+ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS='-repair_clock_nets -max_skew $(CLOCK_SKEW_TARGET)'
 
 # Equivalence of a netlist with the RTL: $(1) names the run, $(2) is the netlist
 EQUIV_WALL_S ?= 1800
