@@ -22,7 +22,7 @@ proc find_macro {master pattern} {
     return [lindex $found 0]
 }
 
-# Place a macro by its lower-left corner; pins face west in R0 and east in MY
+# Place a macro by its lower-left corner; pins face west in R0 and MX and east in MY
 proc put_macro {master pattern x y orient} {
     set inst [find_macro $master $pattern]
     $inst setPlacementStatus PLACED
@@ -52,11 +52,13 @@ put_macro fakeram_256x64 u_vip_way0_hi $way0_x $vip_hi_y MY
 put_macro fakeram_256x128 u_vip_way1_lo $way1_x $vip_lo_y R0
 put_macro fakeram_256x64 u_vip_way1_hi $way1_x $vip_hi_y R0
 
-# Pools at the inner corner on the west leg, facing the member select channel beside the VIP group
+# Pools at the inner corner on the west leg, facing the member select channel beside the VIP group.
+# A pool's pins fill the lower half of its edge in R0. Version 0 is mirrored (MX) so that its pins face
+# those of version 1 across the gap, next to the version select, and away from the crowded inner corner.
 set pool_x [expr {$notch_x - $halo - $pool_width}]
 set pool_v0_y [expr {$notch_y + $halo}]
 set pool_v1_y [expr {$pool_v0_y + $pool_height + $halo}]
-put_macro fakeram7_64x256 u_pool_v0 $pool_x $pool_v0_y R0
+put_macro fakeram7_64x256 u_pool_v0 $pool_x $pool_v0_y MX
 put_macro fakeram7_64x256 u_pool_v1 $pool_x $pool_v1_y R0
 
 # DIP banks under the notch in two facing pairs; the pairs stand back to back.

@@ -198,11 +198,11 @@ for name, comp in components.items():
             overlaps.append(name)
 check(not overlaps, "no standard cell over a macro", ", ".join(overlaps[:5]))
 
-# Macros: count, region and the pin edge facing the logic (pins on the west edge in N, east in FN)
+# Macros: count, region and the pin edge facing the logic (pins on the west edge in N and FS, east in FN)
 expected = {
     "u_vip_way0_lo": ("fakeram_256x128", "FN", "vip"), "u_vip_way0_hi": ("fakeram_256x64", "FN", "vip"),
     "u_vip_way1_lo": ("fakeram_256x128", "N", "vip"), "u_vip_way1_hi": ("fakeram_256x64", "N", "vip"),
-    "u_pool_v0": ("fakeram7_64x256", "N", "pool"), "u_pool_v1": ("fakeram7_64x256", "N", "pool"),
+    "u_pool_v0": ("fakeram7_64x256", "FS", "pool"), "u_pool_v1": ("fakeram7_64x256", "N", "pool"),
     "u_dip_bank0": ("fakeram_256x128", "FN", "dip"), "u_dip_bank1": ("fakeram_256x128", "N", "dip"),
     "u_dip_bank2": ("fakeram_256x128", "FN", "dip"), "u_dip_bank3": ("fakeram_256x128", "N", "dip"),
 }
