@@ -178,13 +178,13 @@ doc-picture: $(RESULTS)/6_final.gds
 	@tail -1 $(BUILD)/doc_picture.log
 
 # Sign-off: every stage from an empty build folder, the sign-off command, then the project's own checks
-SIGNOFF_SCRIPTS ?= check-floorplan
+SIGNOFF_SCRIPTS ?= check-floorplan scan-sim x-check vt-share
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) finish
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
-	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) SCAN_NETLIST=$(RESULTS)/6_final.v VT_DEF=$(RESULTS)/6_final.def || status=1; \
 	exit $$status
 
 # Constraints and taps by the sign-off command, before routing

@@ -224,9 +224,11 @@ Clocks and scan
 
 ``clk`` enters at the middle of the west edge and drives one tree. Each pipeline stage's data
 registers sit behind one clock gate (a kit ICG with its test enable on ``scan_en``), enabled
-when a valid head is loaded into the stage. The SRAM clock pins hang on the register tree, so
-that the macros and the flops that launch into them see nearly the same arrival. ``pclk``
-enters on the east leg and drives the APB registers only.
+when a valid head is loaded into the stage. The SRAM clock pins hang on the register tree at
+the nets that feed the stage clock gates, so the macros see each edge about 50 ps before the
+registers do. Their read paths gain that as setup slack and their inputs as hold slack. ``pclk``
+enters on the east leg and drives the APB registers only. The layout guide gives the tree's
+targets.
 
 The flops are swapped for the kit's scan flops after the floorplan and stitched by location
 after a first global placement into 24 chains whose lengths differ by at most one. A lockup

@@ -1,0 +1,190 @@
+Layout
+======
+
+``l4lb_rewrite`` is laid out flat on ASAP7 in the L-shaped outline of the
+specification, 245 by 245 um with the north-east quadrant removed. The flow
+runs from the RTL to a routed, filled GDS and to the views that chip
+integration takes over. Every step is a make target, and the tools that run
+each step are named in ``tools/README.rst``.
+
+.. image:: layout.png
+   :alt: routed layout of l4lb_rewrite, supply mesh hidden
+
+The picture shows the routed design of run r10 without its supply mesh. The
+VIP group stands in the north of the west leg, the pool macros at the inner
+corner and the DIP banks under the notch. Most horizontal wires over the DIP
+row are on M6, because the banks block M1 to M4.
+
+Running the flow
+----------------
+
+======================  ===========================================================
+Target                  Result
+======================  ===========================================================
+``make synth``          synthesized netlist and its reports in ``build/flow/synth``
+``make place``          floorplan, macros, grid, scan swap and stitch, placement
+``make cts``            clock trees, SRAM clocks, setup and hold repair
+``make grt``            global route with repair and the congestion report
+``make route``          detailed route, antenna repair, filler cells
+``make finish``         final database, DEF, netlist, parasitics and merged GDS
+``make views``          hand-off views in ``build/flow/views``
+``make picture``        picture of the placed design
+``make doc-picture``    ``doc/layout.png`` from the routed DEF
+``make signoff``        every stage from an empty build folder, then sign-off
+======================  ===========================================================
+
+Each target builds what it needs before it. A stage runs again only when the
+content of its inputs changes: the Makefile keeps a checksum of each stage's
+inputs under ``build/flow/stamps``, and the stage depends on that file, which
+is rewritten only when a checksum differs. ``flow/config.mk`` is an input of
+the floorplan, so any change of a setting rebuilds every stage after
+synthesis. The layout stages take about eight minutes on eight cores.
+
+The flow's results, logs and reports are in
+``build/flow/orfs/{results,logs,reports}/asap7/l4lb_rewrite/base``. Sign-off
+reads ``6_final.def``, ``6_final.gds`` and the synthesized netlist, as
+``signoff/l4lb_rewrite.toml`` names them.
+
+Synthesis
+---------
+
+Synthesis reads ``constraints/func.sdc`` and then
+``constraints/synthesis.sdc``, which adds 40 ps of setup uncertainty on
+``clk``. Synthesis keeps no margin of its own, and without this file
+placement met the clock by -2.2 ps. The full adder FAx1 is barred, because
+it has no stronger size and chains of it in the S6 and S10 carry-save trees
+could not be repaired. With both settings placement keeps 45 to 65 ps of
+setup slack at the slow corner (run r06).
+
+Floorplan
+---------
+
+The macros are placed by ``flow/macros.tcl``, which finds each one by its
+master and instance name. Each macro's pins face its logic, as the
+specification's regions describe. Two channels were sized from global routing.
+
+* The VIP channel between the two ways is 20 um wide. The channel east of it,
+  between VIP way 1 and the pool macros, is then 20.7 um wide. Each pool has
+  512 data pins on the lower half of its west edge, one on every M4 track, and
+  their wires fan out in that channel. Pool version 0 is mirrored (MX), so
+  that its pins face those of version 1 next to the version select and stay
+  clear of the inner corner.
+* The DIP row stands 8 um below the notch. The banks block M1 to M4, so the
+  wires between the inner corner and the east leg (APB and scan ports, the
+  staged table entry) cross in this channel. With 2 um it overflowed. It has
+  a soft placement blockage, because it is meant for wires.
+
+Clock trees
+-----------
+
+``clk`` has one tree from the middle of the west edge, with the twelve stage
+clock gates and the skid gate inside it. ``pclk`` has its own tree on the east
+leg. Clock wires are estimated on M5 while the tree is built, because the
+platform's default resistance is that of a lower layer and overstates the
+insertion delay.
+
+The targets for the tree of ``clk`` hold at the slow corner, for the latency
+of each scan flop midway between early and late. They are set in
+``flow/config.mk`` and checked after repair (``4_clock_targets.rpt``).
+
+============================  ==========  ===========
+Figure                        Target      r09
+============================  ==========  ===========
+Skew between registers        30 ps       8.1 ps
+Insertion delay (latest)      360 ps      325.9 ps
+============================  ==========  ===========
+
+The skew target keeps the registers on port paths close to the mean arrival
+that the port budgets count from. The tree builder gets it as its bound on
+skew, so it spends none on data paths. The insertion target bounds the cost
+of on-chip variation. With 5% derates early and late, every 100 ps of tree
+that two registers don't share costs about 10 ps of setup or hold, and below
+the clock gates about 200 ps is not shared.
+
+The SRAM clock pins are taken off the net before the tree is built, since
+the tree builder would otherwise give the macros a tree of their own. After
+the tree is built each macro is clocked from the nearest net that feeds the
+stage clock gates, through a buffer beside its pin. The long wires to the
+macros are driven by one copy of that net's driver, so the clock gates keep
+the load that the tree was balanced for. The macros then see the edge about
+50 ps ahead of the registers at the slow corner. Their read paths into S3
+and S10 gain that as setup slack, and their inputs need almost no hold
+padding. Their inputs come from registers and keep ample setup slack.
+
+After the tree is built the functional SDC is read again with the tree marked
+as built, so that the port budgets count from the mean register latency.
+
+Timing repair
+-------------
+
+Setup and hold are repaired at the slow and fast corners together, with the
+macros' typical views in both. Setup keeps 20 ps in hand for the later kit
+update, and hold 10 ps for the difference between the layout's parasitics and
+extraction. Two constraints of the functional SDC are lifted in the layout
+steps only:
+
+* ``scan_en`` is left free, so that hold repair also pads the shift paths.
+* Hold is timed between ``clk`` and ``pclk``, because in shift mode both come
+  from the tester in phase and the staged entry crosses between them.
+
+The chains are stitched by clock gate first and location second, so that
+neighbours on a chain share a branch of the tree. Hold repair then adds about
+9,000 cells, nearly all between pipeline registers behind different clock
+gates, and a dozen at the SRAM inputs. Runs r07 to r10 give the counts by
+destination.
+
+Routing
+-------
+
+Signals are routed on M2 to M7, and clock nets on M4 to M7. M8 and M9 carry
+only the supply mesh. Input ports that meet gates directly get a buffer
+before global routing, because repair sometimes rebuilds logic up to a port.
+Global routing is judged by its congestion report (``congestion.rpt``), and
+detailed routing must end with no violation. Antennas are checked and
+repaired after global and detailed routing, though the kit has no antenna
+rules. The rows are filled with filler cells. The kit has no metal density
+rules, so no metal fill is drawn.
+
+Hand-off views
+--------------
+
+``make views`` writes these files into ``build/flow/views``. They are built
+from the final database and never committed.
+
+==============================  ===============================================
+File                            Content
+==============================  ===============================================
+``l4lb_rewrite.gds``            merged GDS
+``l4lb_rewrite.lef``            abstract, every used layer blocked over the die
+``l4lb_rewrite_slow.lib``       timing model at SS
+``l4lb_rewrite_fast.lib``       timing model at FF
+``l4lb_rewrite_slow.spef``      extracted parasitics, slow session
+``l4lb_rewrite_fast.spef``      extracted parasitics, fast session
+``l4lb_rewrite.v``              final netlist, scan chains included
+``l4lb_rewrite_func.sdc``       functional constraints as resolved on the layout
+``l4lb_rewrite_shift.sdc``      shift constraints as resolved on the layout
+==============================  ===============================================
+
+Each timing model is written in a session of its own with one corner loaded.
+With both loaded, the fast model would get the slow clock-to-output and hide
+hold misses at the top. The models are written from a copy of the functional
+SDC without its ``set_driving_cell`` lines, because the driving cell of the
+clock port would otherwise be counted into every arc. ASAP7 has one set of
+extraction rules, so both parasitic files hold the same values.
+
+Sign-off
+--------
+
+``make signoff`` empties ``build/flow``, rebuilds every stage to the GDS, runs
+``signoff run signoff/l4lb_rewrite.toml`` and then the project's own checks
+named by ``SIGNOFF_SCRIPTS`` in the Makefile. Between layouts the timing and
+layout checks can be run on their own::
+
+    signoff run signoff/l4lb_rewrite.toml --only slack,electrical,clocks --out build/flow/signoff_timing
+    signoff run signoff/l4lb_rewrite.toml --only placement,routing,antenna,grid --out build/flow/signoff_layout
+
+The project's own checks that ``make signoff`` runs are the floorplan and
+scan check on the placed design (``check-floorplan``), the shift simulation
+through every chain on the final netlist (``scan-sim``), the four-state
+simulation after reset (``x-check``) and the SLVT share of the final DEF
+(``vt-share``). The block is flat, so no timing across a hierarchy is needed.
