@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow. Slack is setup at the slow corner with ideal
-clocks and placement parasitics, so it is an estimate until the clock tree is
-built. Area is standard cells (taps included) plus the 12,944 um2 of SRAM
-macros. Hold, overflow and DRC are not measured before routing.
+Each row is one run of the flow. Slack is setup at the slow corner at the last
+stage reached: with ideal clocks and placement parasitics up to placement, and
+from global route parasitics once routed. Hold is the worst hold slack at the
+fast corner after repair, overflow the gcell edges short of tracks at global
+route, and DRC the violations left by detailed routing. Area is standard cells
+(taps included, filler cells aside) plus the 12,944 um2 of SRAM macros.
 
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 Run   RTL                             Stage reached        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)      Record
@@ -14,6 +16,11 @@ r02   first full RTL synthesis        synthesis            -36.7     -490      n
 r03   same RTL, 245 um outline        detailed placement   -4.1      -4.1      n/a     n/a       n/a    not kept        ``r03_first_placement.rst``
 r04   RTL at 70a72ff                  detailed placement   -2.2      -2.2      n/a     n/a       n/a    20,814          ``r03_first_placement.rst``
 r05   RTL at 8c68070, from clean      detailed placement   -2.2      -2.2      n/a     n/a       n/a    20,814          this table
+r06   FAx1 barred, synthesis margin   detailed placement   +45.3     0         n/a     n/a       n/a    20,999          ``r06_synthesis_margin.rst``
+r07   r06, first clock tree           clock tree           -3.1      -10.1     -0.5    n/a       n/a    not kept        ``r07_clock_tree.rst``
+r08   SRAMs at clock gate feeds       GDS                  +40.3     0         +10.0   82        0      22,258          ``r08_first_route.rst``
+r09   crossing channel, shift hold    GDS                  +50.5     0         +10.0   58        0      22,038          ``r09_crossing_channel.rst``
+r10   pool version 0 mirrored         GDS                  +39.6     0         +10.0   9         0      22,052          ``r10_pool_pins.rst``
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 
 The synthesis slack of r02 is by ideal clocks and wire loads by fan-out, before
