@@ -45,7 +45,7 @@ GRT_INPUTS = $(STAMPS)/cts.sha flow/grt_prepare.tcl flow/report_grt.tcl
 ROUTE_INPUTS = $(STAMPS)/grt.sha
 FINISH_INPUTS = $(STAMPS)/route.sha flow/final_prepare.tcl
 
-.PHONY: all synth floorplan place cts grt route finish views eqcheck eqcheck-synth eqcheck-place check-floorplan check-bad-floorplan check-flow-faults power-sources picture doc-picture signoff early clean FORCE
+.PHONY: all synth floorplan place cts grt route finish views eqcheck eqcheck-synth eqcheck-place eqcheck-final check-floorplan check-bad-floorplan check-flow-faults power-sources picture doc-picture signoff early clean FORCE
 
 all: place
 
@@ -141,7 +141,7 @@ views: $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
 	ls -l $(VIEWS)
 
-# Equivalence of the synthesized and the placed netlist with the RTL
+# Equivalence of the synthesized, placed and final netlists with the RTL
 eqcheck: eqcheck-synth eqcheck-place
 
 eqcheck-synth: $(SYNTH_DIR)/$(TOP).v
@@ -149,6 +149,9 @@ eqcheck-synth: $(SYNTH_DIR)/$(TOP).v
 
 eqcheck-place: $(RESULTS)/3_place.odb
 	$(call equiv_run,place,$(RESULTS)/3_place.v)
+
+eqcheck-final: $(RESULTS)/6_final.gds
+	$(call equiv_run,final,$(RESULTS)/6_final.v)
 
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(RESULTS)/3_place.odb
