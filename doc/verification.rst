@@ -1,0 +1,146 @@
+Verification
+============
+
+The testbench ``l4lb_tb`` (``tb/l4lb_tb.sv``, with its package ``tb/l4lb_tb_pkg.sv``) drives
+``l4lb_rewrite`` as ``dut`` through its ports alone and checks every head that leaves. It is
+written from :doc:`interface`, not from the RTL. Its scoreboard is a SystemVerilog model of the
+lookup, member select, DNAT with its checksum updates, the outer headers, the output layout and
+``out_desc``. The model keeps its own copy of every table and applies each write in slot order.
+
+Running the bench
+-----------------
+
+Run every bench run in Verilator and in the simulator from the project root:
+
+.. code-block:: sh
+
+   tb/run_bench.sh                  # both simulators, every run in tb/runs
+   tb/run_bench.sh --verilator flip # one run, Verilator only
+
+Each run prints its progress, its figures and, as its last line, ``BENCH PASS`` or
+``BENCH FAIL``. Logs are written to ``build/tb/logs``. The sources are ``rtl/files.f``, the
+project's own SRAM models in ``sim/macros`` and the clock-gate model in ``sim/cells``. The
+simulator is called through ``tools/simulate.sh`` and runs four-state.
+
+A run is selected by ``+test=NAME`` and may take ``+seed=N`` (default 1). ``+period_ns`` sets the
+``clk`` period (default 0.909). ``pclk`` runs at 10.007 ns, so that its phase walks across
+``clk`` during every run. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0. A watchdog
+ends a run that has not finished after 400 us of simulated time.
+
+How the bench checks
+--------------------
+
+Inputs are driven on the falling edge of their clock, and outputs are read there too, so the
+bench knows at each rising edge which transfers happen. Every head carries a sequence number in
+bytes 6 to 9 of its source MAC address, which the messages quote.
+
+The scoreboard computes a head's expected output when the head is accepted. A table write is
+open from the start of its GO access until BUSY reads 0 again. A head accepted while a write is
+open may see the table before or after that write, because the bench cannot see the slot. The
+bench then expects either output and holds the heads to the slot order: once one head has shown
+the new contents, no later head may show the old ones.
+
+.. list-table:: Checks made in every run
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Output
+     - ``out_data`` and ``out_desc`` equal the model for every head, in acceptance order, with no head lost or repeated
+   * - Hold
+     - While ``out_valid`` is high and ``out_ready`` low, ``out_valid``, ``out_data`` and ``out_desc`` do not change
+   * - Latency
+     - A head whose flight had ``out_ready`` high throughout, from 16 cycles before acceptance, leaves exactly 12 cycles after acceptance
+   * - Back-pressure
+     - After a full pipeline sees ``out_ready`` fall, at most two heads are accepted at later edges until ``out_ready`` rises
+   * - Core reset
+     - ``in_ready`` and ``out_valid`` are 0 at edges k+2 to r+1, and ``in_ready`` is 1 at edge r+2. Heads in flight at k+2 are dropped.
+   * - APB reset
+     - ``apb_pready`` is 0 at ``pclk`` edges k+2 to r+1. Outside a reset no access waits.
+   * - Writes
+     - GO is answered without ``apb_pslverr`` and BUSY reads 1 after it
+
+The figure ``latency_cycles`` is the longest latency of any head in the run, counted from the
+edge that accepted it to the edge after which ``out_valid`` shows it. Edges at which
+``out_ready`` was low, from three cycles before acceptance on, are not counted. The workload run
+also prints ``heads_per_kcycle``, the heads accepted per 1,000 cycles less one cycle for every
+table write, and ``cycles``, the length of the run.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - What it covers
+     - Review finding
+   * - ``workload``
+     - ``out_ready`` held high and ``in_valid`` held high from reset. The tables are written under traffic, then DIP rewrites, a pool written to the inactive version with FLIPs, new VIPs and configuration changes in mid-traffic. Hits of every encapsulation type, way 1 hits, a key held in both ways, unsupported type, misses. ``in_ready`` may fall only once for each table write. Measures throughput and latency, and gives the activity for power.
+     - R9
+   * - ``backpressure``
+     - Stalls of 1, 2 and 5 cycles after gaps of 1 to 15 cycles, so that each starts at every pipeline phase, then random stalls with DIP, pool, FLIP and VIP writes in mid-traffic. ``in_valid`` is held high, then offered 60% of the time. Neighbouring heads use different VIPs, pools and DIP banks, and every write slot lies directly behind a head.
+     - R1, R2
+   * - ``flip``
+     - Two VIPs on one pool. The inactive version is written in mid-traffic and one VIP is flipped, so only that VIP changes version. A repeated FLIP and a FLIP to the current version change nothing, and a FLIP of an entry that is not valid leaves it missing. A DIP written as all ones is rewritten with zeros, and a VIP entry of all ones is re-keyed at the same index, so no old bit may remain.
+     - R3, R10
+   * - ``vectors``
+     - Every vector of ``tests/cases/rewrite_vectors.hex`` (count in ``rewrite_vectors.count``) from the reference model, each after its table writes. The design's output and the bench's own model are both compared with the vector.
+     - R4
+   * - ``checksum``
+     - DNAT behind 14, 18 and 22 bytes of L2 for IPv4 TCP, UDP and ICMP and IPv6 TCP, UDP and ICMPv6. IPv4 header lengths of 5 to 15 words move the L4 checksum from the head to beyond it. Checksums that update to 0, UDP checksums of 0 over IPv4, fragments, IPv6 extension headers, IHL below 5, and heads whose destination differs from the descriptor's. Heads built with valid checksums must verify again after the rewrite, which checks the model.
+     - R4
+   * - ``members``
+     - Member counts 0, 1, 16, 17 and 31, total weights 0, 1 and 32,767, weights that are not increasing, and a base that wraps from 1,023 to 0. Flow hashes 0x0000, 0x0001, 0x7FFF, 0x8000, 0xFFFE and 0xFFFF, made by a search over the source port.
+     - R5
+   * - ``apb_reset``
+     - GO as the first access after reset, the read-back and reset value of every register, ignored address bits, unmapped addresses, reserved targets, and the BUSY rules with the pipeline stopped. Then, with ``out_ready`` low, GO for a DIP write A, an APB reset 0 to 20 ``pclk`` cycles later, and a write B that is refused while BUSY reads 1 and repeated after. B must be in effect and A whole or absent.
+     - R6, R12
+   * - ``core_reset``
+     - A core reset alone in mid-traffic, with ``out_ready`` high and with the pipeline stopped, and a head accepted at edge r+2. An APB write open across a long core reset, with BUSY read as 1 during it. A short core reset at eight points of a DIP[5] write's handshake, with ``out_ready`` high and low, followed by a DIP[6] write. DIP[5] must hold its own data.
+     - R6, R11
+   * - ``apb_reset_traffic``
+     - An APB reset alone in mid-traffic. Traffic goes on with no gap, and an access completes in the first cycle after the reset. Then APB resets 0 to 16 ``pclk`` cycles after a GO, under traffic, where the write must be performed whole or not at all.
+     - R6, R11
+   * - ``families``
+     - Every L2 length code and L3 type with hits of each encapsulation type, misses, non-IP heads and reserved codes. Short packets, packet lengths of 63 to 65 bytes and lengths that wrap past 65,535 with an outer header.
+     - R4, R5
+   * - (two free)
+     - Room for runs that later mutants may need.
+     -
+
+Where the specification is open
+-------------------------------
+
+The bench accepts every outcome that :doc:`interface` allows and no other. It decides these
+points as follows:
+
+* A hit can meet more than one of NO_BACKEND, UNSUPPORTED and EXT_HEADERS (a type 3 entry whose
+  pool has no backend, for example). The order among them is not specified, so any of the
+  reasons that apply is accepted. The rest of ``out_desc`` is the same for each.
+* The limit of two heads after ``out_ready`` falls counts heads accepted at edges after the first
+  edge that samples ``out_ready`` low, and is checked only when the pipeline was full.
+* After an APB reset, BUSY can read 1 until the core is seen idle, and staging writes are refused
+  meanwhile. The bench waits for BUSY to read 0 before it stages a write, and a GO refused just
+  after a reset is tried again.
+* ``rewrite_vectors.count`` holds the number of vectors in decimal.
+
+Showing that the bench fails
+----------------------------
+
+Each fault below was planted in a copy of the RTL and run through every run in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs that failed
+   * - Way 1 wins when both ways hit
+     - ``workload``, ``backpressure``, ``core_reset``, ``apb_reset_traffic``
+   * - A stalled VIP read takes its address from S1, not from S2 (R1)
+     - ``backpressure``, ``core_reset``, ``families``
+   * - S0 always loads the ingress port and ignores the skid (R2)
+     - ``backpressure``, ``apb_reset``, ``core_reset``, ``families``
+
+The runs that use no key held in both ways, or no back-pressure, passed.
