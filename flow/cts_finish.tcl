@@ -71,7 +71,6 @@ proc feed_copy {net} {
     [$copy findITerm [[$driver getMTerm] getName]] connect $output
     $copy setLocation {*}[$inst getLocation]
     $copy setPlacementStatus PLACED
-    $copy setDoNotTouch 1
     dict set copies $name $output
     return $output
 }
@@ -79,7 +78,9 @@ proc feed_copy {net} {
 # Hang each SRAM on the nearest clock gate feed of its own clock, through a buffer beside its pin.
 # The macros then see the edge ahead of the registers, which their read paths (S3, S10) gain as setup
 # slack and their inputs as hold slack. Their input paths start at registers and keep ample setup slack.
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# The SRAM clock pin takes 25 fF, so a BUFx4 left its edge near the 60 ps limit at the typical corner.
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_buffers {}
 set index 0
 foreach entry $::sram_clock_pins {
     lassign $entry name net_name
@@ -109,11 +110,47 @@ foreach entry $::sram_clock_pins {
     $pin connect $local
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
+    lappend sram_buffers $buffer
     puts [format "cts_finish: %-34s from %-24s %6.1f um away" $name [$best getName] [ord::dbu_to_microns $best_distance]]
     incr index
 }
+
+# Repeat each wire from a copied driver to an SRAM buffer every 50 um or less, along an L from the driver.
+# Unbuffered, wires of up to 160 um gave the buffers' inputs edges of 140 ps at the typical corner. The
+# tree's own nets are left alone, so its balance holds.
+set step 50.0
+foreach buffer $sram_buffers {
+    set input [$buffer findITerm A]
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    lassign [lmap value [$driver getLocation] { ord::dbu_to_microns $value }] from_x from_y
+    lassign [lmap value [$buffer getLocation] { ord::dbu_to_microns $value }] to_x to_y
+    set run_x [expr {$to_x - $from_x}]
+    set run_y [expr {$to_y - $from_y}]
+    set length [expr {abs($run_x) + abs($run_y)}]
+    set count [expr {int($length / $step)}]
+    set load [get_pins [$buffer getName]/A]
+    for {set at $count} {$at >= 1} {incr at -1} {
+        set travel [expr {$length * $at / ($count + 1)}]
+        if {$travel <= abs($run_x)} {
+            set point [list [expr {$from_x + ($run_x < 0 ? -$travel : $travel)}] $from_y]
+        } else {
+            set rise [expr {$travel - abs($run_x)}]
+            set point [list $to_x [expr {$from_y + ($run_y < 0 ? -$rise : $rise)}]]
+        }
+        set repeater [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $load -location $point \
+            -buffer_name sram_clock_repeater -net_name sram_clock_wire]
+        set load [get_pins -of_objects $repeater -filter "direction == input"]
+    }
+}
 detailed_placement
+
+# Keep timing repair off the SRAM clock cells
+foreach inst [$block getInsts] {
+    if {[regexp {^sram_clock_} [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 
 # Time with the built tree; port budgets now count from the mean register latency
 set ::clock_tree_built 1
