@@ -643,12 +643,10 @@ module l4lb_tb;
   endtask
 
   function automatic bit [31:0] index_word(input table_write_t w);
-    /*verilator no_inline_task*/
     return {7'h0, w.valid, 3'h0, w.version, 3'h0, w.way, 6'h0, w.index};
   endfunction
 
   function automatic int data_words(input bit [2:0] target);
-    /*verilator no_inline_task*/
     case (target)
       T_VIP: return 5;
       T_POOL: return 8;
@@ -725,7 +723,6 @@ module l4lb_tb;
 
   // Table write helpers
   function automatic table_write_t vip_write_of(input vip_t v, input bit valid, input bit version);
-    /*verilator no_inline_task*/
     table_write_t w = '0;
     w.target = T_VIP;
     w.way = v.way;
@@ -776,7 +773,6 @@ module l4lb_tb;
   endtask
 
   function automatic bit [255:0] pool_of(input int count, input int base, input int weights [16]);
-    /*verilator no_inline_task*/
     bit [255:0] word = '0;
     for (int i = 0; i < 16; i++) word[15*i +: 15] = 15'(weights[i]);
     word[244:240] = 5'(count);
@@ -1194,7 +1190,6 @@ module l4lb_tb;
   // Checksum cases. The adjustment X for a given head and DIP is needed to build a checksum that
   // updates to zero, so the old words are recomputed here.
   function automatic bit [15:0] dnat_adjust(input flow_t f, input bit [127:0] dip);
-    /*verilator no_inline_task*/
     bit [127:0] hdst = f.head_dst_own ? f.head_dst : f.dst;
     bit [31:0] s = 0;
     if (f.l3 == 2'd1) begin
