@@ -57,7 +57,7 @@ First review
      - Every fakeram input needs about 50 ps of hold. The area estimate left out the 4,500 to 7,500 buffers this takes, and the macro channels were to stay empty.
      - minor
      - Channels open for logic and buffers, soft blockages only on wire-only gaps, 5,000 hold buffers counted.
-     - hold repair counts after the clock tree, runs r07 to r10: with the SRAMs clocked ahead of the registers, a dozen buffers at their inputs
+     - hold repair counts after the clock tree, runs r07 to r11: with the SRAMs clocked ahead of the registers, none at their inputs in r11
    * - R9
      - Unclear whether a head leaves after 12 or 13 cycles.
      - minor

@@ -10,7 +10,7 @@ each step are named in ``tools/README.rst``.
 .. image:: layout.png
    :alt: routed layout of l4lb_rewrite, supply mesh hidden
 
-The picture shows the routed design of run r10 without its supply mesh. The
+The picture shows the routed design of run r11 without its supply mesh. The
 VIP group stands in the north of the west leg, the pool macros at the inner
 corner and the DIP banks under the notch. Most horizontal wires over the DIP
 row are on M6, because the banks block M1 to M4.
@@ -88,7 +88,7 @@ of each scan flop midway between early and late. They are set in
 ``flow/config.mk`` and checked after repair (``4_clock_targets.rpt``).
 
 ============================  ==========  ===========
-Figure                        Target      r09
+Figure                        Target      r11
 ============================  ==========  ===========
 Skew between registers        30 ps       8.1 ps
 Insertion delay (latest)      360 ps      325.9 ps
@@ -104,9 +104,11 @@ the clock gates about 200 ps is not shared.
 The SRAM clock pins are taken off the net before the tree is built, since
 the tree builder would otherwise give the macros a tree of their own. After
 the tree is built each macro is clocked from the nearest net that feeds the
-stage clock gates, through a buffer beside its pin. The long wires to the
-macros are driven by one copy of that net's driver, so the clock gates keep
-the load that the tree was balanced for. The macros then see the edge about
+stage clock gates, through a BUFx12f beside its pin (the pin takes 25 fF).
+The long wires to the macros are driven by one copy of that net's driver, so
+the clock gates keep the load that the tree was balanced for, and they are
+repeated every 50 um or less so that no clock pin sees an edge over 50 ps at
+the typical corner. The macros then see the edge about
 50 ps ahead of the registers at the slow corner. Their read paths into S3
 and S10 gain that as setup slack, and their inputs need almost no hold
 padding. Their inputs come from registers and keep ample setup slack.
@@ -130,7 +132,7 @@ steps only:
 The chains are stitched by clock gate first and location second, so that
 neighbours on a chain share a branch of the tree. Hold repair then adds about
 9,000 cells, nearly all between pipeline registers behind different clock
-gates, and a dozen at the SRAM inputs. Runs r07 to r10 give the counts by
+gates, and none at the SRAM inputs. Runs r07 to r11 give the counts by
 destination.
 
 Routing

@@ -21,6 +21,7 @@ r07   r06, first clock tree           clock tree           -3.1      -10.1     -
 r08   SRAMs at clock gate feeds       GDS                  +40.3     0         +10.0   82        0      22,258          ``r08_first_route.rst``
 r09   crossing channel, shift hold    GDS                  +50.5     0         +10.0   58        0      22,038          ``r09_crossing_channel.rst``
 r10   pool version 0 mirrored         GDS                  +39.6     0         +10.0   9         0      22,052          ``r10_pool_pins.rst``
+r11   SRAM clock edges sharpened      GDS                  +39.2     0         +10.0   13        0      22,059          ``r11_sram_clock_edges.rst``
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 
 The synthesis slack of r02 is by ideal clocks and wire loads by fan-out, before
