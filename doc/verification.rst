@@ -142,5 +142,7 @@ Each fault below was planted in a copy of the RTL and run through every run in V
      - ``backpressure``, ``core_reset``, ``families``
    * - S0 always loads the ingress port and ignores the skid (R2)
      - ``backpressure``, ``apb_reset``, ``core_reset``, ``families``
+   * - ``apb_pready`` stays high during an APB reset (R11)
+     - every run, at the power-up reset, and ``apb_reset`` and ``apb_reset_traffic`` at each later one
 
 The runs that use no key held in both ways, or no back-pressure, passed.
