@@ -33,8 +33,12 @@ Six lie in the member select logic west of version 1's pins (y 179 um), two
 at the lower west corner of DIP bank 0 and one at version 0's pin edge.
 Detailed routing ended with no violation.
 
-Sign-off's timing and electrical checks passed on the routed DEF, and so did
-the placement and grid checks. The final netlist was proved equal to the RTL.
+Sign-off's slack, electrical and clocks checks passed on the routed DEF, and
+so did its placement, routing and grid checks (antenna is not applicable on
+ASAP7). The final netlist was proved equal to the RTL. The clocks check gave
+a mean register latency of 297 ps at SS, 18.2 ps of skew, port registers
+within 10.2 ps of the mean and at most 26.3 ps of clock slew at TT. It took
+23 minutes, most of it tracing the 2,250 ports.
 
 =======================================  ==========  ==========
 Figure                                   r09         r10
