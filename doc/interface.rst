@@ -298,7 +298,8 @@ For IPv4 the header checksum at bytes ``L + 10`` and ``L + 11`` is updated.
 
 The L4 checksum is updated for TCP (``protocol`` 6, checksum at L4 offset 16) and UDP
 (``protocol`` 17, L4 offset 6) only. The L4 header starts at ``L + 4 * IHL`` for IPv4, where IHL
-is the low nibble of byte ``L``, and at ``L + 40`` for IPv6. An IPv4 head whose fragment offset
+is the low nibble of byte ``L``, and at ``L + 40`` for IPv6. The version nibble of either family
+is not checked. An IPv4 head whose fragment offset
 (the low 13 bits of bytes ``L + 6`` and ``L + 7``) is not zero has no L4 header, so its L4
 checksum is left alone. Other protocols keep their L4 bytes.
 
@@ -307,6 +308,7 @@ place:
 
 * a UDP checksum of 0x0000 over IPv4 means no checksum and stays 0x0000
 * a computed UDP checksum of 0x0000 is sent as 0xFFFF
+* a computed TCP checksum of 0x0000 is sent as 0x0000
 
 Where they lie beyond the head (IPv6 TCP at every L2 length, IPv6 UDP behind 18 or 22 bytes of
 L2, and IPv4 with long options), the head's L4 bytes are left alone, ``csum_flag`` is set,
@@ -385,8 +387,8 @@ Timing
    * - Throughput
      - One head per cycle while ``out_ready`` is high, less one cycle per table write
    * - Back-pressure
-     - When ``out_ready`` is low, at most two more heads are accepted before ``in_ready`` falls.
-       None is lost.
+     - When a full pipeline sees ``out_ready`` sampled low at edge ``e``, at most two heads are
+       accepted at edges after ``e`` before ``in_ready`` falls. None is lost.
 
 The pipeline stops only for back-pressure. ``in_ready`` falls for one cycle for each table write
 and otherwise follows the egress.
@@ -431,7 +433,8 @@ the handshake between the clock domains has completed.
      - none
      - ``DATA[127:0]`` ``ipv6_src``, ``DATA[159:128]`` ``ipv4_src``, ``DATA[175:160]`` ``udp_port``, ``DATA[183:176]`` ``ttl``, ``DATA[191:184]`` ``hop_limit``
 
-FLIP sets the version rather than toggling it, so software can repeat a FLIP whose outcome it
+FLIP of an invalid entry sets its version and leaves it invalid. FLIP sets the version rather
+than toggling it, so software can repeat a FLIP whose outcome it
 doesn't know (after an APB reset, for example) without harm. To move a VIP to new backends,
 write the pool entry of the inactive version and then FLIP the VIP to it. Every head then uses
 either the old pool or the new one, never a mix.
@@ -502,8 +505,8 @@ the reset, whose handshake had not completed, is performed again, which changes 
 APB reset
 ~~~~~~~~~
 
-``presetn`` is handled the same way with ``pclk``: ``apb_pready`` is low after edge ``k + 1``
-and high again after edge ``r + 1``, so an access can complete at edge ``r + 2``. Every APB
+``presetn`` is handled the same way with ``pclk``: ``apb_pready`` is a level, low after edge
+``k + 1`` and high again after edge ``r + 1``, so an access can complete at edge ``r + 2``. Every APB
 register returns to its reset value.
 
 An APB reset alone leaves traffic flowing. A write that is open when it comes is either
