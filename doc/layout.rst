@@ -53,8 +53,9 @@ Synthesis reads ``constraints/func.sdc`` and then
 ``clk``. Synthesis keeps no margin of its own, and without this file
 placement met the clock by -2.2 ps. The full adder FAx1 is barred, because
 it has no stronger size and chains of it in the S6 and S10 carry-save trees
-could not be repaired. With both settings placement keeps 45 to 65 ps of
-setup slack at the slow corner (run r06).
+could not be repaired. With both settings placement met the clock with
+45 ps to spare in run r06. The later floorplans gave 26 to 78 ps by the
+placement estimate, and the routed design of r11 keeps 57 ps at sign-off.
 
 Floorplan
 ---------
@@ -108,10 +109,10 @@ stage clock gates, through a BUFx12f beside its pin (the pin takes 25 fF).
 The long wires to the macros are driven by one copy of that net's driver, so
 the clock gates keep the load that the tree was balanced for, and they are
 repeated every 50 um or less so that no clock pin sees an edge over 50 ps at
-the typical corner. The macros then see the edge about
-50 ps ahead of the registers at the slow corner. Their read paths into S3
-and S10 gain that as setup slack, and their inputs need almost no hold
-padding. Their inputs come from registers and keep ample setup slack.
+the typical corner. The macros then see each edge ahead of the registers.
+Their read paths into S3 and S10 gain that as setup slack, and their inputs
+need no hold padding. Their inputs come from registers and keep ample setup
+slack.
 
 After the tree is built the functional SDC is read again with the tree marked
 as built, so that the port budgets count from the mean register latency.
@@ -141,8 +142,13 @@ Routing
 Signals are routed on M2 to M7, and clock nets on M4 to M7. M8 and M9 carry
 only the supply mesh. Input ports that meet gates directly get a buffer
 before global routing, because repair sometimes rebuilds logic up to a port.
-Global routing is judged by its congestion report (``congestion.rpt``), and
-detailed routing must end with no violation. Antennas are checked and
+Global routing is judged by its congestion report (``congestion.rpt``) and
+the picture of the routed design, and detailed routing must end with no
+violation. Global routing holds back a quarter of each layer for detailed
+routing. In r11 no gcell edge is short of real tracks, and 13 edges use one
+track of that reserve, in the member select logic and at the pin edges beside
+the pools, and at
+the lower west corner of DIP bank 0. Antennas are checked and
 repaired after global and detailed routing, though the kit has no antenna
 rules. The rows are filled with filler cells. The kit has no metal density
 rules, so no metal fill is drawn.

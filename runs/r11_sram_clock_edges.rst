@@ -25,6 +25,9 @@ their inputs.
 =======================================  ==========  ==========
 Figure                                   r10         r11
 =======================================  ==========  ==========
+Sign-off setup WNS, func, SS             +56.5 ps    +57.3 ps
+Sign-off hold WNS, FF                    +7.3 ps     +7.8 ps
+Sign-off hold WNS, SS                    +17.1 ps    +17.1 ps
 Worst SRAM clock pin slew, TT            58 ps       under 50 ps
 Worst SRAM clock buffer input slew, TT   129 ps      under 50 ps
 Setup WNS after CTS repair, slow         +36.6 ps    +36.1 ps
@@ -37,7 +40,10 @@ Detailed routing violations              0           0
 Cells, taps and macros                   22,052 um2  22,059 um2
 =======================================  ==========  ==========
 
-Placement is that of r10, so its estimate is again +26.5 ps. The 13 edges
+Sign-off's slack and electrical checks passed on the routed DEF, in both
+modes at SS, TT and FF, and so did its placement, routing and grid checks.
+The final netlist was proved equal to the RTL. Placement is that of r10, so
+its estimate is again +26.5 ps. The 13 edges
 over at global route are one track over the capacity held back for detailed
 routing, with none short of real tracks, as in r10. The SLVT share is 6.7% of
 the cells.
