@@ -140,18 +140,17 @@ Routing
 -------
 
 Signals are routed on M2 to M7, and clock nets on M4 to M7. M8 and M9 carry
-only the supply mesh. Input ports that meet gates directly get a buffer
-before global routing, because repair sometimes rebuilds logic up to a port.
-Global routing is judged by its congestion report (``congestion.rpt``) and
-the picture of the routed design, and detailed routing must end with no
-violation. Global routing holds back a quarter of each layer for detailed
-routing. In r11 no gcell edge is short of real tracks, and 13 edges use one
-track of that reserve, in the member select logic and at the pin edges beside
-the pools, and at
-the lower west corner of DIP bank 0. Antennas are checked and
-repaired after global and detailed routing, though the kit has no antenna
-rules. The rows are filled with filler cells. The kit has no metal density
-rules, so no metal fill is drawn.
+only the supply mesh. Input ports that meet gates directly get a buffer before
+global routing, because repair sometimes rebuilds logic up to a port. Global
+routing is judged by its congestion report (``congestion.rpt``) and the
+picture of the routed design, and detailed routing must end with no violation.
+Global routing holds back a quarter of each layer for detailed routing. In r11
+no gcell edge is short of real tracks, and 13 edges use one track of that
+reserve, in the member select logic and at the pin edges beside the pools, and
+at the lower west corner of DIP bank 0. Antennas are checked and repaired
+after global and detailed routing, though the kit has no antenna rules. The
+rows are filled with filler cells. The kit has no metal density rules, so no
+metal fill is drawn.
 
 Hand-off views
 --------------
