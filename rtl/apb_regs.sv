@@ -149,11 +149,17 @@ module apb_regs (
         end
     end
 
-    always_ff @(posedge pclk) begin
-        if (!rst_n) begin
-            wr_data <= '0;
-        end else if (write_done && select_data) begin
-            wr_data[32 * word[2:0] +: 32] <= apb_pwdata;
+    // Load one staged data word per access
+    // Each word has its own enable. A part-select at a variable offset on the
+    // left-hand side was read as a 32-bit mask by one front end, which
+    // dropped every word above DATA0.
+    for (genvar slot = 0; slot < 8; slot++) begin : g_data_word
+        always_ff @(posedge pclk) begin
+            if (!rst_n) begin
+                wr_data[32 * slot +: 32] <= '0;
+            end else if (write_done && select_data && (word[2:0] == 3'(slot))) begin
+                wr_data[32 * slot +: 32] <= apb_pwdata;
+            end
         end
     end
 
