@@ -12,12 +12,16 @@ module fakeram7_64x256 (
     logic [255:0] mem [0:63];
 
     // Overwrite on write; a read in the write cycle returns the old word
+    // The output is unknown after a clock edge with ce_in low, as in the
+    // kit's model, so the design can never rely on a held output.
     always_ff @(posedge clk) begin
         if (ce_in) begin
             if (we_in) begin
                 mem[addr_in] <= wd_in;
             end
             rd_out <= mem[addr_in];
+        end else begin
+            rd_out <= 'x;
         end
     end
 
