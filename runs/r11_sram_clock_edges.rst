@@ -40,8 +40,11 @@ Detailed routing violations              0           0
 Cells, taps and macros                   22,052 um2  22,059 um2
 =======================================  ==========  ==========
 
-Sign-off's slack and electrical checks passed on the routed DEF, in both
-modes at SS, TT and FF, and so did its placement, routing and grid checks.
+Sign-off's slack, electrical and clocks checks passed on the routed DEF, in
+both modes at SS, TT and FF, and so did its placement, routing and grid
+checks. The clocks check gave a mean register latency of 295 ps at SS,
+17.6 ps of skew, port registers within 9.7 ps of the mean and at most 26.3 ps
+of clock slew at TT.
 The final netlist was proved equal to the RTL. Placement is that of r10, so
 its estimate is again +26.5 ps. The 13 edges
 over at global route are one track over the capacity held back for detailed
