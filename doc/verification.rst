@@ -18,7 +18,8 @@ Run every bench run in Verilator and in the simulator from the project root:
    tb/run_bench.sh --verilator flip # one run, Verilator only
 
 Each run prints its progress, its figures and, as its last line, ``BENCH PASS`` or
-``BENCH FAIL``. Logs are written to ``build/tb/logs``. The sources are ``rtl/files.f``, the
+``BENCH FAIL``. Logs are written to ``build/tb/logs``, or to ``logs`` in the folder that
+``BENCH_BUILD`` names when you set it. The sources are ``rtl/files.f``, the
 project's own SRAM models in ``sim/macros`` and the clock-gate model in ``sim/cells``. The
 simulator is called through ``tools/simulate.sh`` and runs four-state.
 

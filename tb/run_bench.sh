@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
 period_ns=0.909
 which=both
 case "${1:-}" in
