@@ -71,7 +71,8 @@
       "+test=apb_reset",
       "+test=core_reset",
       "+test=apb_reset_traffic",
-      "+test=families"
+      "+test=families",
+      "+test=vip_sweep"
     ]
   },
   "spec": "doc/spec.rst",

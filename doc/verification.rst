@@ -107,8 +107,11 @@ Runs
    * - ``families``
      - Every L2 length code and L3 type with hits of each encapsulation type, misses, non-IP heads and reserved codes. Short packets, packet lengths of 63 to 65 bytes and lengths that wrap past 65,535 with an outer header.
      - R4, R5
-   * - (two free)
-     - Room for runs that later mutants may need.
+   * - ``vip_sweep``
+     - Every VIP index in both ways, in both states of the valid bit. A random key is searched to each index (its port's low byte is chosen so that the CRC-8 lands there) and written to way 0 valid, then valid 0, then to way 1 valid, then valid 0. Two heads with the key follow each write and must hit that way, or miss while the key is still in the macros. Way 0 entries point at pool version 0 and way 1 entries at version 1, so the DIP shows which way hit. At indices 0x00, 0x33, 0x50, 0x66, 0x99, 0xCC and 0xFF both ways are valid at once, and way 0 must win until it is cleared.
+     - R3
+   * - (one free)
+     - Room for a run that later mutants may need.
      -
 
 Where the specification is open

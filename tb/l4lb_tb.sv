@@ -1435,6 +1435,89 @@ module l4lb_tb;
     ready_mode = READY_HIGH;
   endtask
 
+  // VIP sweep DIPs, one per pool and version
+  function automatic bit [9:0] sweep_dip(input int pool, input int version);
+    return (version == 0) ? 10'h010 + 10'(pool) : 10'h210 + 10'(pool);
+  endfunction
+
+  // Make a key at a given VIP index. The address and the port's high byte are random, and the port's low
+  // byte is searched, because for any fixed rest of the key each low byte gives a different CRC-8.
+  function automatic vip_t sweep_vip(input int want);
+    vip_t v;
+    bit [151:0] key;
+    bit [7:0] crc = 8'h00;
+    v.l3 = tm.rnd_below(2) ? 2'd2 : 2'd1;
+    v.dst = tm.random_address(v.l3);
+    v.dport = tm.rnd32();
+    v.proto = tm.rnd_below(2) ? 8'd6 : 8'd17;
+    v.way = 1'b0;
+    v.pool = 6'(tm.rnd_below(4));
+    v.encap = 2'(tm.rnd_below(3));
+    key = key_of(v);
+    for (int j = 0; j < 17; j++) crc = crc8_step(crc, key[151 - 8*j -: 8]);
+    for (int low = 0; low < 256; low++)
+      if (crc8_step(crc8_step(crc, 8'(low)), v.proto) == 8'(want)) begin
+        v.dport[7:0] = 8'(low);
+        break;
+      end
+    if (int'(index_of(v)) != want) fail($sformatf("bench: no key found for VIP index %02h", want));
+    return v;
+  endfunction
+
+  // Write one entry of the key, then offer two heads. The entry's version is its way, so the DIP shows
+  // which way hit. want_way -1 is a miss.
+  task automatic sweep_step(input vip_t v, input int way, input bit valid, input int want_way);
+    v.way = way[0];
+    table_write(vip_write_of(v, valid, way[0]));
+    for (int i = 0; i < 2; i++) begin
+      packet_t p = tm.packet_of(tm.flow_for(v));
+      result_t r = sb.model_head(p.head, p.desc, 1'b0);
+      if (want_way < 0 && r.desc[40] !== 1'b0)
+        fail($sformatf("bench: the model hits for head %0d at index %02h, expected a miss", p.seq, index_of(v)));
+      if (want_way >= 0 && (r.desc[40] !== 1'b1 || r.desc[9:0] !== sweep_dip(v.pool, want_way)))
+        fail($sformatf("bench: the model gives DIP %03h for head %0d at index %02h, expected way %0d",
+                       r.desc[9:0], p.seq, index_of(v), want_way));
+      send_q.push_back(p);
+    end
+
+    // the heads must be accepted before the next write opens
+    wait (send_q.size() == 0 && !offer_valid);
+  endtask
+
+  task automatic run_vip_sweep();
+    int w1 [16] = '{1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    valid_pct = 100;
+    ready_mode = READY_HIGH;
+    tm.variety = 1'b0;
+
+    note("pools 0 to 3 in both versions, each on its own DIP");
+    write_config(tm.random_config());
+    for (int p = 0; p < 4; p++) begin
+      write_dip(sweep_dip(p, 0), tm.rnd128());
+      write_dip(sweep_dip(p, 1), tm.rnd128());
+      write_pool(0, p, pool_of(1, sweep_dip(p, 0), w1));
+      write_pool(1, p, pool_of(1, sweep_dip(p, 1), w1));
+    end
+
+    note("every index: way 0 valid, not valid, way 1 valid, not valid, with the key left in place");
+    for (int index = 0; index < 256; index++) begin
+      vip_t v = sweep_vip(index);
+      sweep_step(v, 0, 1'b1, 0);
+      sweep_step(v, 0, 1'b0, -1);
+      sweep_step(v, 1, 1'b1, 1);
+
+      // both ways valid at a few indices: way 0 wins
+      if (index % 51 == 0 || index == 8'h50) begin
+        sweep_step(v, 0, 1'b1, 0);
+        sweep_step(v, 1, 1'b0, 0);
+        sweep_step(v, 0, 1'b0, -1);
+      end else begin
+        sweep_step(v, 1, 1'b0, -1);
+      end
+      if (index % 64 == 63) note($sformatf("indices 0 to %02h done, %0d table writes", index, writes_done));
+    end
+  endtask
+
   // Probes: heads whose output depends on one DIP entry
   task automatic probe(input vip_t v, input int n);
     for (int i = 0; i < n; i++) push_flow(tm.flow_for(v));
@@ -1822,6 +1905,7 @@ module l4lb_tb;
       "core_reset":        run_core_reset();
       "apb_reset_traffic": run_apb_reset_traffic();
       "families":          run_families();
+      "vip_sweep":         run_vip_sweep();
       default:             fail($sformatf("unknown test %s", test));
     endcase
     gen_on = 1'b0;
