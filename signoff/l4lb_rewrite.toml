@@ -70,13 +70,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each shifted into its own domain by a reset synchronizer"
 
-# In shift mode test_mode bypasses the reset synchronizers
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode takes both resets from their pins, which the tester drives in step with the clocks"
-
 # Table-write handshake
 [[crossing]]
 scheme = "synchroniser"
