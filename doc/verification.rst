@@ -108,7 +108,7 @@ Runs
      - Every L2 length code and L3 type with hits of each encapsulation type, misses, non-IP heads and reserved codes. Short packets, packet lengths of 63 to 65 bytes and lengths that wrap past 65,535 with an outer header.
      - R4, R5
    * - ``vip_sweep``
-     - Every VIP index in both ways, in both states of the valid bit. A random key is searched to each index (its port's low byte is chosen so that the CRC-8 lands there) and written to way 0 valid, then valid 0, then to way 1 valid, then valid 0. Two heads with the key follow each write and must hit that way, or miss while the key is still in the macros. Way 0 entries point at pool version 0 and way 1 entries at version 1, so the DIP shows which way hit. At indices 0x00, 0x33, 0x50, 0x66, 0x99, 0xCC and 0xFF both ways are valid at once, and way 0 must win until it is cleared.
+     - Every VIP index in both ways, in both states of the valid bit. A random key is searched to each index (its port's low byte is chosen so that the CRC-8 lands there) and written to way 0 valid, then valid 0, then to way 1 valid, then valid 0. Four heads with the key follow each write. The first and third must hit that way, or miss while the key is still in the macros. The second and fourth make no lookup (non-IP, L2 code 3 or IHL below 5) and must leave as NOT_IP. Way 0 entries point at pool version 0 and way 1 entries at version 1, so the DIP shows which way hit. At indices 0x00, 0x33, 0x50, 0x66, 0x99, 0xCC and 0xFF both ways are valid at once, and way 0 must win until it is cleared. The run ends with traffic on eight way 1 VIPs, half of it heads that make no lookup, under random stalls and with VIP writes in mid-traffic.
      - R3
    * - (one free)
      - Room for a run that later mutants may need.
@@ -150,3 +150,25 @@ Each fault below was planted in a copy of the RTL and run through every run in V
      - every run, at the power-up reset, and ``apb_reset`` and ``apb_reset_traffic`` at each later one
 
 The runs that use no key held in both ways, or no back-pressure, passed.
+
+Mutants
+-------
+
+The sign-off mutant check runs the bench in Verilator alone. The runs added for its survivors are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - Valid bit of way 0, index 0x50, inverted in the lookup
+     - ``vip_sweep``
+   * - Lookup flag of S1 stuck at 1 in the term of the way 1 valid bit
+     - ``vip_sweep`` in the four-state simulator only
+
+The second mutant changes only heads that make no lookup and empty slots, through a VIP macro word
+that was not read. In two-state simulation that word has a defined value and no output differs.
+In the four-state simulator, run on the mutant check's own mutated design, it is unknown, and
+``out_data`` or ``out_desc`` changes while a head waits for ``out_ready``. The mutant check
+therefore still counts it as a survivor.

@@ -231,6 +231,7 @@ module l4lb_tb;
   // Traffic mix for the generator
   vip_t gen_vips[$];
   int   gen_miss_pct = 10;
+  int   gen_no_lookup_pct = 0;
   int   gen_last = -1;
 
   function automatic packet_t gen_packet();
@@ -240,7 +241,20 @@ module l4lb_tb;
     pick = tm.rnd_below(n);
     if (n > 1 && pick == gen_last) pick = (pick + 1) % n;
     gen_last = pick;
+    if (gen_no_lookup_pct > 0 && tm.rnd_below(100) < gen_no_lookup_pct)
+      return tm.packet_of(no_lookup(tm.flow_for(gen_vips[pick])));
     return tm.packet_of(tm.flow_for(gen_vips[pick]));
+  endfunction
+
+  // Turn a flow into one that makes no lookup: non-IP, reserved L3 type, L2 code 3 or IHL below 5
+  function automatic flow_t no_lookup(input flow_t f);
+    case (tm.rnd_below(4))
+      0: f.l3 = 2'd0;
+      1: f.l3 = 2'd3;
+      2: f.l2code = 2'd3;
+      default: if (f.l3 == 2'd1) f.ihl = 4'(tm.rnd_below(5)); else f.l3 = 2'd0;
+    endcase
+    return f;
   endfunction
 
   function automatic void push_flow(input flow_t f);
@@ -1464,17 +1478,24 @@ module l4lb_tb;
     return v;
   endfunction
 
-  // Write one entry of the key, then offer two heads. The entry's version is its way, so the DIP shows
-  // which way hit. want_way -1 is a miss.
+  // Write one entry of the key, then offer four heads with that key. The entry's version is its way, so
+  // the DIP shows which way hit. want_way -1 is a miss. The second and fourth heads make no lookup and
+  // must leave as NOT_IP, although their key is in the table.
   task automatic sweep_step(input vip_t v, input int way, input bit valid, input int want_way);
     v.way = way[0];
     table_write(vip_write_of(v, valid, way[0]));
-    for (int i = 0; i < 2; i++) begin
-      packet_t p = tm.packet_of(tm.flow_for(v));
-      result_t r = sb.model_head(p.head, p.desc, 1'b0);
-      if (want_way < 0 && r.desc[40] !== 1'b0)
+    for (int i = 0; i < 4; i++) begin
+      flow_t f = tm.flow_for(v);
+      packet_t p;
+      result_t r;
+      if (i % 2 == 1) f = no_lookup(f);
+      p = tm.packet_of(f);
+      r = sb.model_head(p.head, p.desc, 1'b0);
+      if (i % 2 == 1 && r.desc[37:35] !== 3'(R_NOT_IP))
+        fail($sformatf("bench: the model gives reason %0d for head %0d, expected NOT_IP", r.desc[37:35], p.seq));
+      if (i % 2 == 0 && want_way < 0 && r.desc[40] !== 1'b0)
         fail($sformatf("bench: the model hits for head %0d at index %02h, expected a miss", p.seq, index_of(v)));
-      if (want_way >= 0 && (r.desc[40] !== 1'b1 || r.desc[9:0] !== sweep_dip(v.pool, want_way)))
+      if (i % 2 == 0 && want_way >= 0 && (r.desc[40] !== 1'b1 || r.desc[9:0] !== sweep_dip(v.pool, want_way)))
         fail($sformatf("bench: the model gives DIP %03h for head %0d at index %02h, expected way %0d",
                        r.desc[9:0], p.seq, index_of(v), want_way));
       send_q.push_back(p);
@@ -1516,6 +1537,26 @@ module l4lb_tb;
       end
       if (index % 64 == 63) note($sformatf("indices 0 to %02h done, %0d table writes", index, writes_done));
     end
+
+    note("way 1 hits among heads that make no lookup, with stalls and writes in mid-traffic");
+    for (int i = 0; i < 8; i++) begin
+      vip_t v = sweep_vip(int'(tm.rnd_below(256)));
+      v.way = 1'b1;
+      write_vip(v, 1'b1, 1'b1);
+      gen_vips.push_back(v);
+    end
+    gen_miss_pct = 5;
+    gen_no_lookup_pct = 50;
+    valid_pct = 80;
+    ready_mode = READY_RANDOM;
+    gen_on = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      write_vip(gen_vips[i], i % 2 == 1, 1'b1);
+      wait_cycles(100);
+    end
+    gen_on = 1'b0;
+    ready_mode = READY_HIGH;
+    drain(3000);
   endtask
 
   // Probes: heads whose output depends on one DIP entry
