@@ -230,10 +230,10 @@ clean:
 FORCE:
 
 # Continuous integration: bench by the sign-off command, flow through placement, its checks
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci signoff-function
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) -j $(NUM_CORES) --out $(BUILD)/signoff_function
 
 ci: signoff-function place check-floorplan check-bad-floorplan check-flow-faults eqcheck early scan-sim scan-sim-bad x-check x-check-bad vt-share vt-share-bad
