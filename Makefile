@@ -43,9 +43,10 @@ PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/check_constrain
 CTS_INPUTS = $(STAMPS)/place.sha flow/cts_prepare.tcl flow/cts_finish.tcl flow/report_slack.tcl
 GRT_INPUTS = $(STAMPS)/cts.sha flow/grt_prepare.tcl flow/report_grt.tcl
 ROUTE_INPUTS = $(STAMPS)/grt.sha
-FINISH_INPUTS = $(STAMPS)/route.sha flow/final_prepare.tcl
+ECO_INPUTS = $(STAMPS)/route.sha flow/eco.tcl flow/extract.tcl flow/eco_check.tcl flow/report_slack.tcl
+FINISH_INPUTS = $(STAMPS)/eco.sha flow/final_prepare.tcl
 
-.PHONY: all synth floorplan place cts grt route finish views eqcheck eqcheck-synth eqcheck-place eqcheck-final check-floorplan check-bad-floorplan check-flow-faults power-sources picture doc-picture signoff early clean FORCE
+.PHONY: all synth floorplan place cts grt route eco finish views eqcheck eqcheck-synth eqcheck-place eqcheck-final check-floorplan check-bad-floorplan check-flow-faults power-sources picture doc-picture signoff early clean FORCE
 
 all: place
 
@@ -61,7 +62,8 @@ $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb
 $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb
 $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb
 $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb
-$(STAMPS)/finish.sha: $(RESULTS)/5_route.odb
+$(STAMPS)/eco.sha: $(RESULTS)/5_route.odb
+$(STAMPS)/finish.sha: $(RESULTS)/5_4_eco.odb
 
 # Synthesis
 synth: $(RESULTS)/1_synth.odb
@@ -106,11 +108,28 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final database, DEF, netlist, parasitics and the merged GDS
+# Hold ECO on the routed database, timed on parasitics extracted as sign-off extracts them
+EXTRACT_EXE ?= $(shell command -v openroad)
+ORFS_EXTRACT = $(ORFS) OPENROAD_EXE=$(EXTRACT_EXE) run RUN_SCRIPT=$(abspath flow/extract.tcl)
+eco: $(RESULTS)/5_4_eco.odb
+
+$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.sha
+	export ODB_FILE=$(RESULTS)/5_route.odb DEF_FILE=$(RESULTS)/5_route.def; \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=5_4_eco_export
+	export EXTRACT_DEF=$(RESULTS)/5_route.def EXTRACT_SPEF=$(RESULTS)/5_4_eco_before.spef; \
+	    $(ORFS_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_extract_before
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	export EXTRACT_DEF=$(RESULTS)/5_4_eco.def EXTRACT_SPEF=$(RESULTS)/5_4_eco.spef; \
+	    $(ORFS_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_extract_after
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_check.tcl) RUN_LOG_NAME_STEM=5_4_eco_check
+
+# Final database, DEF, netlist, parasitics and the merged GDS.
+# The kit has no metal fill, so the ECO's database is taken as the fill step's result.
 finish: $(RESULTS)/6_final.gds
 
 $(RESULTS)/6_final.gds: $(STAMPS)/finish.sha
-	$(ORFS) do-finish do-gds
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Hand-off views: GDS, abstract, a timing model and parasitics for each corner, netlist and constraints by mode
 VIEWS := $(BUILD)/views

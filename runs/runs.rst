@@ -35,3 +35,10 @@ faults, both equivalence checks and the early sign-off run. Synthesis gave the
 same 39,641 cells, and every figure of r04 came back unchanged. Both
 equivalence checks passed, and the early sign-off run ended SIGNOFF PARTIAL
 with lock, placement, exceptions, constrained and sdc passed.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 48b4507 after r12. The outline frozen with it is a 245 by 245 um
+bounding box with the notch above and right of (122.5, 122.5) and a core square of 242.8 um, so
+the L holds 44,241 um2, which the placed design of r12 fills to 47.5%.
