@@ -52,7 +52,7 @@ First review
      - IPv6 DNAT with the DIP in the far bank: read, bank select, reduction of nine or more operands and the end-around add take about 935 ps.
      - serious
      - S10 does bank select and the carry-save reduction, S11 the end-around add.
-     - placed timing of S10 and S11 in the run records
+     - placed timing of S10 and S11: +6.6 ps in r03, +45.3 ps from r06 on (``runs/r06_synthesis_margin.rst``)
    * - R8
      - Every fakeram input needs about 50 ps of hold. The area estimate left out the 4,500 to 7,500 buffers this takes, and the macro channels were to stay empty.
      - minor
@@ -77,7 +77,10 @@ First review
      - GO before any staging write drives an unknown index into a macro.
      - minor
      - Staging registers reset with the APB domain.
-     - ``apb_reset`` (GO first), four-state simulation after reset
+     - ``apb_reset`` (GO first), four-state simulation after reset (``make x-check``)
+
+Every bench run named in these tables passes on the RTL, and on the synthesized and final
+netlists in gate-level simulation, in the whole sign-off run r12.
 
 Second review
 -------------
