@@ -4,7 +4,7 @@ TOP := l4lb_rewrite
 BUILD := build/flow
 SYNTH_DIR := $(BUILD)/synth
 STAMPS := $(BUILD)/stamps
-EQUIV_DIR := $(BUILD)/eqcheck
+EQUIV_DIR := $(BUILD)/equiv
 ORFS_WORK := $(abspath $(BUILD)/orfs)
 RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 LOGS := $(ORFS_WORK)/logs/asap7/$(TOP)/base
@@ -46,7 +46,7 @@ ROUTE_INPUTS = $(STAMPS)/grt.sha
 ECO_INPUTS = $(STAMPS)/route.sha flow/eco.tcl flow/extract.tcl flow/eco_check.tcl flow/report_slack.tcl
 FINISH_INPUTS = $(STAMPS)/eco.sha flow/final_prepare.tcl
 
-.PHONY: all synth floorplan place cts grt route eco finish views eqcheck eqcheck-synth eqcheck-place eqcheck-final check-floorplan check-bad-floorplan check-flow-faults power-sources picture doc-picture signoff early clean FORCE
+.PHONY: all synth floorplan place cts grt route eco finish views equiv equiv-synth equiv-place equiv-final check-floorplan check-bad-floorplan check-flow-faults power-sources picture doc-picture signoff early clean FORCE
 
 all: place
 
@@ -161,15 +161,15 @@ views: $(RESULTS)/6_final.gds
 	ls -l $(VIEWS)
 
 # Equivalence of the synthesized, placed and final netlists with the RTL
-eqcheck: eqcheck-synth eqcheck-place
+equiv: equiv-synth equiv-place
 
-eqcheck-synth: $(SYNTH_DIR)/$(TOP).v
+equiv-synth: $(SYNTH_DIR)/$(TOP).v
 	$(call equiv_run,synth,$(SYNTH_DIR)/$(TOP).v)
 
-eqcheck-place: $(RESULTS)/3_place.odb
+equiv-place: $(RESULTS)/3_place.odb
 	$(call equiv_run,place,$(RESULTS)/3_place.v)
 
-eqcheck-final: $(RESULTS)/6_final.gds
+equiv-final: $(RESULTS)/6_final.gds
 	$(call equiv_run,final,$(RESULTS)/6_final.v)
 
 # Floorplan and scan targets held against the placed design
@@ -255,4 +255,4 @@ SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) -j $(NUM_CORES) --out $(BUILD)/signoff_function
 
-ci: signoff-function place check-floorplan check-bad-floorplan check-flow-faults eqcheck early scan-sim scan-sim-bad x-check x-check-bad vt-share vt-share-bad
+ci: signoff-function place check-floorplan check-bad-floorplan check-flow-faults equiv early scan-sim scan-sim-bad x-check x-check-bad vt-share vt-share-bad
