@@ -89,6 +89,10 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/report_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# ECO
+# Hold is repaired again on the routed design, at the ends under 4 ps on extracted parasitics.
+export ECO_HOLD_MARGIN = 4
+
 # Finishing
 # The kit has no metal density rules, so the rows get filler cells and no metal fill is drawn.
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_prepare.tcl
