@@ -10,7 +10,7 @@ each step are named in ``tools/README.rst``.
 .. image:: layout.png
    :alt: routed layout of l4lb_rewrite, supply mesh hidden
 
-The picture shows the routed design of run r11 without its supply mesh. The
+The picture shows the routed design of run r13 without its supply mesh. The
 VIP group stands in the north of the west leg, the pool macros at the inner
 corner and the DIP banks under the notch. Most horizontal wires over the DIP
 row are on M6, because the banks block M1 to M4.
@@ -26,6 +26,7 @@ Target                  Result
 ``make cts``            clock trees, SRAM clocks, setup and hold repair
 ``make grt``            global route with repair and the congestion report
 ``make route``          detailed route, antenna repair, filler cells
+``make eco``            hold repair on the routed design with extracted parasitics
 ``make finish``         final database, DEF, netlist, parasitics and merged GDS
 ``make views``          hand-off views in ``build/flow/views``
 ``make picture``        picture of the placed design
@@ -74,6 +75,60 @@ specification's regions describe. Two channels were sized from global routing.
   wires between the inner corner and the east leg (APB and scan ports, the
   staged table entry) cross in this channel. With 2 um it overflowed. It has
   a soft placement blockage, because it is meant for wires.
+
+Power grid
+----------
+
+The grid is built by ``flow/pdn.tcl`` in the floorplan step. VDD and VSS
+each have rails on M1 and M2 along the rows and a mesh of straps from M5 up
+to M9.
+
+=====  ==========  ==========  =================  ================================
+Layer  Direction   Width (um)  Pitch (um)         Joined to
+=====  ==========  ==========  =================  ================================
+M1/M2  horizontal  0.018       0.54 (both rails)  each other, and M5 by via stacks
+M5     vertical    0.12        5.4                M6, and the SRAMs' M4 pins
+M6     horizontal  0.288       5.4                M7
+M7     vertical    0.288       10.8               M8
+M8     horizontal  2.0         10                 M9
+M9     vertical    2.0         10                 the bump pads
+=====  ==========  ==========  =================  ================================
+
+The supply enters at the switch's flip-chip bumps. Each rail has its bumps
+on a 50 um grid, VDD at (12.5 + 50i, 12.5 + 50j) um and VSS 25 um further
+in both directions, and the sites that fall in the notch are left out. That
+leaves 21 VDD and 16 VSS bumps. Each pad is about 16 um wide, and the M9
+straps of a rail are centred 5 um either side of its bumps, so two straps of
+each rail run under every pad. ``make power-sources`` writes the feed points
+for ``signoff/l4lb_rewrite.toml``: points 2 um apart along each strap under
+a pad, 16 for each bump. When you change the M9 straps, run it again and
+replace the two ``sources`` lines of the ``[power]`` table with its output.
+
+The specification allows 3% of 0.7 V, which is 21 mV on each rail. At the
+workload's 98 mW at TT each rail carries 140 mA, so a VDD bump delivers
+about 6.7 mA and a VSS bump about 8.8 mA. Sign-off takes 0.4 ohm a square
+for M7 to M9, so a 2 um strap has 0.2 ohm/um. In r12, with one feed point
+for each bump, the worst VDD path lost 12 mV in the first 7 um of M9 from
+its feed point, which is why the feed points now cover the pad. M6 and M8
+both run east to west, so the M7 straps are what joins the lower mesh to the
+upper one. Without them the two met only where an M6 strap happened to lie
+under an M8 strap, on one row in 38 um.
+
+============  ================  ================
+Static drop   r12               r13
+============  ================  ================
+VDD           6.29% (44.1 mV)   1.06% (7.4 mV)
+VSS           6.08% (42.5 mV)   1.47% (10.3 mV)
+============  ================  ================
+
+In r13 a third of the worst drop on each rail lies in the M1 and M2 rails,
+and the rest is spread over the mesh and its vias. The worst VSS point lies
+at the west edge, 29 um from the nearest VSS bump. The record of run r13
+splits the drop by layer, before and after.
+
+The M7 straps take 4% of the M7 tracks. The long via arrays that joined M6
+to M8 in r12 blocked M7 across the die on 13 rows and broke the M7 width
+and V6 spacing rules, so the new grid is no harder to route.
 
 Clock trees
 -----------
@@ -144,13 +199,42 @@ only the supply mesh. Input ports that meet gates directly get a buffer before
 global routing, because repair sometimes rebuilds logic up to a port. Global
 routing is judged by its congestion report (``congestion.rpt``) and the
 picture of the routed design, and detailed routing must end with no violation.
-Global routing holds back a quarter of each layer for detailed routing. In r11
-no gcell edge is short of real tracks, and 13 edges use one track of that
-reserve, in the member select logic and at the pin edges beside the pools, and
-at the lower west corner of DIP bank 0. Antennas are checked and repaired
-after global and detailed routing, though the kit has no antenna rules. The
-rows are filled with filler cells. The kit has no metal density rules, so no
-metal fill is drawn.
+Global routing holds back a quarter of each layer for detailed routing. In r13
+no gcell edge is short of real tracks, and 2 edges use one track of that
+reserve, both in the member select logic beside the pools (x 85 to 88 um,
+y 170 um). Antennas are checked and repaired after global and detailed
+routing, though the kit has no antenna rules. The rows are filled with filler
+cells. The kit has no metal density rules, so no metal fill is drawn.
+
+Hold ECO
+--------
+
+``make eco`` repairs hold once more on the routed database, before the final
+report and the GDS. The flow's own hold margin of 10 ps rests on its
+estimated parasitics, and in r12 one SRAM data input still missed hold at FF
+by 0.4 ps at sign-off. The ECO times the routed design on parasitics
+extracted as sign-off extracts them (``flow/extract.tcl``, with sign-off's
+via resistances), because the layout tool's own extraction read that path
+1.5 ps more optimistic.
+
+The stage runs in these steps:
+
+1. The routed database is written as DEF and extracted.
+2. ``flow/eco.tcl`` repairs hold at the fast corner on the ends under
+   ``ECO_HOLD_MARGIN`` (4 ps), keeping the setup margin of 20 ps at the slow
+   corner. No placed cell moves: every unchanged cell is locked while the
+   new and resized cells are legalized. The nets of those cells are
+   rerouted incrementally, and the rows are filled again.
+3. The result is extracted again, and ``flow/eco_check.tcl`` stops the flow
+   if hold at the fast corner or setup at the slow corner is negative.
+
+Its reports are ``5_4_eco_before_hold.rpt``, ``5_4_eco_hold.rpt``,
+``5_4_eco_setup.rpt`` and ``5_4_eco_slack.rpt``. On r12's routed database
+the ECO added 4 buffers and took the worst hold at the fast corner from
+-0.4 to +5.5 ps. In r13 the routed design already met the margin (+4.4 ps),
+so the ECO changed nothing, and sign-off read +4.3 ps at FF in both modes.
+The kit has no metal fill, so the ECO's database goes on to the final report
+in place of the fill step's.
 
 Hand-off views
 --------------
