@@ -201,11 +201,14 @@ doc-picture: $(RESULTS)/6_final.gds
 
 # Sign-off: every stage from an empty build folder, the sign-off command, then the project's own checks
 SIGNOFF_SCRIPTS ?= check-floorplan scan-sim x-check vt-share
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) finish
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) views || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) SCAN_NETLIST=$(RESULTS)/6_final.v VT_DEF=$(RESULTS)/6_final.def || status=1; \
 	exit $$status
 
