@@ -6,7 +6,9 @@ stage reached: with ideal clocks and placement parasitics up to placement, and
 from global route parasitics once routed. Hold is the worst hold slack at the
 fast corner after repair, overflow the gcell edges short of tracks at global
 route, and DRC the violations left by detailed routing. Area is standard cells
-(taps included, filler cells aside) plus the 12,944 um2 of SRAM macros.
+(taps included, filler cells aside) plus the 12,944 um2 of SRAM macros. From
+r13 on, hold is read after the hold ECO, on parasitics extracted as sign-off
+extracts them.
 
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 Run   RTL                             Stage reached        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)      Record
@@ -23,6 +25,7 @@ r09   crossing channel, shift hold    GDS                  +50.5     0         +
 r10   pool version 0 mirrored         GDS                  +39.6     0         +10.0   9         0      22,052          ``r10_pool_pins.rst``
 r11   SRAM clock edges sharpened      GDS                  +39.2     0         +10.0   13        0      22,059          ``r11_sram_clock_edges.rst``
 r12
+r13   M7 straps, feeds under pads     GDS and hold ECO     +44.7     0         +4.4    2         0      21,962          ``r13_supply_grid.rst``
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 
 The synthesis slack of r02 is by ideal clocks and wire loads by fan-out, before
