@@ -26,6 +26,7 @@ r10   pool version 0 mirrored         GDS                  +39.6     0         +
 r11   SRAM clock edges sharpened      GDS                  +39.2     0         +10.0   13        0      22,059          ``r11_sram_clock_edges.rst``
 r12   RTL at 48b4507, from clean      whole sign-off       +76.3     0         -0.4    not read  5,181  21,760 no taps  ``r12_first_signoff.rst``
 r13   M7 straps, feeds under pads     GDS and hold ECO     +44.7     0         +4.4    2         0      21,962          ``r13_supply_grid.rst``
+r14   RTL at 48b4507, from clean      whole sign-off       +58.3     0         +4.3    2         0      21,962          ``r14_signoff.rst``
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 
 The synthesis slack of r02 is by ideal clocks and wire loads by fan-out, before
