@@ -252,7 +252,7 @@ clean:
 FORCE:
 
 # Continuous integration: bench by the sign-off command, flow through placement, its checks
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci signoff-function
 signoff-function:
