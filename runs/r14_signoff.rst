@@ -31,3 +31,12 @@ Wire length                     410 mm               407 mm
 
 Setup at SS lost 18 ps against r12, because the M7 straps take 4% of M7's tracks. The margin
 left for the kit update is therefore 58 ps at SS before its 12% rise in M1 to M4 capacitance.
+
+Verdict run
+-----------
+
+With the record written and the stale row removed, ``signoff run signoff/l4lb_rewrite.toml`` ran
+again, whole, on r14's layout at commit b7498ec. Its figures matched the record::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS l4lb_rewrite: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
