@@ -78,3 +78,8 @@ min = 1000
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 13
+
+# outline fixed at RTL freeze: the L's 245 by 245 um bounding box, at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 60025
