@@ -17,6 +17,10 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Transition limits, derived in the layout guide
+set_max_transition 150 [current_design]
+set_max_transition -clock_path 80 [all_clocks]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

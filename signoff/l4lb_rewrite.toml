@@ -1,6 +1,10 @@
 include = "signoff/l4lb_rewrite.limits.toml"
 design = "design.json"
 
+# Transition limit of the SDC, held by the sign-off timing checks
+[timing]
+max_slew_ns = 0.150
+
 [files]
 synth = "build/flow/synth/l4lb_rewrite.v"
 def = "build/flow/orfs/results/asap7/l4lb_rewrite/base/6_final.def"
