@@ -81,6 +81,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Setup keeps 20 ps in hand for the later kit update. Hold keeps 10 ps at both corners for extraction.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20
+# Slew is repaired 10% inside the SDC limits at placement, because routed wires come out longer than the estimate.
+export SLEW_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # Routing

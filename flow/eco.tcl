@@ -20,6 +20,12 @@ global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
+# Repair slew and capacitance on the extracted parasitics, where routing made an edge slower than placement
+# foresaw
+puts "eco: slew violations before: [sta::max_slew_violation_count]"
+repair_design -slew_margin 0 -cap_margin 0 -verbose
+puts "eco: slew violations after: [sta::max_slew_violation_count]"
+
 # Repair hold at the fast corner without giving up the setup margin at the slow one.
 # Only ends under the margin get cells, and no placed cell moves.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \

@@ -15,3 +15,7 @@ set hold [worst_slack -min -scene fast]
 set setup [worst_slack -max -scene slow]
 if {$hold < 0 || $setup < 0} { error [format "eco_check: hold %.1f ps at fast, setup %.1f ps at slow" $hold $setup] }
 puts [format "eco_check: hold WNS %.1f ps at fast, setup WNS %.1f ps at slow" $hold $setup]
+
+# Report the transitions over the SDC limits on the extracted parasitics
+report_check_types -max_slew -max_capacitance -violators -format end > $::env(REPORTS_DIR)/5_4_eco_slew.rpt
+puts "eco_check: [sta::max_slew_violation_count] pins over the transition limit"
