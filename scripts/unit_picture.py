@@ -340,7 +340,7 @@ macro_shapes.insert(swatch.moved(column, y))
 label("SRAM macro", text_size, column + round(7 * scale / dbu), y, background=legend_background)
 y -= line
 notch_shapes.insert(swatch.moved(column, y))
-label("notch (kept free)", text_size, column + round(7 * scale / dbu), y, background=legend_background)
+label("free notch", text_size, column + round(7 * scale / dbu), y, background=legend_background)
 y -= round(1.5 * line)
 bar = round(20 / dbu)
 label_shapes.insert(db.Box(column, y - 150, column + bar, y + 150))
