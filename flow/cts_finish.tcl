@@ -62,7 +62,10 @@ proc feed_copy {net} {
         return $net
     }
     set inst [$driver getInst]
-    set copy [odb::dbInst_create $block [$inst getMaster] sram_clock_driver_[dict size $copies]]
+    # Drive the SRAM trunk with a strong buffer of the tree's Vt, since it carries up to eight repeated wires.
+    set master [$inst getMaster]
+    if {[regsub {^BUFx[0-9]+f?_} [$master getName] BUFx12f_ strong]} { set master [[ord::get_db] findMaster $strong] }
+    set copy [odb::dbInst_create $block $master sram_clock_driver_[dict size $copies]]
     set output [odb::dbNet_create $block sram_clock_trunk_[dict size $copies]]
     $output setSigType CLOCK
     foreach iterm [$inst getITerms] {
@@ -115,10 +118,11 @@ foreach entry $::sram_clock_pins {
     incr index
 }
 
-# Repeat each wire from a copied driver to an SRAM buffer every 50 um or less, along an L from the driver.
-# Unbuffered, wires of up to 160 um gave the buffers' inputs edges of 140 ps at the typical corner. The
-# tree's own nets are left alone, so its balance holds.
-set step 50.0
+# Repeat each wire from a copied driver to an SRAM buffer every 40 um or less, along an L from the driver.
+# Unbuffered, wires of up to 160 um gave the buffers' inputs edges of 140 ps at the typical corner, and
+# a 50 um step still left 88 ps at the slow corner against the 80 ps clock limit. The tree's own nets are
+# left alone, so its balance holds.
+set step 40.0
 foreach buffer $sram_buffers {
     set input [$buffer findITerm A]
     set driver ""

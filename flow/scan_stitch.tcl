@@ -198,7 +198,6 @@ foreach chain $chains {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
-    $buffer setDoNotTouch 1
     incr index
 }
 
