@@ -599,7 +599,10 @@ module l4lb_tb;
     ticket = apb_posted;
     apb_posted++;
     apb_requests.push_back({write, addr, wdata});
-    wait (apb_done > ticket);
+
+    // Wait on the counter alone. Verilator copies this task into every caller, and a wait on an
+    // expression with the local ticket would add a trigger per copy, evaluated at every time step.
+    while (apb_done <= ticket) @(apb_done);
     rdata = apb_answer_data[ticket % 64];
     err = apb_answer_err[ticket % 64];
   endtask
@@ -732,7 +735,7 @@ module l4lb_tb;
     ticket = write_posted;
     write_posted++;
     write_requests.push_back(w);
-    wait (write_finished > ticket);
+    while (write_finished <= ticket) @(write_finished);
   endtask
 
   // Table write helpers
@@ -1807,7 +1810,7 @@ module l4lb_tb;
       end
       begin
         bit busy;
-        wait (go_count > gos);
+        while (go_count <= gos) @(go_count);
         wait_cycles(26);
         fork
           core_reset_pulse(150);
@@ -1860,7 +1863,7 @@ module l4lb_tb;
             writes_done++;
           end
           begin
-            wait (go_count > gos);
+            while (go_count <= gos) @(go_count);
             wait_cycles(delay);
             core_reset_pulse(3);
             // heads still offered refill the pipeline, and the write needs it to run
