@@ -279,3 +279,140 @@ scan check on the placed design (``check-floorplan``), the shift simulation
 through every chain on the final netlist (``scan-sim``), the four-state
 simulation after reset (``x-check``) and the SLVT share of the final DEF
 (``vt-share``). The block is flat, so no timing across a hierarchy is needed.
+
+Kit update
+----------
+
+The kit update takes every inverter and buffer weaker than x2 out of LVT,
+RVT and SLVT, and the scan flops out of SLVT. It also raises the capacitance
+per unit length of M1 to M4 by 12%. The installed platform is never edited.
+``make kit`` runs ``scripts/kit_update.py``, which derives the updated views
+from the installed ones and writes them into ``build/kit``. They are never
+committed.
+
+===============================================  ===============================================
+File in ``build/kit``                            Change against the installed file
+===============================================  ===============================================
+``lib/asap7sc7p5t_*.lib`` (45 files)             banned cell groups removed, uncompressed
+``lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef``   banned macros removed
+``lef/asap7_tech_1x_201209.lef``                 none, the file carries no wire capacitance
+``setRC.tcl``                                    ``-capacitance`` of M1 to M4 times 1.12
+``rcx_patterns.rules``                           wire capacitance of M1 to M4 times 1.12
+``banned.txt``                                   the banned cells, one a line
+===============================================  ===============================================
+
+The Liberty files are the INVBUF, AO, OA, SIMPLE and SEQ libraries of LVT,
+RVT and SLVT at SS, TT and FF, under the dates that the platform's
+``config.mk`` uses (SIMPLE at 211120 in every corner, not the 250407 file
+of RVT at FF). Outside the removed groups every byte is that of the installed
+file. The kit is built
+again when the content of the script or of any installed input changes,
+because ``make`` keeps their checksums in ``build/kit/inputs.sha``. The
+script stops with an error if an input is missing, if a Vt has no inverter or
+buffer to ban, if the SLVT library has no scan flop, if the corners disagree
+on the list, or if a line that it edits is not found.
+
+Banned cells
+~~~~~~~~~~~~
+
+The list is read from the Liberty, not typed in. A cell is an inverter or a
+buffer when it has one input and one output and the output's ``function`` is
+the input or its complement, which also takes in the HB hold buffers and the
+CKINVDC clock inverters. Its drive is read from the name (``xp33`` is 0.33,
+``x5p33`` is 5.33), and it is banned below 2. A scan flop is an SLVT cell
+with a flip-flop group and a ``test_cell`` group or an SE or SI pin. The SLVT
+clock gates (ICG) have an SE pin but no flip-flop, so they stay.
+
+=========================================  ==========  ==========  ===========
+Cell                                       LVT (_L)    RVT (_R)    SLVT (_SL)
+=========================================  ==========  ==========  ===========
+INVx1, INVxp33, INVxp67                    banned      banned      banned
+HB1xp67, HB2xp67, HB3xp67, HB4xp67         banned      banned      banned
+SDFHx1 to SDFHx4, SDFLx1 to SDFLx4         kept        kept        banned
+=========================================  ==========  ==========  ===========
+
+The full names end in ``_ASAP7_75t_L``, ``_R`` or ``_SL``, 29 cells in all.
+The ``DONT_USE`` list of the Makefile already bars ``*xp*``, ``*x1p*``,
+``SDF*`` and ``ICG*`` from synthesis and repair, so the xp33 and xp67 cells
+were never used. The scan swap (``flow/scan_swap.tcl``) places SDFHx1 to
+SDFHx3 of LVT only, so the SLVT scan flops cost nothing either. What the
+design loses is INVx1 in every Vt. The routed design (``6_final.def``,
+56,682 cells without taps and fillers) holds these banned cells:
+
+========================  ==========
+Master                    Instances
+========================  ==========
+``INVx1_ASAP7_75t_L``     204
+``INVx1_ASAP7_75t_R``     12,442
+``INVx1_ASAP7_75t_SL``    66
+Total                     12,712
+========================  ==========
+
+The smallest inverter left is INVx2, which is one site (0.054 um) wider than
+INVx1, so each swap needs a free site beside the cell or a small move.
+
+Wire capacitance
+~~~~~~~~~~~~~~~~
+
+The layer values of ``setRC.tcl``, which the parasitic estimates use once the
+wires have layers after global routing, change as follows (fF/um):
+
+=====  ============  ==============
+Layer  Installed     Updated
+=====  ============  ==============
+M1     1e-10         1.12e-10
+M2     1.84542E-01   2.0668704E-01
+M3     1.53955E-01   1.724296E-01
+M4     1.89434E-01   2.1216608E-01
+=====  ============  ==============
+
+The platform sets M1 to a tiny positive value in place of a negative fit, so
+M1 stays negligible in the estimates. The two ``set_wire_rc`` lines, which
+give one resistance and capacitance for all signal wires and one for all
+clock wires, are left as installed. They are fitted over whole designs and
+carry no layer mix, so no exact factor follows from the update, and 1.12
+would overstate them because M5 to M7 are unchanged. They serve only the
+estimates before global routing, while the ECO starts from the routed
+database. Clock wires are estimated on M5 in any case
+(``flow/cts_prepare.tcl``).
+
+In ``rcx_patterns.rules`` each row of an OVER, UNDER, DIAGUNDER or OVERUNDER
+table holds four numbers: the spacing to the neighbour (um), then the
+coupling capacitance, the capacitance to the layers above and below and the
+resistance, each per unit length. The script multiplies the second and third number of every
+row in the tables of Metal 1 to 4, which are M1 to M4 by the order of the
+routing layers in the technology LEF. The RESOVER tables hold three distances
+and a resistance and are not touched. The tables of Metal 5 and above stay
+as installed, also those of M5 over M4, because they give the capacitance of
+M5 wires. The column order is that of the OpenRCX rule reader
+(``extDistRC::readRC`` in OpenROAD's ``src/rcx/src/extRCmodel.cpp``, with
+``readRC_res2`` for RESOVER rows), and the file bears it out: the first
+number rises through the spacings, the fourth is constant within a table as a
+resistance per length must be, and the second falls to 0 at wide spacings
+while the third grows.
+
+=================================  ==============================================
+File                               Numbers scaled
+=================================  ==============================================
+``setRC.tcl``                      4
+``rcx_patterns.rules``             2,096 in 110 tables (1,446 non-zero, 650 zero)
+``asap7_tech_1x_201209.lef``       0
+=================================  ==============================================
+
+Checking the kit
+~~~~~~~~~~~~~~~~
+
+``make check-kit`` runs ``scripts/check_kit.py`` on ``build/kit``. It derives
+the banned list again from the installed SS Liberty by its own reading and
+compares it with ``banned.txt``. It then requires of every derived file that
+the banned cells and macros are absent, that every other cell and macro is
+textually identical to the installed one and in the same order, and that the
+rest of the file is byte for byte the installed text. Every M1 to M4
+capacitance must be 1.12 times the installed value to a relative 1e-9, and
+every other number must be as installed. The check exits with 1 on any
+difference and with 2 when an input is missing.
+
+``make check-kit-bad`` copies the installed views unchanged into
+``build/kit_bad`` (``kit_update.py --copy-only``) and passes only when the
+check fails on them, which it does with 1,581 findings. Building the kit
+takes about 25 s, the check about 10 s.
