@@ -132,6 +132,8 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish.sha
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 include flow/views.mk
+include flow/kit.mk
+include flow/kit_eco.mk
 
 # Equivalence of the synthesized, placed and final netlists with the RTL
 equiv: equiv-synth equiv-place
