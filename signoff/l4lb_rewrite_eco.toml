@@ -1,0 +1,37 @@
+include = ["signoff/l4lb_rewrite.limits.toml", "signoff/l4lb_rewrite.common.toml"]
+name = "l4lb_rewrite_eco"
+
+[files]
+synth = "build/flow/synth/l4lb_rewrite.v"
+def = "build/eco/l4lb_rewrite.def"
+gds = "build/eco/l4lb_rewrite.gds"
+
+# The updated kit: cell LEFs and Liberty without the banned cells, M1 to M4 capacitance 12% higher
+[platform]
+lef = ["build/kit/lef/asap7_tech_1x_201209.lef", "build/kit/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/kit/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+[[corner]]
+name = "SS"
+lib = ["build/kit/lib/*_SS_nldm_*.lib"]
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+lib = ["build/kit/lib/*_TT_nldm_*.lib"]
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+lib = ["build/kit/lib/*_FF_nldm_*.lib"]
+rcx = "build/kit/rcx_patterns.rules"
+
+# The ECO changes cells and wires only
+[frozen]
+start = "build/flow/orfs/results/asap7/l4lb_rewrite/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
+reason = "the kit update is applied to the frozen database by swapping, sizing and buffering, with the ports, pins, outline, logic and clock tree unchanged"
+
+# At least 95% of the frozen database's placed instances unmoved
+[[goal]]
+figure = "cells_moved"
+max = 3300
