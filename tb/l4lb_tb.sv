@@ -222,6 +222,11 @@ module l4lb_tb;
   longint  ready_low_edges = 0;
   bit      checks_on = 1'b0;
 
+  // Last head taken, for the vectors run
+  bit          vec_seen_valid = 1'b0;
+  bit [1023:0] vec_seen_data;
+  bit [63:0]   vec_seen_desc;
+
   // Reset windows
   longint  crst_k = -100;
   longint  crst_r = -100;
@@ -406,6 +411,11 @@ module l4lb_tb;
 
       // egress transfer
       if (out_valid === 1'b1) begin
+        if (ready) begin
+          vec_seen_valid = 1'b1;
+          vec_seen_data = out_data;
+          vec_seen_desc = out_desc;
+        end
         if (exp_q.size() == 0) begin
           fail($sformatf("out_valid with no head outstanding (seq %0d)",
                          {obyte(out_data, 6), obyte(out_data, 7), obyte(out_data, 8), obyte(out_data, 9)}));
@@ -1078,19 +1088,6 @@ module l4lb_tb;
   localparam int VECTOR_BITS = 2592;
   localparam int VECTOR_MAX = 2048;
   bit [VECTOR_BITS-1:0] vectors [VECTOR_MAX];
-
-  bit          vec_seen_valid = 1'b0;
-  bit [1023:0] vec_seen_data;
-  bit [63:0]   vec_seen_desc;
-
-  always @(negedge clk) begin
-    #(0.01);
-    if (out_valid === 1'b1 && out_ready) begin
-      vec_seen_valid = 1'b1;
-      vec_seen_data = out_data;
-      vec_seen_desc = out_desc;
-    end
-  end
 
   task automatic run_vectors();
     int fd;
