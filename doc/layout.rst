@@ -191,6 +191,43 @@ neighbours on a chain share a branch of the tree. Hold repair then adds about
 gates, and none at the SRAM inputs. Runs r07 to r11 give the counts by
 destination.
 
+Transition limits
+-----------------
+
+Both modes' SDC limit transitions to 150 ps on data and 80 ps on clocks, and
+the sign-off configuration holds the design to the data limit
+(``timing.max_slew_ns``). Without them only the libraries' 320 ps applied, a
+third of the 909 ps period.
+
+The data limit follows from the period and the cells' tables at SS:
+
+* The tables are characterized at input transitions of 5 to 320 ps, with the
+  last step from 160 to 320 ps. Below 160 ps every delay is interpolated
+  between points at most a factor of two apart.
+* A slow edge costs the gate it drives. An INVx2 with a 5.76 fF load takes
+  23 ps after a 20 ps edge and 50 ps after a 160 ps one. At 150 ps the loss
+  is about 25 ps, 3% of the period, which one path can carry once or twice
+  inside the 27 ps of setup uncertainty.
+* 150 ps is a sixth of the period.
+
+The clock limit follows from the registers. Between clock edges of 40 and
+80 ps the clock-to-output time of DFFHQNx1 at SS grows by 6 ps (75.9 to
+81.8 ps at 2.88 fF), a fifth of the 30 ps skew target, and between 80 and
+160 ps by another 8 ps. 80 ps is also about half the data limit.
+
+The layout steps repair transitions 10% inside the limits (``SLEW_MARGIN``)
+at placement, after the clock tree and after global routing, because routed
+wires come out longer than the estimate, and the hold ECO repairs them once
+more on the extracted routed design. On r14's routed design, which was built
+without the limits, 1,613 pins were over 150 ps and 7 clock pins over 80 ps,
+the worst data edge 217 ps at sign-off (an SRAM write-data pin by the
+layout's own parasitics, 259 ps). The first build with the limits left two
+scan-out ports at 206 and 168 ps, because their buffers sat at the chain
+ends, 200 um from the east leg, and were kept from repair, and the SRAM clock
+repeaters at 88 ps. Repair now may buffer the scan-out wires, and the SRAM
+clock trunks get a BUFx12f driver with repeats every 40 um. Run r15 gives the
+figures after.
+
 Routing
 -------
 
@@ -220,7 +257,8 @@ via resistances), because the layout tool's own extraction read that path
 The stage runs in these steps:
 
 1. The routed database is written as DEF and extracted.
-2. ``flow/eco.tcl`` repairs hold at the fast corner on the ends under
+2. ``flow/eco.tcl`` repairs transitions and capacitance on the extracted
+   parasitics, then hold at the fast corner on the ends under
    ``ECO_HOLD_MARGIN`` (4 ps), keeping the setup margin of 20 ps at the slow
    corner. No placed cell moves: every unchanged cell is locked while the
    new and resized cells are legalized. The nets of those cells are
