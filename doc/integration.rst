@@ -1,83 +1,355 @@
 Integration
 ===========
 
-The switch carries eight copies of ``l4lb_rewrite``, one per packet pipeline. Each copy is
-placed as a hard block with the views that ``make views`` writes (see :doc:`layout`): the
-merged GDS, the LEF abstract, a Liberty timing model at SS and at FF, the final netlist with its
-scan chains, SPEF, and the SDC of each mode. The block's own sign-off is flat, so no timing
-across a hierarchy is needed inside it. At the top, the block's Liberty times the paths that
-cross its ports.
+``l4lb_rewrite`` is one flat hard block on ASAP7, and the switch carries eight copies of it,
+one per packet pipeline. Its outline is the 245 by 245 um square with the north-east quadrant
+above and right of (122.5, 122.5) removed. That quadrant belongs to the switch's meter block,
+and this block puts nothing there on any layer. The block is timed at 909 ps on ``clk`` and
+10 ns on ``pclk``, and it is handed over as a set of views: GDS, LEF abstract, Liberty timing
+models, the netlist with scan, SPEF and the SDC of each mode.
 
-Outline and pins
-----------------
+Which database to integrate
+---------------------------
 
-The die is 245 by 245 um with its lower left corner at the origin. The quadrant above and right
-of (122.5, 122.5) belongs to the meter block. This block places nothing there on any layer, and
-its LEF abstract leaves that area free. The abstract blocks every other part of the die on the
-layers the block uses.
+Two databases are handed over, each with a view set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Made by
+     - Kit to integrate it with
+     - Views
+   * - Frozen
+     - the layout flow (``make finish``)
+     - the installed ASAP7 platform
+     - ``build/views/frozen``
+   * - ECO
+     - the kit update ECO on the frozen database (``make kit-eco``)
+     - the updated kit in ``build/kit``
+     - ``build/views/eco``
+
+The ECO database is the frozen one after the kit update. The update bans the inverters and
+buffers below x2 in all three Vt (``INVx1``, ``INVxp33``, ``INVxp67`` and ``HB1xp67`` to
+``HB4xp67``) and the SLVT scan flops (``SDFH*`` and ``SDFL*`` with the ``_SL`` suffix), and it
+raises the capacitance per unit length of M1 to M4 by 12%. The ECO replaces the banned cells
+and repairs timing in place. It keeps the outline, the pins and the supply grid, and leaves at
+least 95% of the instances where they were. Once the ECO database exists, integrate that one.
+
+Kit update
+~~~~~~~~~~
+
+You must integrate the ECO database with the updated kit, and the rest of the switch must use it
+too. ``make kit`` derives it from the installed platform into ``build/kit``:
+
+* ``lib/`` holds the cell Liberty files at SS, TT and FF in all three Vt, uncompressed, without the
+  banned cells.
+* ``lef/`` holds the cell LEFs without the banned cells, and the technology LEF.
+* ``rcx_patterns.rules`` gives M1 to M4 12% more capacitance than the installed rules.
+* ``setRC.tcl`` scales the layer capacitance for estimates in the same way.
+* ``banned.txt`` lists the banned cells.
+
+The SRAM views come from the installed platform in both kits. The ECO database's SPEF is
+extracted with the updated rules and its timing models are written from the updated Liberty, so
+they agree with a top that is extracted and timed the same way, and with no other.
+
+Building and checking the views
+-------------------------------
+
+.. code-block:: sh
+
+   make views-frozen        # build/views/frozen from the layout flow's final database
+   make views-eco           # build/views/eco from build/eco/l4lb_rewrite.* and build/kit
+   make views               # both
+   make check-views         # check both sets against their databases
+
+The views are taken from each database as it stands. A view target does not rebuild the layout,
+so run ``make finish`` or ``make kit-eco`` first. ``make views-eco`` stops with a message while
+the ECO database or the kit is missing. The database and output folder of each set can be
+given on the command line (``VIEW_DB_eco``, ``VIEW_OUT_eco``, and the same for ``frozen``).
+
+Each set holds these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Target
+   * - ``l4lb_rewrite.gds``
+     - merged GDS of the final database
+     - ``views-frozen``, ``views-eco``
+   * - ``l4lb_rewrite.lef``
+     - abstract with the pins, all layers blocked over the L and the notch left free
+     - ``views-frozen``, ``views-eco``
+   * - ``l4lb_rewrite_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model at each corner
+     - ``views-frozen``, ``views-eco``
+   * - ``l4lb_rewrite.v``
+     - final netlist with the scan chains
+     - ``views-frozen``, ``views-eco``
+   * - ``l4lb_rewrite_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics of the routed block
+     - ``views-frozen``, ``views-eco``
+   * - ``l4lb_rewrite_func.sdc``, ``l4lb_rewrite_shift.sdc``
+     - constraints of each mode, with the reference pins resolved on this layout
+     - ``views-frozen``, ``views-eco``
+   * - ``clock_arrival_ss.txt``, ``_tt.txt``, ``_ff.txt``
+     - clock arrival at the registers (below)
+     - ``views-frozen``, ``views-eco``
+   * - ``check/``
+     - flat timing reports of the ports at each corner
+     - ``check-views``
+
+The extraction is the one that sign-off runs, with the installed rules for the frozen database
+and the updated rules for the ECO database. ASAP7 has one set of rules, so the three SPEF files
+of a set are equal. ``work/`` holds the logs, the raw abstract and the constraints the models
+were written from.
+
+Timing models
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Library name
+     - Voltage
+     - Temperature
+   * - SS
+     - ``l4lb_rewrite_ss``
+     - 0.63 V
+     - 100 C
+   * - TT
+     - ``l4lb_rewrite_tt``
+     - 0.70 V
+     - 25 C
+   * - FF
+     - ``l4lb_rewrite_ff``
+     - 0.77 V
+     - 0 C
+
+Each model is written in a session of its own with only that corner's libraries loaded, because
+with several corners loaded the fast model gets the slow clock-to-output, which hides hold misses
+at the top. The models are written from the functional SDC without its ``set_driving_cell``
+lines, since the driving cell of the clock port would otherwise be counted into each arc.
+Note the following when you time the block at the top:
+
+* Setup and hold arcs at the inputs include the block's 5% derates and leave the clock
+  uncertainty to you.
+* Clock-to-output arcs leave out the derates. Give the block's cell the same 5% early and late
+  cell derates as sign-off, and the top then reads the block's outputs as the flat block does.
+* An output pin's capacitance is the wire inside the block up to the pin, up to about 11 fF
+  (``apb_prdata[8]``), and the tables count it in the load.
+* The APB read data (``apb_prdata``, ``apb_pslverr``) depend combinationally on ``apb_paddr``,
+  ``apb_psel`` and ``apb_pwrite``, which the models give as combinational arcs beside the
+  clock-to-output arcs.
+* ``rst_n`` and ``presetn`` get plain setup and hold arcs. Both are asynchronous at the pins, so
+  time them at the top as the block does (below), not by these arcs.
+
+``make check-views`` holds each model against a flat timing run of its database at the same
+corner, with the same SPEF and constraints. The setup and hold arcs of the inputs and the
+clock-to-output arcs must agree with the flat run within the bounds that
+``scripts/check_views.py`` states with their reasons, which allow far less optimism than
+pessimism. The check also
+compares the abstract's pins and outline with the DEF, and the netlist's ports with the RTL, and
+it fails when a logic cell of the database has no timing model. ``make check-views-bad`` shows
+that it fails on a moved pin, a clock-to-output arc 100 ps too slow, an abstract blocked over
+the notch and a netlist port one bit narrow.
+
+Clocks
+------
+
+``clk`` enters on the west edge and ``pclk`` on the east leg. The two are asynchronous, and the
+block synchronizes all signals between them. The table gives the arrival of the rising edge at
+the block's registers, from the clock pin, with the propagated tree, the extracted parasitics and
+5% derates, taken midway between the early and the late arrival. The SRAMs are clocked ahead of
+the registers on purpose and are left out.
+
+.. list-table:: Clock arrival at the registers in ps (frozen database of run r15b, commit ecf8624)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Frozen min
+     - Frozen mean
+     - Frozen max
+     - ECO min
+     - ECO mean
+     - ECO max
+   * - ``clk``
+     - SS
+     - 13,679
+     - 244.2
+     - 251.0
+     - 257.0
+     - after the ECO run
+     - after the ECO run
+     - after the ECO run
+   * - ``clk``
+     - TT
+     - 13,679
+     - 177.3
+     - 184.5
+     - 191.3
+     - after the ECO run
+     - after the ECO run
+     - after the ECO run
+   * - ``clk``
+     - FF
+     - 13,679
+     - 137.5
+     - 146.4
+     - 153.8
+     - after the ECO run
+     - after the ECO run
+     - after the ECO run
+   * - ``pclk``
+     - SS
+     - 279
+     - 167.3
+     - 174.6
+     - 176.5
+     - after the ECO run
+     - after the ECO run
+     - after the ECO run
+   * - ``pclk``
+     - TT
+     - 279
+     - 125.7
+     - 129.2
+     - 130.7
+     - after the ECO run
+     - after the ECO run
+     - after the ECO run
+   * - ``pclk``
+     - FF
+     - 279
+     - 101.5
+     - 102.9
+     - 104.1
+     - after the ECO run
+     - after the ECO run
+     - after the ECO run
+
+The port budgets below count from the mean arrival of their clock. The top's tree must deliver
+``clk`` to the pin so that the parser's and deparser's registers see the same mean arrival as
+this block's, or it must shift the budgets by the difference. The ``clock_arrival_*.txt`` files of
+each view set give the figures of that database.
+
+Port budgets
+------------
+
+Every budget below is the part of the clock period that lies outside the block, for the minimum
+and the maximum delay, against the mean register arrival of the clock named. Inputs are driven
+by a cell no weaker than ``BUFx4_ASAP7_75t_L``, outputs see a load of 4 fF, and transitions
+must stay within 150 ps on data and 80 ps on clocks.
+
+.. list-table:: Functional mode (``constraints/func.sdc``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (min, max)
+     - Output delay (min, max)
+   * - ``in_valid``, ``in_head``, ``in_desc``, ``in_ready``
+     - ``clk``
+     - 0, 320 ps
+     - 0, 320 ps
+   * - ``out_ready``, ``out_valid``, ``out_data``, ``out_desc``
+     - ``clk``
+     - 0, 450 ps
+     - 0, 450 ps
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``,
+       ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``pclk``
+     - 0, 4 ns
+     - 0, 4 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 0, 180 ps
+     - 0, 180 ps
+   * - ``rst_n``
+     - ``clk``
+     - at most one period to the first stage, no hold
+     -
+   * - ``presetn``
+     - ``pclk``
+     - at most one period to the first stage, no hold
+     -
+
+In functional mode ``scan_en`` and ``test_mode`` must be held at 0. The scan ports are timed in
+this mode too, with a fifth of the period outside, because they carry no functional data. In
+shift mode (``constraints/shift.sdc``) both clocks come from the tester at 10 ns in phase, and
+all inputs and outputs have 0 to 2 ns outside against ``clk``.
+
+Pins
+----
+
+Every pin is on the die edge. The pins on the west and east edges are on M4, those on the south
+edge on M5, and ``VDD`` and ``VSS`` are the M9 straps.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
+     - Place along the edge
    * - West
-     - ``in_valid``, ``in_ready``, ``in_head``, ``in_desc``, with ``clk`` and ``rst_n`` near the middle
+     - ``clk``, ``rst_n``
+     - within 4 um of the middle (y = 118.5 to 126.5 um)
+   * - West
+     - ``in_valid``, ``in_ready``, ``in_head``, ``in_desc``
+     - anywhere
    * - South
      - ``out_valid``, ``out_ready``, ``out_data``, ``out_desc``
+     - anywhere
    * - East, below the notch
-     - ``apb_*``, ``scan_*``, ``test_mode``, with ``pclk`` and ``presetn`` near the middle of the leg
+     - ``pclk``, ``presetn``
+     - within 4 um of the middle of the leg (y = 57.25 to 65.25 um)
+   * - East, below the notch
+     - ``apb_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - y = 2 to 120.5 um
 
-The parser must abut the west edge and the deparser sits across the pipeline, so the port
-budgets below assume short wires on the west edge and longer ones on the south edge.
-
-Clocks and timing
------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Clock
-     - Budget outside the block
-   * - ``in_*``
-     - ``clk``
-     - 320 ps input and output delay
-   * - ``out_*``
-     - ``clk``
-     - 450 ps input and output delay
-   * - ``apb_*``
-     - ``pclk``
-     - 4 ns input and output delay
-   * - ``scan_*`` in functional mode
-     - ``clk``
-     - 180 ps input and output delay
-
-Budgets count from the mean arrival of the clock at the block's registers. In the whole sign-off
-run r12 that arrival was 258 ps for ``clk`` and 182 ps for ``pclk`` at SS (184 ps and 133 ps at
-TT, 143 ps and 104 ps at FF). The top's clock tree must deliver ``clk`` to the pin so that the
-parser's and deparser's registers see the same mean arrival. ``pclk`` is asynchronous to ``clk``,
-and the block synchronizes every signal between them.
-
-Each port expects a driver no weaker than BUFx4 and a load of at most 4 fF, as in the
-specification. ``rst_n`` and ``presetn`` are asynchronous at the pins. Each must stay low for at
-least two periods of its clock.
+The parser abuts the west edge and the deparser sits across the pipeline, so the budgets assume
+short wires on the west edge and longer ones on the south edge. ``flow/pins.tcl`` places the
+pins, and the abstract gives each one's exact shape.
 
 Supply
 ------
 
-``VDD`` and ``VSS`` are reached on the block's M9 straps. The block's drop analysis feeds each
-rail at the switch's flip-chip bumps, on a 50 um pitch per rail with ``VSS`` offset by half a
-pitch, as ``scripts/power_sources.py`` places them. The top must put its bumps at those places
-or feed the M9 straps at least as densely. The specification's 3% limit on static drop is the
-block's whole share: the top's own drop from the bumps down to the M9 straps adds to it, so the
-switch's budget must leave room for both.
+``VDD`` and ``VSS`` are reached only on the block's M9 straps, 2 um wide and 10 um apart. The
+block's drop analysis feeds each rail at the switch's flip-chip bumps, on a 50 um grid per rail,
+with ``VDD`` at (12.5 + 50i, 12.5 + 50j) um and ``VSS`` 25 um further in both directions. The
+sites in the notch are left out, which leaves 21 ``VDD`` and 16 ``VSS`` bumps. Each bump's pad is
+about 16 um wide and is fed over the two straps of its rail that run under it. The feed points
+are the ``sources`` of the ``[power]`` table in the sign-off configuration, which
+``make power-sources`` writes. You must place the bumps there, or feed the M9 straps at least as
+densely. The specification's 3% limit on static drop is the block's whole share. The top's drop
+from the bumps down to the M9 straps adds to it, so the switch's budget must leave room for both.
+The worst rail of run r14 dropped 1.47%.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB registers. Both are active low and
+asynchronous at the pins. Each is synchronized into its own clock domain by two flip-flops, for
+assertion and release, and every register then resets synchronously. Each must stay low for at
+least two periods of its clock. A reset of one domain alone leaves the other working, as
+``doc/interface.rst`` describes with the cycles at which the ports stop and start again. Time the
+reset nets at the top as the port budgets above give them, with no hold check.
+
+When ``test_mode`` is 1 the synchronizers are bypassed and the pins drive the internal resets
+directly, so that the tester controls them.
 
 Test
 ----
 
-The 24 scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains hold 581 or 582 flops,
-and one lockup latch sits where a chain passes from ``pclk`` flops to ``clk`` flops. In shift
-mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. ``test_mode`` also takes
-both resets from their pins, so the tester controls them directly. In functional mode both must
-be held at 0.
+The 24 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 581 or 582 flops each.
+``scan_en`` high shifts and opens every clock gate. ``test_mode`` high bypasses the reset
+synchronizers. In shift mode both must be 1 and both clocks run at 10 ns from the tester. Chain 0
+starts on ``pclk`` flops and passes to ``clk`` flops through one lockup latch, so ``scan_in[0]``
+is taken by a ``pclk`` register and the timing models give its setup and hold against ``pclk``.
+Every other chain is clocked by ``clk`` alone. Hook the chains to the switch's test controller
+with ``scan_en`` and ``test_mode`` held at 0 in functional mode.
