@@ -148,8 +148,9 @@ equiv-final: $(RESULTS)/6_final.gds
 	$(call equiv_run,final,$(RESULTS)/6_final.v)
 
 # Floorplan and scan targets held against the placed design
+FLOORPLAN_DEF ?= $(RESULTS)/3_place.def
 check-floorplan: $(RESULTS)/3_place.odb
-	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config $(FLOW_CONFIG)
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config $(FLOW_CONFIG) $(FLOORPLAN_FLAGS)
 
 check-bad-floorplan:
 	python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --config $(FLOW_CONFIG) --expect-fail
@@ -174,17 +175,24 @@ doc-picture: $(RESULTS)/6_final.gds
 	    openroad -no_init -exit scripts/routed_picture.tcl > $(BUILD)/doc_picture.log 2>&1 || (tail -5 $(BUILD)/doc_picture.log; exit 1)
 	@tail -1 $(BUILD)/doc_picture.log
 
-# Sign-off: every stage from an empty build folder, the sign-off command, then the project's own checks
+# Sign-off: the frozen database and the kit update ECO on it, each from an empty build folder, both sign-off
+# runs, then the project's own checks on both databases
 SIGNOFF_SCRIPTS ?= check-floorplan scan-sim x-check vt-share
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_DIR)
 	$(MAKE) finish
+	$(MAKE) kit-eco
 	status=0; \
 	$(MAKE) views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
-	$(MAKE) -k $(SIGNOFF_SCRIPTS) SCAN_NETLIST=$(RESULTS)/6_final.v VT_DEF=$(RESULTS)/6_final.def || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_eco || status=1; \
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) SCAN_NETLIST=$(RESULTS)/6_final.v VT_DEF=$(RESULTS)/6_final.def \
+	    FLOORPLAN_DEF=$(RESULTS)/6_final.def FLOORPLAN_FLAGS=--routed X_NETLIST=$(RESULTS)/6_final.v CHECK_DIR=build/own/frozen || status=1; \
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) SCAN_NETLIST=$(ECO_DIR)/$(TOP).v VT_DEF=$(ECO_DIR)/$(TOP).def \
+	    FLOORPLAN_DEF=$(ECO_DIR)/$(TOP).def FLOORPLAN_FLAGS=--routed X_NETLIST=$(ECO_DIR)/$(TOP).v CHECK_DIR=build/own/eco || status=1; \
 	exit $$status
 
 # Constraints and taps by the sign-off command, before routing
@@ -193,7 +201,8 @@ early: $(RESULTS)/3_place.odb
 
 # Scan shift, unknown outputs after reset, Vt share and size, each with its failing case.
 # Give SCAN_NETLIST and VT_DEF the final netlist and DEF once the design is routed.
-CHECK_DIR := build/own
+CHECK_DIR ?= build/own
+X_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 SCAN_CHAINS := $(shell sed -n 's/^export SCAN_CHAINS = //p' $(FLOW_CONFIG))
 SCAN_NETLIST ?= $(RESULTS)/3_place.v
 VT_DEF ?= $(RESULTS)/3_place.def
@@ -209,7 +218,7 @@ scan-sim-bad: $(RESULTS)/3_place.odb
 
 x-check: $(SYNTH_DIR)/$(TOP).v
 	python3 scripts/x_check.py --out $(CHECK_DIR)/x_rtl
-	python3 scripts/x_check.py --netlist $(SYNTH_DIR)/$(TOP).v --out $(CHECK_DIR)/x_synth
+	python3 scripts/x_check.py --netlist $(X_NETLIST) --out $(CHECK_DIR)/x_netlist
 
 x-check-bad: $(SYNTH_DIR)/$(TOP).v
 	python3 scripts/plant_fault.py --netlist $(SYNTH_DIR)/$(TOP).v --case tests/cases/unknown_ready.json --out $(CHECK_DIR)/x_bad/$(TOP).v
