@@ -25,9 +25,9 @@ set setup_tns [total_negative_slack -max]
 set hold_tns [total_negative_slack -min]
 set over [sta::max_slew_violation_count]
 
-# The worst transition against the libraries' common limit is the largest one
-set_max_transition 10000 [current_design]
-set_max_transition -clock_path 10000 [all_clocks]
+# Find the largest transition: with a 1 ps limit on every pin, the worst slack is the largest edge
+set_max_transition 1 [current_design]
+set_max_transition -clock_path 1 [all_clocks]
 report_check_types -max_slew -format end > ${out}_slew.rpt
 set worst_pin ""
 set worst_slew 0.0
