@@ -186,7 +186,7 @@ signoff:
 	$(MAKE) finish
 	$(MAKE) kit-eco
 	status=0; \
-	$(MAKE) views || status=1; \
+	$(MAKE) views check-views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_eco || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) SCAN_NETLIST=$(RESULTS)/6_final.v VT_DEF=$(RESULTS)/6_final.def \
