@@ -114,6 +114,124 @@ Runs
      - Room for a run that later mutants may need.
      -
 
+Run time
+--------
+
+The sign-off command builds the bench in Verilator, and its mutant check repeats the runs for
+every mutant. It stops each of those runs at a CPU limit that scales with the run's time on the
+design without mutants (10 s plus five times that time, in its run scripts). CI runs the check on
+eight cores beside other jobs, so keep every run well inside that limit on a loaded machine.
+
+The table gives each run's length and its CPU time in seconds, in the bench as the sign-off
+command builds it, before and after the changes described below. The machine was shared with
+other jobs (load average about 9 on 15 cores). Alone is the median of three runs made one after
+another, and loaded is the median of four runs made in four lanes at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles
+     - Alone, before
+     - Alone, after
+     - Loaded, before
+     - Loaded, after
+   * - ``workload``
+     - 16,243
+     - 1.10
+     - 0.41
+     - 1.05
+     - 0.35
+   * - ``backpressure``
+     - 12,115
+     - 0.65
+     - 0.23
+     - 0.92
+     - 0.24
+   * - ``flip``
+     - 11,322
+     - 0.71
+     - 0.21
+     - 0.69
+     - 0.22
+   * - ``vectors``
+     - 187,836
+     - 8.79
+     - 1.16
+     - 9.02
+     - 1.06
+   * - ``checksum``
+     - 2,833
+     - 0.15
+     - 0.02
+     - 0.11
+     - 0.01
+   * - ``members``
+     - 8,888
+     - 0.55
+     - 0.21
+     - 0.52
+     - 0.18
+   * - ``apb_reset``
+     - 9,178
+     - 0.43
+     - 0.05
+     - 0.44
+     - 0.03
+   * - ``core_reset``
+     - 29,544
+     - 1.53
+     - 0.34
+     - 1.72
+     - 0.34
+   * - ``apb_reset_traffic``
+     - 9,370
+     - 0.70
+     - 0.16
+     - 0.56
+     - 0.18
+   * - ``families``
+     - 9,848
+     - 0.43
+     - 0.06
+     - 0.42
+     - 0.07
+   * - ``vip_sweep``
+     - 148,227
+     - 6.40
+     - 0.90
+     - 7.29
+     - 1.10
+   * - All runs
+     -
+     - 21.4
+     - 3.8
+     - 22.8
+     - 3.8
+
+Before the change, most of that time went into Verilator's scheduler and not into the design.
+Verilator copies a task that waits into each of its callers, and a ``wait`` on an expression with
+a local variable becomes a trigger of its own in every copy. ``apb_do`` and ``table_write``
+waited for ``apb_done > ticket`` and ``write_finished > ticket``, which gave 269 triggers, and each
+was evaluated at every time step. These tasks now loop on ``@(apb_done)`` and
+``@(write_finished)``, which all copies share, and the bench keeps 14 triggers. A process that
+woke 10 ps after every falling ``clk`` edge, to record the head taken for the ``vectors`` run,
+added one time step to every cycle. The falling-edge monitor records that head now. When you add a
+wait to a task, wait on a shared variable or event, and add no process that wakes between clock
+edges.
+
+The ``vectors`` run is still the longest. Its 201 vectors take 187,836 core cycles, and 98.5% of
+them go to the 680 table writes that the vectors need (8,429 APB accesses of two ``pclk`` cycles
+each). Each head takes 13.5 cycles. Reading the vector file takes about 3% of the run's CPU time,
+and the two compares and the printed lines less than 1%. The length follows from the APB clock and
+the number of distinct table entries, so the run is kept whole.
+
+The CI check of the bench (``--only lock,design,bench,coverage,mutants`` with ``-j 4``) took
+5 minutes. Its mutant check took 293 s, against 279 s for the old bench with no coverage check
+beside it. The bench runs in it now take 43 s of CPU time against 166 s, and the check is bound by
+its build and by its proofs of about 8 s per mutant. Its ``vectors`` runs on mutants took 2.3 to
+4.0 s against a limit of 16 s, where they took 8.5 to 12.7 s against 57 s before.
+
 Where the specification is open
 -------------------------------
 
@@ -150,6 +268,9 @@ Each fault below was planted in a copy of the RTL and run through every run in V
      - every run, at the power-up reset, and ``apb_reset`` and ``apb_reset_traffic`` at each later one
 
 The runs that use no key held in both ways, or no back-pressure, passed.
+
+A copy of the vectors with one bit of one expected output inverted fails the ``vectors`` run in
+both compares, the bench's model against the vector and the design against the vector.
 
 Mutants
 -------
