@@ -2,15 +2,20 @@
 
 # The ECO runs as a flow variant of its own, starting from the frozen final database. Its results are
 # copied into build/eco under the design's name.
-ECO_DIR := build/eco
-ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/eco
-ECO_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/eco
+ECO_VARIANT ?= eco
+ECO_DIR := build/$(ECO_VARIANT)
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/$(ECO_VARIANT)
 ECO_RECORD := $(ECO_DIR)/record
 ECO_FINAL := $(ECO_DIR)/$(TOP).gds
 
 # Setup is repaired 10 ps inside the limit, for what rerouting the touched nets costs.
 # Hold keeps the frozen flow's ECO margin.
 KIT_ECO_SETUP_MARGIN := 10
+
+# Inverter pairs that hold a banned cell are removed rather than swapped, which leaves fewer cells to move.
+# Set it to 0 to measure what that saves.
+KIT_ECO_PAIRS ?= 1
 
 # Libraries of one corner: the installed views for the frozen database, the derived ones for the ECO
 corner_libs = $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
@@ -21,7 +26,8 @@ KIT_TECH_LEF = $(abspath $(KIT_DIR))/lef/asap7_tech_1x_201209.lef
 KIT_CELL_LEFS = $(foreach vt,L R SL,$(abspath $(KIT_DIR))/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_RULES = $(abspath $(KIT_DIR))/rcx_patterns.rules
 
-ORFS_ECO = $(ORFS) FLOW_VARIANT=eco KIT_DIR=$(abspath $(KIT_DIR)) KIT_ECO_SETUP_MARGIN=$(KIT_ECO_SETUP_MARGIN) \
+ORFS_ECO = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) KIT_DIR=$(abspath $(KIT_DIR)) KIT_ECO_SETUP_MARGIN=$(KIT_ECO_SETUP_MARGIN) \
+    KIT_ECO_PAIRS=$(KIT_ECO_PAIRS) \
     SLOW_LIB_FILES='$(call kit_corner_libs,SS)' FAST_LIB_FILES='$(call kit_corner_libs,FF)' \
     LAYER_PARASITICS_FILE=$(abspath $(KIT_DIR))/setRC.tcl RCX_RULES=$(KIT_RULES)
 

@@ -60,7 +60,8 @@ proc remove_inverter_pairs {block banned} {
     return $nets
 }
 set banned [kit_banned]
-set pair_nets [remove_inverter_pairs $block $banned]
+set pair_nets {}
+if {$::env(KIT_ECO_PAIRS)} { set pair_nets [remove_inverter_pairs $block $banned] }
 
 # Swap each banned cell in place for its nearest allowed master, which has the same pins
 set swaps [dict create]
@@ -70,7 +71,10 @@ foreach inst [$block getInsts] {
     set target [kit_replacement $name]
     set master [$db findMaster $target]
     if {$master eq "NULL"} { error "kit_eco: no master $target for $name" }
+    lassign [$inst getLocation] x y
     if {![$inst swapMaster $master]} { error "kit_eco: $target does not fit the pins of [$inst getName]" }
+    # A mirrored cell keeps its right edge when its master changes: put its left edge back.
+    $inst setLocation $x $y
     dict incr swaps "$name -> $target"
 }
 dict for {swap count} $swaps { puts [format "kit_eco: %-50s %6d" $swap $count] }
@@ -80,133 +84,110 @@ foreach corner {slow fast} { read_spef -corner $corner $results/6_0_frozen.spef 
 puts [format "kit_eco: after the swaps, setup WNS %.1f ps at slow, hold WNS %.1f ps at fast, %d pins over the transition limits" \
     [worst_slack -max -scene slow] [worst_slack -min -scene fast] [sta::max_slew_violation_count]]
 
-# Take out the filler cells, and let global routing follow the edits
-remove_fillers
-global_route -start_incremental
+# One round: repair on the present parasitics, legalize what changed since the snapshot of masters, and
+# reroute the nets of the changed cells and the extra nets
+proc repair_round {round snapshot extra_nets} {
+    set block [ord::get_db_block]
+    set reports $::env(REPORTS_DIR)
+    global_route -start_incremental
 
-# Repair transitions and capacitance, then setup at the slow corner, then hold at the fast one.
-# No placed cell is moved by the repair; new cells go beside their nets.
-repair_design -slew_margin 0 -cap_margin 0 -verbose
-repair_timing -setup -setup_margin $::env(KIT_ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -hold_missed_only -skip_cell_moves \
-    -skip_placing_again -verbose
-puts [format "kit_eco: after repair, setup WNS %.1f ps at slow, hold WNS %.1f ps at fast, %d pins over the transition limits" \
-    [worst_slack -max -scene slow] [worst_slack -min -scene fast] [sta::max_slew_violation_count]]
+    # Repair transitions and capacitance, then setup at the slow corner, then hold at the fast one.
+    # No placed cell is moved by the repair; new cells go beside their nets.
+    repair_design -slew_margin 0 -cap_margin 0 -verbose
+    repair_timing -setup -setup_margin $::env(KIT_ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again -verbose
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -hold_missed_only -skip_cell_moves \
+        -skip_placing_again -verbose
+    puts [format "kit_eco: round %d after repair, setup WNS %.1f ps at slow, hold WNS %.1f ps at fast, %d pins over the transition limits" \
+        $round [worst_slack -max -scene slow] [worst_slack -min -scene fast] [sta::max_slew_violation_count]]
 
-# Give each swapped cell the site beside it where one is free: it keeps its place if the extra width fits
-# on its right, and moves left by that width if it fits there. The rest are left to the legalizer.
-proc fit_in_rows {block swapped} {
-    set edges [dict create]
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        dict set edges [$box yMin] [list [$box xMin] [$box xMax]]
-        set height [$box dy]
-    }
-    set base [tcl::mathfunc::min {*}[dict keys $edges]]
-    set rows [dict create]
+    # Legalize only the new and changed cells, with every other cell locked. A changed cell that still fits
+    # where it stands keeps its place.
+    set changed {}
+    set locked {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isFiller]} continue
-        set box [$inst getBBox]
-        set first [expr {$base + ([$box yMin] - $base) / $height * $height}]
-        for {set y $first} {$y < [$box yMax]} {incr y $height} {
-            dict lappend rows $y [list [$box xMin] [$box xMax] [$inst getName]]
+        set name [$inst getName]
+        if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-    set fitted [dict create]
-    set kept 0
-    set shifted 0
-    set left 0
-    dict for {y cells} $rows {
-        if {![dict exists $edges $y]} continue
-        lassign [dict get $edges $y] row_start row_end
-        set cells [lsort -integer -index 0 $cells]
-        set count [llength $cells]
-        for {set index 0} {$index < $count} {incr index} {
-            lassign [lindex $cells $index] x0 x1 name
-            if {![dict exists $swapped $name]} continue
-            set next [expr {$index + 1 < $count ? [lindex $cells $index+1 0] : $row_end}]
-            set previous [expr {$index > 0 ? [lindex $cells $index-1 1] : $row_start}]
-            if {$x1 <= $next} {
-                incr kept
-                dict set fitted $name 1
-                continue
-            }
-            set overlap [expr {$x1 - $next}]
-            if {$x0 - $overlap >= $previous} {
-                set inst [$block findInst $name]
-                lassign [$inst getLocation] x y0
-                $inst setLocation [expr {$x - $overlap}] $y0
-                lset cells $index [list [expr {$x0 - $overlap}] [expr {$x1 - $overlap}] $name]
-                incr shifted
-                dict set fitted $name 1
-            } else {
-                incr left
-            }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    # Reroute every net that meets a changed cell
+    set nets [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set nets [$net getName] $net
         }
     }
-    puts "kit_eco: $kept swapped cells fit in place, $shifted moved left by the extra width, $left left to the legalizer"
-    return $fitted
+    foreach name $extra_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { dict set nets $name $net }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "kit_eco: round $round, [llength $changed] cells new or changed, [dict size $nets] nets to reroute"
+    global_route -end_incremental
+    detailed_route -output_drc $reports/6_0_kit_eco_drc_$round.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    return [dict keys $nets]
 }
-set swapped [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start $name] && [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} { dict set swapped $name 1 }
-}
-set fitted [fit_in_rows $block $swapped]
 
-# Legalize only the new cells and the changed cells that found no free site, with every other cell locked
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
+# Extract the routed wires with the updated rules and sign-off's via resistances, and time both corners on them
+proc extract_round {round} {
+    set results $::env(RESULTS_DIR)
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     }
-    if {[dict exists $start $name] && ![dict exists $fitted $name] && [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
-        continue
-    }
-    if {[dict exists $start $name] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $results/6_0_round$round.spef
+    foreach corner {slow fast} { read_spef -corner $corner $results/6_0_round$round.spef }
+    set setup [worst_slack -max -scene slow]
+    set hold [worst_slack -min -scene fast]
+    set over [sta::max_slew_violation_count]
+    puts [format "kit_eco: round %d routed and extracted, setup WNS %.1f ps at slow, hold WNS %.1f ps at fast, %d pins over the transition limits" \
+        $round $setup $hold $over]
+    return [expr {$over > 0 || $setup < 0 || $hold < 0}]
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# Count the cells that are new, resized or moved
+# Round 1 on the frozen wires, starting from the frozen masters
+remove_fillers
+set snapshot [dict create]
+dict for {name entry} $start { dict set snapshot $name [lindex $entry 0] }
+set rerouted [repair_round 1 $snapshot $pair_nets]
+
+# Round 2 on the routed and extracted wires, where round 1 left a miss
+if {[extract_round 1]} {
+    set snapshot [dict create]
+    foreach inst [$block getInsts] { dict set snapshot [$inst getName] [[$inst getMaster] getName] }
+    set rerouted [lsort -unique [concat $rerouted [repair_round 2 $snapshot {}]]]
+    extract_round 2
+}
+
+# Count the cells that are new, resized or moved against the frozen database
 set added 0
 set resized 0
 set moved 0
-foreach inst $changed {
+foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $start $name]} { incr added; continue }
-    incr resized
+    if {[[$inst getMaster] isFiller]} continue
+    if {![dict exists $start $name]} {
+        incr added
+        continue
+    }
     lassign [dict get $start $name] master x y orient
+    if {$master ne [[$inst getMaster] getName]} { incr resized }
     if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { incr moved }
 }
-puts "kit_eco: $added cells added, $resized resized, $moved of them moved"
-
-# Reroute every net that meets a changed cell
-set nets [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set nets [$net getName] $net
-    }
-}
-foreach name $pair_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} { dict set nets $name $net }
-}
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "kit_eco: [dict size $nets] nets to reroute"
-global_route -end_incremental
-detailed_route -output_drc $reports/6_0_kit_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+puts "kit_eco: $added cells added, $resized resized, $moved moved, [llength $rerouted] nets rerouted"
 
 # Fill the rows again and connect the new cells' supplies
 filler_placement $::env(FILL_CELLS)
@@ -219,7 +200,7 @@ puts $record "removed [expr {2 * [llength $pair_nets]}]"
 puts $record "added $added"
 puts $record "resized $resized"
 puts $record "moved $moved"
-puts $record "nets_rerouted [dict size $nets]"
+puts $record "nets_rerouted [llength $rerouted]"
 close $record
 
 orfs_write_db $results/6_1_fill.odb

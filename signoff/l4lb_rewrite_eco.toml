@@ -31,7 +31,8 @@ start = "build/flow/orfs/results/asap7/l4lb_rewrite/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 reason = "the kit update is applied to the frozen database by swapping, sizing and buffering, with the ports, pins, outline, logic and clock tree unchanged"
 
-# At least 95% of the frozen database's placed instances unmoved
+# At least 95% of the frozen database's placed instances unmoved: r15's final DEF holds 70,938 cells and taps,
+# besides 109,894 filler and decap cells, which the frozen check does not count as moved
 [[goal]]
 figure = "cells_moved"
-max = 3300
+max = 3546
