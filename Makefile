@@ -169,10 +169,11 @@ power-sources: $(RESULTS)/3_place.odb
 picture: $(RESULTS)/3_place.odb
 	klayout -zz -r scripts/layout_picture.py -rd def=$(RESULTS)/3_place.def -rd png=$(abspath $(BUILD))/3_place.png
 
-# Picture of the routed layout for the documents
-doc-picture: $(RESULTS)/6_final.gds
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(abspath doc/layout.png) \
-	    openroad -no_init -exit scripts/routed_picture.tcl > $(BUILD)/doc_picture.log 2>&1 || (tail -5 $(BUILD)/doc_picture.log; exit 1)
+# Picture of the ECO database for the documents, with cells shaded by unit
+PICTURE_DEF ?= $(ECO_DIR)/$(TOP).def
+doc-picture: $(PICTURE_DEF)
+	@mkdir -p $(BUILD)
+	python3 scripts/unit_picture.py $(PICTURE_DEF) $(abspath doc/layout.png) > $(BUILD)/doc_picture.log 2>&1 || (tail -5 $(BUILD)/doc_picture.log; exit 1)
 	@tail -1 $(BUILD)/doc_picture.log
 
 # Sign-off: the frozen database and the kit update ECO on it, each from an empty build folder, both sign-off

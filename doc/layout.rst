@@ -277,46 +277,34 @@ in place of the fill step's.
 Hand-off views
 --------------
 
-``make views`` writes these files into ``build/flow/views``. They are built
-from the final database and never committed.
-
-==============================  ===============================================
-File                            Content
-==============================  ===============================================
-``l4lb_rewrite.gds``            merged GDS
-``l4lb_rewrite.lef``            abstract, every used layer blocked over the die
-``l4lb_rewrite_slow.lib``       timing model at SS
-``l4lb_rewrite_fast.lib``       timing model at FF
-``l4lb_rewrite_slow.spef``      extracted parasitics, slow session
-``l4lb_rewrite_fast.spef``      extracted parasitics, fast session
-``l4lb_rewrite.v``              final netlist, scan chains included
-``l4lb_rewrite_func.sdc``       functional constraints as resolved on the layout
-``l4lb_rewrite_shift.sdc``      shift constraints as resolved on the layout
-==============================  ===============================================
-
-Each timing model is written in a session of its own with one corner loaded.
-With both loaded, the fast model would get the slow clock-to-output and hide
-hold misses at the top. The models are written from a copy of the functional
-SDC without its ``set_driving_cell`` lines, because the driving cell of the
-clock port would otherwise be counted into every arc. ASAP7 has one set of
-extraction rules, so both parasitic files hold the same values.
+``make views`` writes one set of views for each database, the frozen one into
+``build/views/frozen`` and the ECO database into ``build/views/eco``, and
+``make check-views`` holds each set to its database. The files, the targets
+that build them and what the timing models leave to the top are listed in
+``doc/integration.rst``. Each timing model is written in a session of its
+own with one corner loaded, from a copy of the functional SDC without its
+``set_driving_cell`` lines.
 
 Sign-off
 --------
 
-``make signoff`` empties ``build/flow``, rebuilds every stage to the GDS, runs
-``signoff run signoff/l4lb_rewrite.toml`` and then the project's own checks
-named by ``SIGNOFF_SCRIPTS`` in the Makefile. Between layouts the timing and
-layout checks can be run on their own::
+``make signoff`` empties ``build/flow`` and ``build/eco``, rebuilds the
+frozen database to its GDS, applies the kit update ECO to it, writes and
+checks both view sets, and runs both sign-off configurations:
+``signoff/l4lb_rewrite.toml`` for the frozen database and
+``signoff/l4lb_rewrite_eco.toml`` for the ECO database. The project's own
+checks named by ``SIGNOFF_SCRIPTS`` then run on each final database: the
+floorplan and scan check on the routed DEF (``check-floorplan``, which traces
+the chains through hold buffers and reports rather than judges the starting
+utilization there), the shift simulation through every chain
+(``scan-sim``), the four-state simulation after each reset on the RTL and on
+the final netlist (``x-check``) and the SLVT share (``vt-share``). Between
+layouts the timing and layout checks can be run on their own::
 
     signoff run signoff/l4lb_rewrite.toml --only slack,electrical,clocks --out build/flow/signoff_timing
     signoff run signoff/l4lb_rewrite.toml --only placement,routing,antenna,grid --out build/flow/signoff_layout
 
-The project's own checks that ``make signoff`` runs are the floorplan and
-scan check on the placed design (``check-floorplan``), the shift simulation
-through every chain on the final netlist (``scan-sim``), the four-state
-simulation after reset (``x-check``) and the SLVT share of the final DEF
-(``vt-share``). The block is flat, so no timing across a hierarchy is needed.
+The block is flat, so no timing across a hierarchy is needed.
 
 Kit update
 ----------
