@@ -28,10 +28,14 @@ Target                  Result
 ``make route``          detailed route, antenna repair, filler cells
 ``make eco``            hold repair on the routed design with extracted parasitics
 ``make finish``         final database, DEF, netlist, parasitics and merged GDS
-``make views``          hand-off views in ``build/flow/views``
+``make kit``            the updated kit views in ``build/kit``
+``make check-kit``      the updated kit against the installed one
+``make kit-eco``        the kit update ECO on the frozen database, in ``build/eco``
+``make views``          hand-off views of both databases in ``build/views``
+``make check-views``    each view set against its database
 ``make picture``        picture of the placed design
-``make doc-picture``    ``doc/layout.png`` from the routed DEF
-``make signoff``        every stage from an empty build folder, then sign-off
+``make doc-picture``    ``doc/layout.png`` from the ECO database's DEF
+``make signoff``        both databases from an empty build folder, then sign-off
 ======================  ===========================================================
 
 Each target builds what it needs before it. A stage runs again only when the
@@ -442,3 +446,56 @@ difference and with 2 when an input is missing.
 ``build/kit_bad`` (``kit_update.py --copy-only``) and passes only when the
 check fails on them, which it does with 1,581 findings. Building the kit
 takes about 25 s, the check about 10 s.
+
+Kit update ECO
+--------------
+
+``make kit-eco`` applies the kit update to the frozen database as a scripted
+stage, never a new placement. It starts from the frozen final database and
+writes the ECO database to ``build/eco`` (``l4lb_rewrite.odb``, ``.def``,
+``.gds``, ``.v``, ``.sdc`` and ``.spef``), and its record to
+``build/eco/record``. The stage runs as a flow variant of its own
+(``flow/kit_eco.mk``), so the frozen results stay as they are:
+
+1. The frozen DEF is extracted with the updated rules, and
+   ``flow/kit_eco_record.tcl`` times it at SS, TT and FF, one session a
+   corner with the installed Liberty, and counts each banned master by Vt and
+   by where it sits (logic, hold, clock tree or scan). That table opens the
+   run record.
+2. ``flow/kit_eco.tcl`` removes every pair of inverters in series that holds a
+   banned cell, where the first drives only the second. The pair's loads move
+   to the first inverter's input net.
+3. Every other banned cell is swapped in place for its nearest allowed master
+   (``flow/kit_classes.tcl``): the x2 inverter or buffer of the same Vt, and
+   for a scan flop its LVT twin. The swapped cell keeps its left edge.
+4. Transitions, capacitance, setup at SS and hold at FF are repaired on the
+   frozen wires extracted with the updated rules. Repair moves no placed cell.
+5. Only new and changed cells are legalized, with every other cell locked, so
+   a swapped cell that still fits where it stands keeps its place.
+6. The nets of the changed cells and of the removed pairs are rerouted
+   incrementally, and the result is extracted again. If it still misses a
+   transition, setup or hold, a second round repairs on the routed wires.
+7. The rows are filled again, and the final report writes the DEF, netlist,
+   parasitics and GDS. The ECO database is extracted with the updated LEFs and
+   rules and timed at each corner with the updated Liberty.
+
+``scripts/eco_table.py`` writes the before-and-after table
+(``build/eco/record/table.rst``). The ECO's own sign-off configuration,
+``signoff/l4lb_rewrite_eco.toml``, includes the same locked limits and adds
+the updated kit, a ``[frozen]`` table whose start is the frozen final DEF
+(ports, pins, pin order, outline, logic and clock tree kept), and its goal of
+at most 5% of the frozen database's instances moved. No clock tree cell was
+banned, so the clock tree is kept.
+
+The instances that goal counts are the frozen DEF's cells and taps, 70,938 in
+r15. The frozen check leaves filler and decap cells out of its counts, so the
+109,894 of them are left out here too.
+
+Every banned cell in r15 is an INVx1, 14,236 of them, and 10,884 of those
+follow a scan flop's QN output. INVx2 is one site wider, so a swapped cell
+keeps its place only where the site to its right is free. The legalizer with
+every other cell locked moved 5,447 cells. Fitting each swapped cell into a
+free site beside it before legalizing moved 5,890, and was dropped. Removing
+the 675 inverter pairs that hold a banned cell leaves 13,092 swaps and 4,967
+cells moved, 7.0% of the frozen instances, against the goal of 5%. Run r16
+gives the details.
