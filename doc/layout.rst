@@ -323,7 +323,7 @@ committed.
 ===============================================  ===============================================
 File in ``build/kit``                            Change against the installed file
 ===============================================  ===============================================
-``lib/asap7sc7p5t_*.lib`` (45 files)             banned cell groups removed, uncompressed
+``lib/asap7sc7p5t_*.lib`` (45 files)             banned cells barred by ``dont_use``, uncompressed
 ``lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef``   banned macros removed
 ``lef/asap7_tech_1x_201209.lef``                 none, the file carries no wire capacitance
 ``setRC.tcl``                                    ``-capacitance`` of M1 to M4 times 1.12
@@ -334,9 +334,13 @@ File in ``build/kit``                            Change against the installed fi
 The Liberty files are the INVBUF, AO, OA, SIMPLE and SEQ libraries of LVT,
 RVT and SLVT at SS, TT and FF, under the dates that the platform's
 ``config.mk`` uses (SIMPLE at 211120 in every corner, not the 250407 file
-of RVT at FF). Outside the removed groups every byte is that of the installed
-file. The kit is built
-again when the content of the script or of any installed input changes,
+of RVT at FF). Each banned cell keeps its group with a ``dont_use : true``
+line under its header, and every other byte is that of the installed file.
+The cells stay in the Liberty so that the frozen netlist can still be read
+with their functions, which the sign-off frozen check needs to compare the
+ECO's logic with it. The LEFs have no banned macro, so sign-off's platform
+check fails on any banned cell left in the database. The kit is built again
+when the content of the script or of any installed input changes,
 because ``make`` keeps their checksums in ``build/kit/inputs.sha``. The
 script stops with an error if an input is missing, if a Vt has no inverter or
 buffer to ban, if the SLVT library has no scan flop, if the corners disagree
@@ -435,7 +439,9 @@ Checking the kit
 ``make check-kit`` runs ``scripts/check_kit.py`` on ``build/kit``. It derives
 the banned list again from the installed SS Liberty by its own reading and
 compares it with ``banned.txt``. It then requires of every derived file that
-the banned cells and macros are absent, that every other cell and macro is
+each banned cell is the installed one with the ``dont_use`` line under its
+header, that the banned macros are absent from the LEFs, that every other
+cell and macro is
 textually identical to the installed one and in the same order, and that the
 rest of the file is byte for byte the installed text. Every M1 to M4
 capacitance must be 1.12 times the installed value to a relative 1e-9, and

@@ -67,7 +67,7 @@ define eco_record
 endef
 
 KIT_ECO_INPUTS = $(RESULTS)/6_final.def $(KIT_DIR)/banned.txt $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules \
-    flow/kit_eco.mk flow/kit_eco.tcl flow/kit_classes.tcl flow/kit_eco_record.tcl flow/extract.tcl
+    flow/kit_eco.mk flow/kit_eco.tcl flow/kit_classes.tcl flow/kit_eco_record.tcl flow/kit_eco_start.tcl flow/extract.tcl
 $(STAMPS)/kit_eco.sha: $(RESULTS)/6_final.gds $(KIT_DIR)/banned.txt
 
 .PHONY: kit-eco kit-eco-before
@@ -86,6 +86,9 @@ $(ECO_FINAL): $(STAMPS)/kit_eco.sha
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
 	$(call eco_extract,$(ECO_RESULTS)/6_final.def,$(ECO_RESULTS)/6_2_after.spef,$(KIT_TECH_LEF),$(KIT_CELL_LEFS))
 	$(call eco_record,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_2_after.spef,kit,after)
+	TECH_LEF=$(INSTALLED_TECH_LEF) CELL_LEFS="$(INSTALLED_CELL_LEFS) $(MACRO_LEFS)" FROZEN_DEF=$(RESULTS)/6_final.def \
+	    FROZEN_DB=$(abspath $(ECO_DIR))/frozen_start.odb $(EXTRACT_EXE) -exit flow/kit_eco_start.tcl > $(ECO_DIR)/frozen_start.log 2>&1 \
+	    || { tail -5 $(ECO_DIR)/frozen_start.log; exit 1; }
 	cp $(ECO_REPORTS)/6_0_kit_eco_changes.txt $(ECO_RECORD)/changes.txt
 	for ext in odb def v sdc spef; do cp $(ECO_RESULTS)/6_final.$$ext $(ECO_DIR)/$(TOP).$$ext; done
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)

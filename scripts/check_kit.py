@@ -87,6 +87,13 @@ def cell_chunks(text, file_name):
     return text[:bounds[0]], chunks, text[closing:]
 
 
+def bar(chunk):
+    # The installed cell with a dont_use line under its header, indented one step below it
+    header_end = chunk.index("\n") + 1
+    indent = re.match(r"\s*", chunk).group()
+    return chunk[:header_end] + f"{indent}  dont_use : true;\n" + chunk[header_end:]
+
+
 def drive(name):
     found = re.search(r"x(\d*)(p\d+)?[A-Za-z]*_ASAP7_75t_(L|R|SL)$", name)
     if not found or not (found.group(1) or found.group(2)):
@@ -161,23 +168,22 @@ for vt in VTS:
             prefix, chunks, suffix = cell_chunks(read(installed_liberty(name)), name)
             derived = read(args.kit / "lib" / name)
             findings = []
-            gone = sorted(cell for cell in chunks if cell in expected)
+            barred = {cell: bar(chunk) for cell, chunk in chunks.items() if cell in expected}
             kept = [cell for cell in chunks if cell not in expected]
-            findings += [f"banned cell {cell} is still present" for cell in gone
-                         if re.search(rf"\b{cell}\b", derived)]
             _, derived_chunks, _ = cell_chunks(derived, name)
-            findings += [f"cell {cell} is missing" for cell in kept if cell not in derived_chunks]
+            findings += [f"cell {cell} is missing" for cell in chunks if cell not in derived_chunks]
+            findings += [f"banned cell {cell} is not barred by a dont_use line under its header" for cell in barred
+                         if cell in derived_chunks and derived_chunks[cell] != barred[cell]]
             findings += [f"cell {cell} differs from the installed one" for cell in kept
                          if cell in derived_chunks and derived_chunks[cell] != chunks[cell]]
-            others = [cell for cell in derived_chunks if cell not in expected]
-            if others != [cell for cell in kept if cell in derived_chunks]:
+            if list(derived_chunks) != list(chunks):
                 findings.append("cells are added or reordered")
-            if derived != prefix + "".join(chunks[cell] for cell in kept) + suffix:
-                findings.append("text outside the removed cells differs from the installed file")
+            if derived != prefix + "".join(barred.get(cell, chunks[cell]) for cell in chunks) + suffix:
+                findings.append("text outside the barred lines differs from the installed file")
             if findings:
                 fail(f"lib/{name}", findings)
             else:
-                print(f"check_kit: lib/{name}: {len(kept)} cells identical, {len(gone)} banned cells absent")
+                print(f"check_kit: lib/{name}: {len(kept)} cells identical, {len(barred)} banned cells barred")
 
 # Cell LEFs
 for vt, tag in VTS.items():

@@ -221,20 +221,24 @@ def update_liberty(platform, out, copy_only):
                 removed = [cell for cell in cells if reasons[cell.name]]
                 lists[corner] = {cell.name: reasons[cell.name] for cell in removed}
 
-                # Write the file without the banned cells
+                # Write the file with the banned cells barred: a dont_use line under each one's header, so that
+                # no tool picks them and the frozen netlist can still be read with its functions
                 kept = text
                 if not copy_only:
                     pieces = []
                     last = 0
                     for cell in removed:
                         start, end = line_span(text, cell, source)
-                        pieces.append(text[last:start])
-                        last = end
+                        header_end = text.index("\n", start) + 1
+                        indent = re.match(r"\s*", text[start:header_end]).group()
+                        pieces.append(text[last:header_end])
+                        pieces.append(f"{indent}  dont_use : true;\n")
+                        last = header_end
                     pieces.append(text[last:])
                     kept = "".join(pieces)
                 target = out / "lib" / source.name.removesuffix(".gz")
                 write_text(target, kept)
-                say(f"lib/{target.name}: {len(cells)} cells, {0 if copy_only else len(removed)} removed")
+                say(f"lib/{target.name}: {len(cells)} cells, {0 if copy_only else len(removed)} barred")
 
             # Hold every corner to the same list
             if lists["SS"] != lists["TT"] or lists["SS"] != lists["FF"]:

@@ -25,9 +25,10 @@ name = "FF"
 lib = ["build/kit/lib/*_FF_nldm_*.lib"]
 rcx = "build/kit/rcx_patterns.rules"
 
-# The ECO changes cells and wires only
+# The ECO changes cells and wires only. Its start is the frozen final DEF as read with the installed kit
+# (flow/kit_eco_start.tcl), since the updated LEFs no longer hold the banned cells.
 [frozen]
-start = "build/flow/orfs/results/asap7/l4lb_rewrite/base/6_final.def"
+start = "build/eco/frozen_start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 reason = "the kit update is applied to the frozen database by swapping, sizing and buffering, with the ports, pins, outline, logic and clock tree unchanged"
 
