@@ -9,7 +9,8 @@ ORFS_WORK := $(abspath $(BUILD)/orfs)
 RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 LOGS := $(ORFS_WORK)/logs/asap7/$(TOP)/base
 REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
-NUM_CORES ?= 8
+# Six threads, as r15 was built with, so that a rebuild repeats the frozen database exactly
+NUM_CORES ?= 6
 FUNC_SDC := constraints/func.sdc
 SYNTH_SDC := $(FUNC_SDC) constraints/synthesis.sdc
 SHIFT_SDC := constraints/shift.sdc
