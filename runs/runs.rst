@@ -8,7 +8,9 @@ fast corner after repair, overflow the gcell edges short of tracks at global
 route, and DRC the violations left by detailed routing. Area is standard cells
 (taps included, filler cells aside) plus the 12,944 um2 of SRAM macros. From
 r13 on, hold is read after the hold ECO, on parasitics extracted as sign-off
-extracts them.
+extracts them, and from r15 on slack and hold are sign-off's. r16 is the kit
+update ECO on r15's database, with the updated kit, and routes incrementally,
+so it has no overflow of its own.
 
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 Run   RTL                             Stage reached        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)      Record
@@ -27,6 +29,8 @@ r11   SRAM clock edges sharpened      GDS                  +39.2     0         +
 r12   RTL at 48b4507, from clean      whole sign-off       +76.3     0         -0.4    not read  5,181  21,760 no taps  ``r12_first_signoff.rst``
 r13   M7 straps, feeds under pads     GDS and hold ECO     +44.7     0         +4.4    2         0      21,962          ``r13_supply_grid.rst``
 r14   RTL at 48b4507, from clean      whole sign-off       +58.3     0         +4.3    2         0      21,962          ``r14_signoff.rst``
+r15   transition limits, from clean   whole sign-off       +40.9     0         +8.5    7         0      22,198          ``r15_transition_limits.rst``
+r16   kit update ECO on r15           ECO, whole sign-off  +39.2     0         +7.1    n/a       0      22,328          ``r16_kit_update_eco.rst``
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 
 The synthesis slack of r02 is by ideal clocks and wire loads by fan-out, before
