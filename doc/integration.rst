@@ -33,8 +33,10 @@ The ECO database is the frozen one after the kit update. The update bans the inv
 buffers below x2 in all three Vt (``INVx1``, ``INVxp33``, ``INVxp67`` and ``HB1xp67`` to
 ``HB4xp67``) and the SLVT scan flops (``SDFH*`` and ``SDFL*`` with the ``_SL`` suffix), and it
 raises the capacitance per unit length of M1 to M4 by 12%. The ECO replaces the banned cells
-and repairs timing in place. It keeps the outline, the pins and the supply grid, and leaves at
-least 95% of the instances where they were. Once the ECO database exists, integrate that one.
+and repairs timing in place. It keeps the outline, the pins, the supply grid, the logic and the
+clock tree. It moved 7.0% of the frozen database's cells and taps, against the goal of at most
+5%, which stays open (``runs/r16_kit_update_eco.rst``). Once the ECO database exists, integrate
+that one.
 
 Kit update
 ~~~~~~~~~~
@@ -42,8 +44,8 @@ Kit update
 You must integrate the ECO database with the updated kit, and the rest of the switch must use it
 too. ``make kit`` derives it from the installed platform into ``build/kit``:
 
-* ``lib/`` holds the cell Liberty files at SS, TT and FF in all three Vt, uncompressed, without the
-  banned cells.
+* ``lib/`` holds the cell Liberty files at SS, TT and FF in all three Vt, uncompressed, with each
+  banned cell barred by ``dont_use : true``.
 * ``lef/`` holds the cell LEFs without the banned cells, and the technology LEF.
 * ``rcx_patterns.rules`` gives M1 to M4 12% more capacitance than the installed rules.
 * ``setRC.tcl`` scales the layer capacitance for estimates in the same way.
@@ -166,7 +168,7 @@ the block's registers, from the clock pin, with the propagated tree, the extract
 5% derates, taken midway between the early and the late arrival. The SRAMs are clocked ahead of
 the registers on purpose and are left out.
 
-.. list-table:: Clock arrival at the registers in ps (frozen database of run r15b, commit ecf8624)
+.. list-table:: Clock arrival at the registers in ps (frozen database of run r15, commit ecf8624, and ECO database of run r16, commit 0c7e66d)
    :header-rows: 1
 
    * - Clock
@@ -184,54 +186,54 @@ the registers on purpose and are left out.
      - 244.2
      - 251.0
      - 257.0
-     - after the ECO run
-     - after the ECO run
-     - after the ECO run
+     - 245.3
+     - 252.1
+     - 257.9
    * - ``clk``
      - TT
      - 13,679
      - 177.3
      - 184.5
      - 191.3
-     - after the ECO run
-     - after the ECO run
-     - after the ECO run
+     - 178.3
+     - 185.2
+     - 192.0
    * - ``clk``
      - FF
      - 13,679
      - 137.5
      - 146.4
      - 153.8
-     - after the ECO run
-     - after the ECO run
-     - after the ECO run
+     - 138.5
+     - 146.9
+     - 154.3
    * - ``pclk``
      - SS
      - 279
      - 167.3
      - 174.6
      - 176.5
-     - after the ECO run
-     - after the ECO run
-     - after the ECO run
+     - 168.1
+     - 176.0
+     - 177.9
    * - ``pclk``
      - TT
      - 279
      - 125.7
      - 129.2
      - 130.7
-     - after the ECO run
-     - after the ECO run
-     - after the ECO run
+     - 126.4
+     - 130.2
+     - 131.8
    * - ``pclk``
      - FF
      - 279
      - 101.5
      - 102.9
      - 104.1
-     - after the ECO run
-     - after the ECO run
-     - after the ECO run
+     - 102.1
+     - 103.7
+     - 105.0
 
 The port budgets below count from the mean arrival of their clock. The top's tree must deliver
 ``clk`` to the pin so that the parser's and deparser's registers see the same mean arrival as
@@ -328,7 +330,8 @@ are the ``sources`` of the ``[power]`` table in the sign-off configuration, whic
 ``make power-sources`` writes. You must place the bumps there, or feed the M9 straps at least as
 densely. The specification's 3% limit on static drop is the block's whole share. The top's drop
 from the bumps down to the M9 straps adds to it, so the switch's budget must leave room for both.
-The worst rail of run r14 dropped 1.47%.
+The worst rail dropped 1.37% in the frozen database (run r15) and 1.38% in the ECO database
+(run r16).
 
 Resets
 ------

@@ -8,12 +8,14 @@ integration takes over. Every step is a make target, and the tools that run
 each step are named in ``tools/README.rst``.
 
 .. image:: layout.png
-   :alt: routed layout of l4lb_rewrite, supply mesh hidden
+   :alt: ECO database of l4lb_rewrite, cells shaded by unit
 
-The picture shows the routed design of run r13 without its supply mesh. The
-VIP group stands in the north of the west leg, the pool macros at the inner
-corner and the DIP banks under the notch. Most horizontal wires over the DIP
-row are on M6, because the banks block M1 to M4.
+The picture shows the ECO database of run r16, with its cells shaded by unit
+and no wires. The VIP group stands in the north of the west leg, the pool
+macros at the inner corner and the DIP banks under the notch. The head pipe
+and the header builder fill the south-west, between the ingress pins on the
+west edge and the egress pins on the south edge. Most horizontal wires over
+the DIP row are on M6, because the banks block M1 to M4.
 
 Running the flow
 ----------------
