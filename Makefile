@@ -155,6 +155,7 @@ check-floorplan: $(RESULTS)/3_place.odb
 
 check-bad-floorplan:
 	python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --config $(FLOW_CONFIG) --expect-fail
+	python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --config $(FLOW_CONFIG) --routed --expect-fail
 
 # Planted faults: an unmatched query, an unconstrained endpoint, an illegal macro, an unconnected supply
 NOTCH_X := $(shell sed -n 's/^export NOTCH_X = //p' $(FLOW_CONFIG))
@@ -244,4 +245,4 @@ SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) -j $(NUM_CORES) --out $(BUILD)/signoff_function
 
-ci: signoff-function place check-floorplan check-bad-floorplan check-flow-faults equiv early scan-sim scan-sim-bad x-check x-check-bad vt-share vt-share-bad
+ci: signoff-function place check-floorplan check-bad-floorplan check-flow-faults equiv early scan-sim scan-sim-bad x-check x-check-bad vt-share vt-share-bad check-kit check-kit-bad
