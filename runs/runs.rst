@@ -10,7 +10,8 @@ route, and DRC the violations left by detailed routing. Area is standard cells
 r13 on, hold is read after the hold ECO, on parasitics extracted as sign-off
 extracts them, and from r15 on slack and hold are sign-off's. r16 is the kit
 update ECO on r15's database, with the updated kit, and routes incrementally,
-so it has no overflow of its own.
+so it has no overflow of its own. r17 rebuilt both databases byte for byte,
+and its row gives the frozen database's figures.
 
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 Run   RTL                             Stage reached        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)      Record
@@ -31,6 +32,7 @@ r13   M7 straps, feeds under pads     GDS and hold ECO     +44.7     0         +
 r14   RTL at 48b4507, from clean      whole sign-off       +58.3     0         +4.3    2         0      21,962          ``r14_signoff.rst``
 r15   transition limits, from clean   whole sign-off       +40.9     0         +8.5    7         0      22,198          ``r15_transition_limits.rst``
 r16   kit update ECO on r15           ECO, whole sign-off  +39.2     0         +7.1    n/a       0      22,328          ``r16_kit_update_eco.rst``
+r17   release run at 0aa6ebc          both, release bars   +40.9     0         +8.5    7         0      22,198          ``r17_release.rst``
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 
 The synthesis slack of r02 is by ideal clocks and wire loads by fan-out, before
