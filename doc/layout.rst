@@ -487,6 +487,7 @@ writes the ECO database to ``build/eco`` (``l4lb_rewrite.odb``, ``.def``,
    parasitics and GDS. The ECO database is extracted with the updated LEFs and
    rules and timed at each corner with the updated Liberty.
 
+The ECO changes no RTL and no test, so the project holds no patch for it.
 ``scripts/eco_table.py`` writes the before-and-after table
 (``build/eco/record/table.rst``). The ECO's own sign-off configuration,
 ``signoff/l4lb_rewrite_eco.toml``, includes the same locked limits and adds
