@@ -36,7 +36,9 @@ the run. Without them, a whole run of the ECO configuration on r17's ECO
 database at commit e0d191d, whose sign-off files are those of 0aa6ebc, ended::
 
     OPEN  goals        3 of 4 items passed, 0 s
-    SIGNOFF OPEN l4lb_rewrite_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults Both view checks passed
+    SIGNOFF OPEN l4lb_rewrite_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+Both view checks passed
 (``CHECK VIEWS PASS`` for each set), and on both databases the floorplan and
 scan check (28 of 28), the scan shift through all 24 chains, the four-state
 check after each reset on the RTL and on the final netlist, and the Vt share
