@@ -17,6 +17,10 @@ KIT_ECO_SETUP_MARGIN := 10
 # Set it to 0 to measure what that saves.
 KIT_ECO_PAIRS ?= 1
 
+# A banned inverter whose only load is a buffer is folded into it (the buffer becomes an inverter), which
+# removes it instead of swapping it. Set it to 0 to measure what that saves.
+KIT_ECO_FOLD ?= 1
+
 # Libraries of one corner: the installed views for the frozen database, the derived ones for the ECO
 corner_libs = $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
     $(foreach kind,INVBUF_$(vt)_$(1)_nldm_220122 AO_$(vt)_$(1)_nldm_211120 OA_$(vt)_$(1)_nldm_211120 SIMPLE_$(vt)_$(1)_nldm_211120,\
@@ -27,7 +31,7 @@ KIT_CELL_LEFS = $(foreach vt,L R SL,$(abspath $(KIT_DIR))/lef/asap7sc7p5t_28_$(v
 KIT_RULES = $(abspath $(KIT_DIR))/rcx_patterns.rules
 
 ORFS_ECO = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) KIT_DIR=$(abspath $(KIT_DIR)) KIT_ECO_SETUP_MARGIN=$(KIT_ECO_SETUP_MARGIN) \
-    KIT_ECO_PAIRS=$(KIT_ECO_PAIRS) \
+    KIT_ECO_PAIRS=$(KIT_ECO_PAIRS) KIT_ECO_FOLD=$(KIT_ECO_FOLD) \
     SLOW_LIB_FILES='$(call kit_corner_libs,SS)' FAST_LIB_FILES='$(call kit_corner_libs,FF)' \
     LAYER_PARASITICS_FILE=$(abspath $(KIT_DIR))/setRC.tcl RCX_RULES=$(KIT_RULES)
 

@@ -59,9 +59,49 @@ proc remove_inverter_pairs {block banned} {
     puts "kit_eco: [llength $nets] inverter pairs removed"
     return $nets
 }
+# Fold a banned inverter into the buffer that is its only load: the buffer becomes the inverter of the same
+# drive and Vt, in its own place, and takes the banned inverter's input. The logic is unchanged, one stage
+# less lies on the path, and the banned cell leaves the row instead of growing by a site. Hold repair later
+# restores what the lost stage took from a hold path.
+proc fold_inverters {block banned} {
+    set db [ord::get_db]
+    set folds {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $banned [[$inst getMaster] getName]] < 0 || [$inst isDoNotTouch]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL"} continue
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+        if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "A"} continue
+        set buffer [[lindex $loads 0] getInst]
+        if {[$buffer isDoNotTouch] || ![regexp {^BUFx([2-6])f?_ASAP7_75t_(L|R|SL)$} [[$buffer getMaster] getName] -> drive vt]} continue
+        set source [[$inst findITerm A] getNet]
+        if {$source eq "NULL" || [$source getSigType] ne "SIGNAL"} continue
+        set master [$db findMaster INVx${drive}_ASAP7_75t_$vt]
+        if {$master eq "NULL"} { error "kit_eco: no master INVx${drive}_ASAP7_75t_$vt" }
+        lappend folds [list $inst $buffer $source $net $master]
+    }
+    set nets {}
+    foreach fold $folds {
+        lassign $fold inst buffer source net master
+        lassign [$buffer getLocation] x y
+        if {![$buffer swapMaster $master]} { error "kit_eco: [$master getName] does not fit the pins of [$buffer getName]" }
+        $buffer setLocation $x $y
+        set input [$buffer findITerm A]
+        $input disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        $input connect $source
+        lappend nets [$source getName]
+    }
+    puts "kit_eco: [llength $nets] inverters folded into the buffer they drive"
+    return $nets
+}
+
 set banned [kit_banned]
 set pair_nets {}
 if {$::env(KIT_ECO_PAIRS)} { set pair_nets [remove_inverter_pairs $block $banned] }
+set fold_nets {}
+if {$::env(KIT_ECO_FOLD)} { set fold_nets [fold_inverters $block $banned] }
 
 # Swap each banned cell in place for its nearest allowed master, which has the same pins
 set swaps [dict create]
@@ -162,7 +202,7 @@ proc extract_round {round} {
 remove_fillers
 set snapshot [dict create]
 dict for {name entry} $start { dict set snapshot $name [lindex $entry 0] }
-set rerouted [repair_round 1 $snapshot $pair_nets]
+set rerouted [repair_round 1 $snapshot [concat $pair_nets $fold_nets]]
 
 # Round 2 on the routed and extracted wires, where round 1 left a miss
 if {[extract_round 1]} {
@@ -197,6 +237,7 @@ check_placement
 set record [open $reports/6_0_kit_eco_changes.txt w]
 dict for {swap count} $swaps { puts $record "swapped $swap $count" }
 puts $record "removed [expr {2 * [llength $pair_nets]}]"
+puts $record "folded [llength $fold_nets]"
 puts $record "added $added"
 puts $record "resized $resized"
 puts $record "moved $moved"

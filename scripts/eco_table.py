@@ -62,9 +62,10 @@ def main():
         f"   * - Banned cells",
         f"     - {banned_before}",
         f"     - {banned_after}",
-        f"   * - Cells swapped, removed in inverter pairs, added, resized, moved",
+        f"   * - Cells swapped, removed in inverter pairs, folded into a buffer, added, resized, moved",
         f"     - ",
-        f"     - {changes['swapped']}, {changes['removed']}, {changes['added']}, {changes['resized']}, {changes['moved']}",
+        f"     - {changes['swapped']}, {changes['removed']}, {changes['folded']}, {changes['added']}, {changes['resized']},"
+        f" {changes['moved']}",
         f"   * - Nets rerouted",
         f"     - ",
         f"     - {changes['nets_rerouted']}",
