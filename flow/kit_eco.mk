@@ -71,7 +71,7 @@ define eco_record
 endef
 
 KIT_ECO_INPUTS = $(RESULTS)/6_final.def $(KIT_DIR)/banned.txt $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules \
-    flow/kit_eco.mk flow/kit_eco.tcl flow/kit_classes.tcl flow/kit_eco_record.tcl flow/kit_eco_start.tcl flow/extract.tcl
+    flow/kit_eco.mk flow/kit_eco.tcl flow/kit_classes.tcl scripts/min_moves.py flow/kit_eco_record.tcl flow/kit_eco_start.tcl flow/extract.tcl
 $(STAMPS)/kit_eco.sha: $(RESULTS)/6_final.gds $(KIT_DIR)/banned.txt
 
 .PHONY: kit-eco kit-eco-before
@@ -95,5 +95,8 @@ $(ECO_FINAL): $(STAMPS)/kit_eco.sha
 	    || { tail -5 $(ECO_DIR)/frozen_start.log; exit 1; }
 	cp $(ECO_REPORTS)/6_0_kit_eco_changes.txt $(ECO_RECORD)/changes.txt
 	for ext in odb def v sdc spef; do cp $(ECO_RESULTS)/6_final.$$ext $(ECO_DIR)/$(TOP).$$ext; done
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)
 	python3 scripts/eco_table.py --record $(ECO_RECORD)
+	python3 scripts/min_moves.py --start $(RESULTS)/6_final.def --final $(ECO_DIR)/$(TOP).def \
+	    --lef $(INSTALLED_CELL_LEFS) $(MACRO_LEFS) > $(ECO_RECORD)/min_moves.txt || { cat $(ECO_RECORD)/min_moves.txt; exit 1; }
+	cat $(ECO_RECORD)/min_moves.txt
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)
