@@ -18,16 +18,16 @@ l4lb_rewrite,wire_length_um,412478
 l4lb_rewrite_eco,bench_cycles,16243
 l4lb_rewrite_eco,bench_heads_per_kcycle,1000
 l4lb_rewrite_eco,bench_latency_cycles,12
-l4lb_rewrite_eco,cell_area_um2,9384.33
+l4lb_rewrite_eco,cell_area_um2,8999.34
 l4lb_rewrite_eco,core_area_um2,58944.1
 l4lb_rewrite_eco,die_area_um2,60025
 l4lb_rewrite_eco,excepted_endpoints,564
 l4lb_rewrite_eco,exceptions,12
-l4lb_rewrite_eco,hold_slack_ns,0.007146
+l4lb_rewrite_eco,hold_slack_ns,0.004496
 l4lb_rewrite_eco,max_delays_ns,10.909
 l4lb_rewrite_eco,period_ns,0.909
-l4lb_rewrite_eco,power_mw,100.201
-l4lb_rewrite_eco,setup_slack_ns,0.039172
+l4lb_rewrite_eco,power_mw,99.0651
+l4lb_rewrite_eco,setup_slack_ns,0.040594
 l4lb_rewrite_eco,synth_cells,42351
 l4lb_rewrite_eco,timed_endpoints,60699
-l4lb_rewrite_eco,wire_length_um,414222
+l4lb_rewrite_eco,wire_length_um,414631
