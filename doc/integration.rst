@@ -33,10 +33,11 @@ The ECO database is the frozen one after the kit update. The update bans the inv
 buffers below x2 in all three Vt (``INVx1``, ``INVxp33``, ``INVxp67`` and ``HB1xp67`` to
 ``HB4xp67``) and the SLVT scan flops (``SDFH*`` and ``SDFL*`` with the ``_SL`` suffix), and it
 raises the capacitance per unit length of M1 to M4 by 12%. The ECO replaces the banned cells
-and repairs timing in place. It keeps the outline, the pins, the supply grid, the logic and the
-clock tree. It moved 7.0% of the frozen database's cells and taps, against the goal of at most
-5%, which stays open (``runs/r16_kit_update_eco.rst``). Once the ECO database exists, integrate
-that one.
+or folds them into the buffer they drive, and repairs timing in place. It keeps the outline, the
+pins, the supply grid, the logic and the clock tree, and moved 4.5% of the frozen database's cells
+and taps, within the goal of at most 5% (``runs/r18_inverter_fold.rst``). Integrate the ECO
+database. Its hold slack at FF is +4.5 ps inside the block, against +8.5 ps in the frozen one:
+keep the top's own hold margin on paths into and out of the block.
 
 Kit update
 ~~~~~~~~~~
@@ -168,7 +169,7 @@ the block's registers, from the clock pin, with the propagated tree, the extract
 5% derates, taken midway between the early and the late arrival. The SRAMs are clocked ahead of
 the registers on purpose and are left out.
 
-.. list-table:: Clock arrival at the registers in ps (frozen database of run r15, commit ecf8624, and ECO database of run r16, commit 0c7e66d)
+.. list-table:: Clock arrival at the registers in ps (frozen database of run r15, commit ecf8624, and ECO database of run r18, commit 2392a9a)
    :header-rows: 1
 
    * - Clock
@@ -186,17 +187,17 @@ the registers on purpose and are left out.
      - 244.2
      - 251.0
      - 257.0
-     - 245.3
-     - 252.1
-     - 257.9
+     - 245.1
+     - 252.2
+     - 258.0
    * - ``clk``
      - TT
      - 13,679
      - 177.3
      - 184.5
      - 191.3
-     - 178.3
-     - 185.2
+     - 178.6
+     - 185.3
      - 192.0
    * - ``clk``
      - FF
@@ -204,7 +205,7 @@ the registers on purpose and are left out.
      - 137.5
      - 146.4
      - 153.8
-     - 138.5
+     - 138.4
      - 146.9
      - 154.3
    * - ``pclk``
@@ -213,8 +214,8 @@ the registers on purpose and are left out.
      - 167.3
      - 174.6
      - 176.5
-     - 168.1
-     - 176.0
+     - 168.4
+     - 176.3
      - 177.9
    * - ``pclk``
      - TT
@@ -222,8 +223,8 @@ the registers on purpose and are left out.
      - 125.7
      - 129.2
      - 130.7
-     - 126.4
-     - 130.2
+     - 126.6
+     - 130.4
      - 131.8
    * - ``pclk``
      - FF
@@ -231,9 +232,9 @@ the registers on purpose and are left out.
      - 101.5
      - 102.9
      - 104.1
-     - 102.1
-     - 103.7
-     - 105.0
+     - 102.3
+     - 103.9
+     - 105.1
 
 The port budgets below count from the mean arrival of their clock. The top's tree must deliver
 ``clk`` to the pin so that the parser's and deparser's registers see the same mean arrival as
@@ -331,7 +332,7 @@ are the ``sources`` of the ``[power]`` table in the sign-off configuration, whic
 densely. The specification's 3% limit on static drop is the block's whole share. The top's drop
 from the bumps down to the M9 straps adds to it, so the switch's budget must leave room for both.
 The worst rail dropped 1.37% in the frozen database (run r15) and 1.38% in the ECO database
-(run r16).
+(run r18).
 
 Resets
 ------

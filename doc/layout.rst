@@ -10,7 +10,7 @@ each step are named in ``tools/README.rst``.
 .. image:: layout.png
    :alt: ECO database of l4lb_rewrite, cells shaded by unit
 
-The picture shows the ECO database of run r16, with its cells shaded by unit
+The picture shows the ECO database of run r18, with its cells shaded by unit
 and no wires. The VIP group stands in the north of the west leg, the pool
 macros at the inner corner and the DIP banks under the notch. The head pipe
 and the header builder fill the south-west, between the ingress pins on the
@@ -473,17 +473,21 @@ writes the ECO database to ``build/eco`` (``l4lb_rewrite.odb``, ``.def``,
 2. ``flow/kit_eco.tcl`` removes every pair of inverters in series that holds a
    banned cell, where the first drives only the second. The pair's loads move
    to the first inverter's input net.
-3. Every other banned cell is swapped in place for its nearest allowed master
+3. A banned inverter whose only load is a buffer is folded into it: the
+   buffer becomes the inverter of the same drive and Vt, keeps its place and
+   takes the banned inverter's input, and the banned inverter goes.
+4. Every other banned cell is swapped in place for its nearest allowed master
    (``flow/kit_classes.tcl``): the x2 inverter or buffer of the same Vt, and
    for a scan flop its LVT twin. The swapped cell keeps its left edge.
-4. Transitions, capacitance, setup at SS and hold at FF are repaired on the
+5. Transitions, capacitance, setup at SS and hold at FF are repaired on the
    frozen wires extracted with the updated rules. Repair moves no placed cell.
-5. Only new and changed cells are legalized, with every other cell locked, so
+6. Only new and changed cells are legalized, with every other cell locked, so
    a swapped cell that still fits where it stands keeps its place.
-6. The nets of the changed cells and of the removed pairs are rerouted
-   incrementally, and the result is extracted again. If it still misses a
-   transition, setup or hold, a second round repairs on the routed wires.
-7. The rows are filled again, and the final report writes the DEF, netlist,
+7. The nets of the changed cells, the removed pairs and the folded inverters
+   are rerouted incrementally, and the result is extracted again. If it still
+   misses a transition, setup or hold, a second round repairs on the routed
+   wires.
+8. The rows are filled again, and the final report writes the DEF, netlist,
    parasitics and GDS. The ECO database is extracted with the updated LEFs and
    rules and timed at each corner with the updated Liberty.
 
@@ -505,6 +509,17 @@ follow a scan flop's QN output. INVx2 is one site wider, so a swapped cell
 keeps its place only where the site to its right is free. The legalizer with
 every other cell locked moved 5,447 cells. Fitting each swapped cell into a
 free site beside it before legalizing moved 5,890, and was dropped. Removing
-the 675 inverter pairs that hold a banned cell leaves 13,092 swaps and 4,967
-cells moved, 7.0% of the frozen instances, against the goal of 5%. Run r16
-gives the details.
+the 675 inverter pairs that hold a banned cell left 13,092 swaps and 4,967
+cells moved, 7.0% (run r16). ``scripts/min_moves.py`` then showed that no
+placement could do much better: keeping each row's order, at least 4,813
+cells had to shift or leave their row for those 13,092 wider cells to fit. The
+goal needed fewer swaps, not a better legalizer.
+
+5,461 of the remaining inverters drive a single buffer: 4,356 hold buffers in
+front of a flop's D, 1,066 output-port buffers and 39 repair buffers. Folding
+each into its buffer removes the banned cell and frees its three sites, and
+the buffer, now an inverter of the same drive, is a site narrower and keeps
+its place. That leaves 7,631 swaps, a bound of 3,081 and 3,193 cells moved,
+4.5% of the frozen instances (run r18). The hold paths lose a stage, which hold
+repair gives back with 245 new cells. ``make kit-eco`` writes the bound and
+the moved count to ``build/eco/record/min_moves.txt``.

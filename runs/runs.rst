@@ -33,6 +33,7 @@ r14   RTL at 48b4507, from clean      whole sign-off       +58.3     0         +
 r15   transition limits, from clean   whole sign-off       +40.9     0         +8.5    7         0      22,198          ``r15_transition_limits.rst``
 r16   kit update ECO on r15           ECO, whole sign-off  +39.2     0         +7.1    n/a       0      22,328          ``r16_kit_update_eco.rst``
 r17   release run at 0aa6ebc          both, release bars   +40.9     0         +8.5    7         0      22,198          ``r17_release.rst``
+r18   inverters folded, ECO on r15    ECO, whole sign-off  +40.6     0         +4.5    n/a       0      21,943          ``r18_inverter_fold.rst``
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 
 The synthesis slack of r02 is by ideal clocks and wire loads by fan-out, before
