@@ -10,8 +10,9 @@ route, and DRC the violations left by detailed routing. Area is standard cells
 r13 on, hold is read after the hold ECO, on parasitics extracted as sign-off
 extracts them, and from r15 on slack and hold are sign-off's. r16 is the kit
 update ECO on r15's database, with the updated kit, and routes incrementally,
-so it has no overflow of its own. r17 rebuilt both databases byte for byte,
-and its row gives the frozen database's figures.
+so it has no overflow of its own; r18 is the same ECO with the inverters that
+drive a single buffer folded into it. r17 rebuilt r15 and r16 byte for byte,
+and r19 rebuilt r15 and r18; their rows give the frozen database's figures.
 
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 Run   RTL                             Stage reached        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)      Record
@@ -34,6 +35,7 @@ r15   transition limits, from clean   whole sign-off       +40.9     0         +
 r16   kit update ECO on r15           ECO, whole sign-off  +39.2     0         +7.1    n/a       0      22,328          ``r16_kit_update_eco.rst``
 r17   release run at 0aa6ebc          both, release bars   +40.9     0         +8.5    7         0      22,198          ``r17_release.rst``
 r18   inverters folded, ECO on r15    ECO, whole sign-off  +40.6     0         +4.5    n/a       0      21,943          ``r18_inverter_fold.rst``
+r19   release run at 2feccbe          both, release bars   +40.9     0         +8.5    7         0      22,198          ``r19_release.rst``
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 
 The synthesis slack of r02 is by ideal clocks and wire loads by fan-out, before
