@@ -46,8 +46,17 @@ databases the floorplan and scan check (28 of 28), the scan shift through all
 24 chains, the four-state check after each reset on the RTL and on the final
 netlist, and the Vt share passed. ``make signoff`` ended with status 0.
 
-Sign-off's DRC runs its deck on 125 of the die's 625 windows of 10 um. Another
-draw on r18's ECO database, which is byte for byte this run's (``signoff run
-signoff/l4lb_rewrite_eco.toml --only drc --seed 1``), checked another 125
-windows and passed, with 70,469 markers in the 13 rules that stock blocks break
-too and none in another rule.
+Sign-off's DRC runs its deck on 125 of the die's 625 windows of 10 um. Three
+more draws on r18's ECO database, which is byte for byte this run's
+(``signoff run signoff/l4lb_rewrite_eco.toml --only drc --seed N``), each
+checked another 125 windows. The draws are independent, so they overlap, and
+the union of the windows was not counted. All three passed, with markers only
+in the 13 rules that stock blocks break too:
+
+====  ========  ==================
+Seed  Verdict   Markers not judged
+====  ========  ==================
+1     pass      70,469
+2     pass      75,177
+3     pass      75,140
+====  ========  ==================
