@@ -518,7 +518,7 @@ goal needed fewer swaps, not a better legalizer.
 5,461 of the remaining inverters drive a single buffer: 4,356 hold buffers in
 front of a flop's D, 1,066 output-port buffers and 39 repair buffers. Folding
 each into its buffer removes the banned cell and frees its three sites, and
-the buffer, now an inverter of the same drive, is a site narrower and keeps
+the buffer, now an inverter of the same drive, is at least a site narrower and keeps
 its place. That leaves 7,631 swaps, a bound of 3,081 and 3,193 cells moved,
 4.5% of the frozen instances (run r18). The hold paths lose a stage, which hold
 repair gives back with 245 new cells. ``make kit-eco`` writes the bound and

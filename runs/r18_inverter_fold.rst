@@ -42,7 +42,7 @@ repair buffer                                   39
 becomes the inverter of the same drive and Vt (BUFx2 to INVx2, BUFx4 to
 INVx4), keeps its left edge and takes the banned inverter's input, and the
 banned inverter and its output net go. The logic is the same, the buffer
-becomes one site narrower, and the banned cell frees its three sites instead
+becomes at least one site narrower, and the banned cell frees its three sites instead
 of growing by one. The paths lose a stage: before any repair, the worst hold
 at FF on the frozen wires fell from +8.5 ps to -4.4 ps, and hold repair found
 180 endpoints under its margin::
