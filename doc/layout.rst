@@ -521,5 +521,6 @@ each into its buffer removes the banned cell and frees its three sites, and
 the buffer, now an inverter of the same drive, is at least a site narrower and keeps
 its place. That leaves 7,631 swaps, a bound of 3,081 and 3,193 cells moved,
 4.5% of the frozen instances (run r18). The hold paths lose a stage, which hold
-repair gives back with 245 new cells. ``make kit-eco`` writes the bound and
+repair gives back with 192 new buffers; 53 more repair transitions on rerouted
+nets. ``make kit-eco`` writes the bound and
 the moved count to ``build/eco/record/min_moves.txt``.
