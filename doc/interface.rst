@@ -8,6 +8,22 @@ IPv4/UDP or IPv6/UDP header after the L2 header. Tables and configuration are wr
 This page states what is seen at the ports and registers. Every number that a testbench needs
 is here.
 
+Releases
+--------
+
+This page describes release 1.1. It differs from release 1.0 in one point only, the L4
+checksum of an ICMPv6 packet after an IPv6 DNAT (see `DNAT (encapsulation type 0)`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ICMPv6 checksum after an IPv6 DNAT
+   * - 1.0
+     - Not updated. The L4 bytes are left as they are.
+   * - 1.1
+     - Updated like the TCP checksum, at L4 offset 2
+
 Clocks and resets
 -----------------
 
@@ -297,32 +313,42 @@ with DIP bits 31:0 for IPv4, bytes ``L + 24`` to ``L + 39`` with all 128 bits fo
 For IPv4 the header checksum at bytes ``L + 10`` and ``L + 11`` is updated.
 
 The L4 checksum is updated for TCP (``protocol`` 6, checksum at L4 offset 16) and UDP
-(``protocol`` 17, L4 offset 6) only. The L4 header starts at ``L + 4 * IHL`` for IPv4, where IHL
-is the low nibble of byte ``L``, and at ``L + 40`` for IPv6. The version nibble of either family
-is not checked. An IPv4 head whose fragment offset
+(``protocol`` 17, L4 offset 6). Release 1.1 also updates it for ICMPv6 (``protocol`` 58 on an
+IPv6 head, L4 offset 2), because the ICMPv6 checksum covers the addresses through the IPv6
+pseudo-header. Release 1.0 leaves the ICMPv6 checksum as it is. The L4 header starts at
+``L + 4 * IHL`` for IPv4, where IHL is the low nibble of byte ``L``, and at ``L + 40`` for IPv6.
+The version nibble of either family is not checked. An IPv4 head whose fragment offset
 (the low 13 bits of bytes ``L + 6`` and ``L + 7``) is not zero has no L4 header, so its L4
-checksum is left alone. Other protocols keep their L4 bytes.
+checksum is left alone. Other protocols keep their L4 bytes in both releases. Among them are
+protocol 58 on an IPv4 head and ICMP (``protocol`` 1), whose checksum does not cover the
+addresses.
 
 Where the checksum's two bytes lie within the head (offset at most 62), they are updated in
 place:
 
 * a UDP checksum of 0x0000 over IPv4 means no checksum and stays 0x0000
 * a computed UDP checksum of 0x0000 is sent as 0xFFFF
-* a computed TCP checksum of 0x0000 is sent as 0x0000
+* a computed TCP or ICMPv6 checksum of 0x0000 is sent as 0x0000
+
+ICMPv6 takes the TCP rule because, unlike UDP, it gives the value 0 no meaning of its own. A
+sender that computes the checksum from scratch writes 0x0000, and a receiver accepts 0x0000 and
+0xFFFF alike.
 
 Where they lie beyond the head (IPv6 TCP at every L2 length, IPv6 UDP behind 18 or 22 bytes of
-L2, and IPv4 with long options), the head's L4 bytes are left alone, ``csum_flag`` is set,
-``csum_offset`` gives the offset, ``csum_udp`` is set for UDP, and
-``csum_adjust = ~m_1 +' ... +' ~m_k +' n_1 +' ... +' n_k``. The deparser then writes
-``C' = ~(~C +' csum_adjust)``, except that it keeps a UDP checksum of 0x0000 over IPv4, and
-sends a computed UDP result of 0x0000 as 0xFFFF.
+L2, ICMPv6 behind 22 bytes of L2, and IPv4 with long options), the head's L4 bytes are left
+alone, ``csum_flag`` is set, ``csum_offset`` gives the offset, ``csum_udp`` is set for UDP and
+clear for TCP and ICMPv6, and ``csum_adjust = ~m_1 +' ... +' ~m_k +' n_1 +' ... +' n_k``. The
+deparser then writes ``C' = ~(~C +' csum_adjust)``, except that it keeps a UDP checksum of
+0x0000 over IPv4, and sends a computed UDP result of 0x0000 as 0xFFFF. The ICMPv6 checksum lies
+at byte ``L + 42``, so it is updated in place behind 14 and 18 bytes of L2 (bytes 56 and 57, or
+60 and 61) and handed on with ``csum_offset`` 64 behind 22 bytes.
 
-ICMPv6 checksums also cover the addresses but are not updated, so a DNAT VIP should not be
-keyed on protocol 58. ``out_desc`` carries no address family, so the deparser takes the family
-from its own parse to apply the IPv4 UDP zero rule.
+Release 1.0 does not update the ICMPv6 checksum, so a 1.0 DNAT VIP should not be keyed on
+protocol 58. ``out_desc`` carries no address family, so the deparser takes the family from its
+own parse to apply the IPv4 UDP zero rule.
 
 An IPv6 head whose Next Header byte differs from ``protocol`` has extension headers. A DNAT hit
-on it leaves the head unchanged with reason EXT_HEADERS.
+on it leaves the head unchanged with reason EXT_HEADERS, in both releases and for ICMPv6 too.
 
 Encapsulation (types 1 and 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

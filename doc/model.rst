@@ -12,6 +12,8 @@ Using the model
 
 Create one ``L4lbRewrite`` object per simulated block. A new object is in its reset state: every
 VIP entry invalid at version 0, ``ttl`` and ``hop_limit`` at 64, and every other field 0.
+``L4lbRewrite(release="1.1")`` models release 1.1, which also updates the ICMPv6 checksum after
+an IPv6 DNAT. The release is "1.0" by default, and ``l4lb_model.RELEASES`` lists both.
 
 .. list-table::
    :header-rows: 1
@@ -47,13 +49,21 @@ It then recomputes the IPv4 header checksum and the TCP or UDP checksum of the r
 and compares the whole packet with the one it expects. The flow hash and every checksum in the
 check are computed by code of its own, not by the model's.
 
+For release 1.1 the check expects the ICMPv6 checksum that gives the message, with its new
+pseudo-header, the ones' complement sum that it had before the rewrite. For a message built with
+a valid checksum that is its full checksum. A message of random bytes keeps its error, and an
+update that lands in the padding of a short head is checked there. The check then sums every
+ICMPv6 DNAT result in full and counts those that verify: all of them must verify in release
+1.1 and none in release 1.0, which leaves the old checksum in place. ICMP checksums over IPv4
+must verify in both.
+
 Run it from the repository root::
 
    python3 model/deparser.py
 
 It prints one line per group of cases and ends with ``MODEL PASS``, or with ``MODEL FAIL`` and
-exit status 1. ``--seed N`` changes the random packets and ``--random N`` their number (60 by
-default). ``--wrong-model`` replaces the model's in-place L4 update by one that sends a computed
+exit status 1. ``--release 1.1`` checks release 1.1 (the default is 1.0). ``--seed N`` changes
+the random packets and ``--random N`` their number (60 by default). ``--wrong-model`` replaces the model's in-place L4 update by one that sends a computed
 UDP zero as zero, so you can see the check fail on the 0x0001 cases.
 
 The cases cover:
@@ -69,6 +79,12 @@ The cases cover:
 * both encapsulations at every L2 length, packets shorter than 64 bytes with random padding in
   the head, and packets much longer than the head
 * miss, non-IP heads and encapsulation type 3
+* ICMPv6 at every L2 length: an echo request, a destination-unreachable message, a short echo
+  request, three bytes of random content whose update lands partly or wholly in the padding or
+  past the packet's end, a message behind a hop-by-hop header (reason EXT_HEADERS), and a
+  checksum of 0x0001 with a DIP one above the old address, which must leave as 0x0000 in
+  release 1.1 and as 0x0001 in 1.0
+* protocol 58 and ICMP over IPv4 at every L2 length, whose L4 bytes stay in both releases
 * member select with ``MEMBERS`` of 16 and of 12: counts 0, 1, ``MEMBERS``, ``MEMBERS`` + 1 and
   31, total weights 0, 1 and 32767, flow hash 0 and 0xFFFF, weights that are not increasing, and
   a base that wraps past entry 1023, each with its DIP index worked out by hand
@@ -84,6 +100,12 @@ Vectors
 Commit them together with any change to the model or the generator. The generator is seeded,
 so the same command writes the same file. Each vector is first run through the whole-packet
 check on a fresh model loaded as described below, and nothing is written if one fails.
+
+``python3 model/gen_vectors.py --release 1.1`` writes ``rewrite_vectors_1_1.hex`` and its
+``.count`` from the same seed and cases, with the expectations of release 1.1. The two files
+differ in one vector, an IPv6 ICMPv6 DNAT behind 18 bytes of L2 among the random ones. The
+release 1.0 file must stay the same byte for byte, which ``cmp`` shows after a change to the
+model.
 
 Each line is one vector of 2,592 bits in hexadecimal, most significant digit first, read with
 ``$readmemh`` into ``logic [2591:0]``. The three comment lines at the top are skipped by
@@ -130,6 +152,41 @@ every L2 length, the checksum hand-off for TCP and UDP, and 23 packets shorter t
 Every pool count in them is 12 or less, or 0, or above 16, so they hold for any ``MEMBERS`` from
 12 to 16. No vector meets two outcome rules at once.
 
+ICMPv6 vectors
+~~~~~~~~~~~~~~
+
+``tests/cases/icmpv6_vectors.hex`` (release 1.0) and ``tests/cases/icmpv6_vectors_1_1.hex``
+(release 1.1), each with its ``.count``, hold 26 vectors in the same layout. They are written by::
+
+   python3 model/gen_icmpv6_vectors.py
+   python3 model/gen_icmpv6_vectors.py --release 1.1
+
+Every ICMP message in them is built with a valid checksum. The generator prints, for each DNAT
+result, whether its checksum verifies after the deparser's adjustment, and writes nothing unless
+all 13 ICMPv6 results verify in release 1.1, none does in release 1.0, and the three ICMP
+results over IPv4 verify in both. The vectors are:
+
+* an ICMPv6 echo request and a destination-unreachable message behind 14, 18 and 22 bytes of
+  L2, the checksum in place in the first two and handed on with ``csum_offset`` 64 in the third
+* an ICMPv6 echo request with checksum 0x0001 and a DIP one above the old address at each L2
+  length, whose result must leave as 0x0000 in release 1.1
+* protocol 58 over IPv4 and ICMP over IPv4 at each L2 length, and ICMPv6 behind a hop-by-hop
+  header (reason EXT_HEADERS) at each L2 length, all unchanged beyond the address in both
+  releases
+* a short ICMPv6 echo request (62 bytes), and ICMPv6 under both encapsulations
+* two pairs of heads sent back to back, described below
+
+Bit 7 of the ``vip_encap`` byte is the follow bit, which is 0 in ``rewrite_vectors``. A vector
+with the follow bit set goes directly behind the head of the vector before it. The testbench
+holds ``out_ready`` low from the first head of the pair, makes the second vector's table writes
+once the first head is accepted, and then offers the second head. Both heads must leave on
+consecutive cycles. The first pair is an ICMPv6 echo request behind 22 bytes of L2 and then a
+UDP head on the same DIP entry, with a VIP write and a DIP write between them, so the first must
+show the old DIP and the second the new one. In the second pair, behind 18 bytes of L2, a UDP
+head is followed by an ICMPv6 echo request whose VIP entry an earlier vector wrote, so no write
+lies between them and they are accepted on consecutive cycles too. The expectations of every
+vector hold for its own table contents, so the pair needs no other modelling.
+
 Choices the model makes
 -----------------------
 
@@ -141,7 +198,9 @@ Choices the model makes
   use the descriptor's ``protocol``, never the IPv4 head's Protocol byte.
 * Only the IHL of an IPv4 head is checked. The version nibble of either family is not.
 * ``pkt_len`` is not used to place the L4 checksum. A short packet gets its update at the
-  offset that IHL gives, even if that lies in the padding.
+  offset that IHL gives, even if that lies in the padding. In release 1.1 the same holds for an
+  ICMPv6 message shorter than four bytes, and behind 22 bytes of L2 its ``csum_offset`` can then
+  lie past the packet's end, where the deparser finds nothing to adjust.
 * An IPv4 first fragment (offset 0, more fragments set) has its L4 checksum updated.
 * A UDP checksum of 0x0000 over IPv6 is updated like any other value.
 * The lengths ``P + 28`` and ``P + 8`` of the outer headers are taken modulo 65,536, as
@@ -157,7 +216,5 @@ What the model leaves out
 
 The model has no clocks, pipeline, back-pressure, APB registers, BUSY or ``apb_pslverr``, and
 no clock-domain handshake. Timing, write slots and the reset sequences must be checked by the
-testbench against :doc:`interface`. The ICMPv6 checksum, which also covers the IPv6 addresses,
-is left as it is after DNAT, because only TCP and UDP are updated. The whole-packet check does
-not rebuild fragmented datagrams, so the L4 checksum of a first fragment is not recomputed
-there.
+testbench against :doc:`interface`. The whole-packet check does not rebuild fragmented
+datagrams, so the L4 checksum of a first fragment is not recomputed there.

@@ -313,3 +313,21 @@ A later kit update bans inverters and buffers below x2 in every Vt and the SLVT 
 raises the capacitance of M1 to M4 by 12%. The cell list is not restricted ahead of it, but
 placement keeps whitespace near 46% and setup margin so that the update can be closed by an
 ECO on the frozen database.
+
+Releases
+--------
+
+Release 1.0 is the signed-off design. Release 1.1 adds one function: after an IPv6 DNAT, the
+checksum of an ICMPv6 packet (``protocol`` 58 with no extension header) is updated like the TCP
+checksum, from the same eight old and new address words. :doc:`interface` gives the rule and
+says where each release behaves differently.
+
+The change lies in ``header_builder`` alone. Protocol 58 on an IPv6 head joins TCP and UDP in
+the choice of the L4 checksum, with its field at L4 offset 2, and takes the TCP rule for a
+computed zero. The checksum adders, the hand-off through ``out_desc`` and the pipeline are
+shared with TCP and UDP, so latency and throughput are those of 1.0.
+
+Release 1.1 is made as an ECO. ``rtl/`` stays the 1.0 RTL, from which both 1.0 databases are
+rebuilt, and the build applies ``eco/icmpv6_checksum.patch`` to a copy in ``build/rtl_1_1/rtl``.
+``eco/design.json`` describes the 1.1 design: the patched files, and the bench runs with
+``+release=1.1`` together with the ``icmpv6`` run.

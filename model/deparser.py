@@ -14,6 +14,9 @@ ETHERTYPE_QINQ = 0x88A8
 PROTOCOL_ICMP = 1
 PROTOCOL_SCTP = 132
 PROTOCOL_HOP_BY_HOP = 0
+ICMP_ECHO_REQUEST = 8
+ICMPV6_DESTINATION_UNREACHABLE = 1
+ICMPV6_ECHO_REQUEST = 128
 
 
 # Independent arithmetic for the checks
@@ -48,6 +51,7 @@ class Packet:
     l4_start: int = None
     checksum_offset: int = None
     zero_udp: bool = False
+    extension: bool = False
 
 
 def mapped(address):
@@ -121,6 +125,40 @@ def set_l4_checksum(ipv4, src, dst, protocol, segment, wanted=None, zero_udp=Fal
     return bytes(segment)
 
 
+def icmp_message(rng, ipv4, protocol, icmp_type, src, dst, payload, wanted=None):
+    """Build an ICMP or ICMPv6 message with a valid checksum, steered to wanted when given."""
+    if icmp_type in (ICMP_ECHO_REQUEST, ICMPV6_ECHO_REQUEST):
+        code, body = 0, rng.randbytes(4)
+    else:
+        code, body = 4, bytes(4)
+    message = bytearray(bytes([icmp_type, code, 0, 0]) + body + payload)
+
+    # ICMPv6 covers the pseudo-header, ICMP only the message
+    covered = b""
+    if protocol == model.PROTOCOL_ICMPV6:
+        covered = pseudo_header(ipv4, src, dst, protocol, len(message))
+
+    # Steer the identifier so that the valid checksum is wanted
+    if wanted is not None:
+        message[4:6] = bytes(2)
+        rest = internet_sum(covered + bytes(message))
+        value = (~wanted & 0xFFFF) + (~rest & 0xFFFF)
+        value = (value & 0xFFFF) + (value >> 16)
+        message[4:6] = value.to_bytes(2, "big")
+
+    checksum = internet_checksum(covered + bytes(message))
+    message[2:4] = checksum.to_bytes(2, "big")
+    if wanted is not None and checksum != wanted:
+        raise ValueError(f"could not steer checksum to {wanted:#06x}")
+    return bytes(message)
+
+
+def invoking_packet(rng, src, dst):
+    """Start of the packet that an ICMPv6 error message quotes."""
+    udp = rng.getrandbits(32).to_bytes(4, "big") + (8 + 24).to_bytes(2, "big") + rng.randbytes(2)
+    return ipv6_header(rng, 32, model.PROTOCOL_UDP, src, dst) + udp + rng.randbytes(24)
+
+
 def ipv4_header(rng, ihl, total_length, protocol, src, dst, fragment_offset, more_fragments):
     flags = (more_fragments << 13) | fragment_offset
     header = bytearray(bytes([0x40 | ihl, 0]) + total_length.to_bytes(2, "big")
@@ -142,7 +180,7 @@ def ipv6_header(rng, payload_length, next_header, src, dst):
 def build_packet(rng, l2_code=0, ipv4=True, protocol=model.PROTOCOL_TCP, ihl=5,
                  fragment_offset=0, extension=False, payload_length=None,
                  src=None, dst=None, src_port=None, dst_port=None,
-                 wanted_checksum=None, zero_udp=False):
+                 wanted_checksum=None, zero_udp=False, icmp_type=None):
     if payload_length is None:
         payload_length = rng.randrange(40, 200)
     address_bits = 32 if ipv4 else 128
@@ -158,6 +196,10 @@ def build_packet(rng, l2_code=0, ipv4=True, protocol=model.PROTOCOL_TCP, ihl=5,
         segment = l4_segment(rng, protocol, src_port, dst_port, payload)
         segment = set_l4_checksum(ipv4, src, dst, protocol, segment,
                                   wanted_checksum, zero_udp)
+    elif icmp_type is not None:
+        if icmp_type == ICMPV6_DESTINATION_UNREACHABLE:
+            payload = invoking_packet(rng, dst, src) + payload
+        segment = icmp_message(rng, ipv4, protocol, icmp_type, src, dst, payload, wanted_checksum)
     else:
         segment = payload
 
@@ -174,14 +216,61 @@ def build_packet(rng, l2_code=0, ipv4=True, protocol=model.PROTOCOL_TCP, ihl=5,
     data = l2 + l3 + segment
 
     l2_length = len(l2)
-    l4_start = l2_length + len(l3) if has_ports else None
+    l4_start = l2_length + len(l3) if has_ports or icmp_type is not None else None
     checksum_offset = l4_start + l4_checksum_field(protocol) if has_ports else None
     desc = model.make_descriptor(
         mapped(src) if ipv4 else src, mapped(dst) if ipv4 else dst,
         src_port, dst_port, protocol, 1 if ipv4 else 2, l2_code, len(data),
         reserved=rng.getrandbits(68))
     return Packet(data, desc, l2_length, ipv4, protocol, l4_start, checksum_offset,
-                  zero_udp)
+                  zero_udp, extension)
+
+
+# ICMPv6 checksum
+
+def icmpv6_start(packet, release):
+    """Return where the ICMPv6 message starts whose checksum the release updates, or None."""
+    if release == "1.0" or packet.ipv4 or packet.extension:
+        return None
+    if packet.protocol != model.PROTOCOL_ICMPV6:
+        return None
+    return packet.l2_length + 40
+
+
+def checksum_position(packet, release):
+    if packet.checksum_offset is not None:
+        return packet.checksum_offset
+    start = icmpv6_start(packet, release)
+    return None if start is None else start + 2
+
+
+def icmpv6_sum(data, l2_length):
+    """Ones' complement sum of an IPv6 packet's ICMPv6 message and its pseudo-header."""
+    src = int.from_bytes(data[l2_length + 8:l2_length + 24], "big")
+    dst = int.from_bytes(data[l2_length + 24:l2_length + 40], "big")
+    message = bytes(data[l2_length + 40:])
+    return internet_sum(pseudo_header(False, src, dst, model.PROTOCOL_ICMPV6, len(message))
+                        + message)
+
+
+def icmpv6_verifies(data, l2_length):
+    return icmpv6_sum(data, l2_length) == 0xFFFF
+
+
+def kept_checksum(before, after, l2_length):
+    """Return the ICMPv6 checksum that gives the message of after the sum it had in before.
+
+    For a message built with a valid checksum this is its full checksum. A message of random
+    bytes keeps its error.
+    """
+    offset = l2_length + 42
+    blank = bytearray(after)
+    blank[offset:offset + 2] = bytes(2)
+    value = icmpv6_sum(before, l2_length) + (~icmpv6_sum(blank, l2_length) & 0xFFFF)
+    value = (value & 0xFFFF) + (value >> 16)
+
+    # The ones' complement zero comes out as 0xFFFF here, and the update writes it as 0x0000
+    return 0 if value == 0xFFFF else value
 
 
 def find_src_port(packet_fields, wanted_hash):
@@ -212,7 +301,9 @@ def deparse(packet, ipv4, out_data, out_desc):
     fields = model.parse_out_desc(out_desc)
     out_head = out_data.to_bytes(model.OUT_BYTES, "big")[:fields["valid_bytes"]]
     result = bytearray(out_head + packet[model.HEAD_BYTES:])
-    if fields["csum_flag"]:
+
+    # An offset past the packet's end (a short ICMPv6 message) finds no checksum to adjust
+    if fields["csum_flag"] and fields["csum_offset"] + 2 <= len(result):
         deparser_adjust(result, fields["csum_offset"], fields["csum_adjust"],
                         fields["csum_udp"], ipv4)
     return bytes(result)
@@ -266,7 +357,7 @@ class Case:
         return data + padding[len(data):]
 
 
-def expected_dnat(case):
+def expected_dnat(case, release="1.0"):
     packet = case.packet
     start = packet.l2_length
     expected = bytearray(packet.data)
@@ -295,7 +386,32 @@ def expected_dnat(case):
             if udp and checksum == 0:
                 checksum = 0xFFFF
             expected[offset:offset + 2] = checksum.to_bytes(2, "big")
+
+    # Keep the ICMPv6 message's sum across the new address
+    start = icmpv6_start(packet, release)
+    if start is not None:
+        offset = start + 2
+        if offset + 2 <= len(expected):
+            checksum = kept_checksum(packet.data, expected, packet.l2_length)
+        else:
+            checksum = kept_checksum_in_head(case)
+        if checksum is not None:
+            for i, byte in enumerate(checksum.to_bytes(2, "big")):
+                if offset + i < len(expected):
+                    expected[offset + i] = byte
     return bytes(expected)
+
+
+def kept_checksum_in_head(case):
+    """Return the ICMPv6 checksum that the head's bytes give, or None beyond the head."""
+    packet = case.packet
+    offset = packet.l2_length + 42
+    if offset + 2 > model.HEAD_BYTES:
+        return None
+    before = case.head()
+    after = bytearray(before)
+    after[packet.l2_length + 24:packet.l2_length + 40] = case.dip_value.to_bytes(16, "big")
+    return kept_checksum(before, after, packet.l2_length)
 
 
 def expected_encap(case, hash_value):
@@ -332,12 +448,14 @@ def first_difference(left, right):
     return f"length {len(left)} expected {len(right)}"
 
 
-def run_case(case, rewrite=None):
+def run_case(case, rewrite=None, release="1.0"):
     """Run one case through the model and the deparser; return the outputs and failures."""
     packet = case.packet
     failures = []
     if rewrite is None:
-        rewrite = model.L4lbRewrite()
+        rewrite = model.L4lbRewrite(release)
+    release = rewrite.release
+    position = checksum_position(packet, release)
     if case.load:
         load_tables(rewrite, packet.desc, case.encap, case.pool_word, case.dip_index,
                     case.dip_value, case.config_word)
@@ -368,7 +486,14 @@ def run_case(case, rewrite=None):
     out_bytes = out_data.to_bytes(model.OUT_BYTES, "big")
     if any(out_bytes[model.HEAD_BYTES + inserted:]):
         failures.append("non-zero bytes beyond 64 + I")
-    if out_bytes[fields["valid_bytes"]:model.HEAD_BYTES + inserted] != head[len(packet.data):]:
+    padding = bytearray(head)
+    start = icmpv6_start(packet, release)
+    if case.reason == model.DONE and case.encap == 0 and start is not None:
+        # The ICMPv6 update of a short packet can land in the padding
+        checksum = kept_checksum_in_head(case)
+        if checksum is not None:
+            padding[start + 2:start + 4] = checksum.to_bytes(2, "big")
+    if out_bytes[fields["valid_bytes"]:model.HEAD_BYTES + inserted] != padding[len(packet.data):]:
         failures.append("padding not carried through")
 
     # Check the whole packet
@@ -376,30 +501,34 @@ def run_case(case, rewrite=None):
     if case.reason != model.DONE:
         expected = packet.data
     elif case.encap == 0:
-        expected = expected_dnat(case)
+        expected = expected_dnat(case, release)
     else:
         expected = expected_encap(case, hash_value)
     if result != expected:
         failures.append("packet differs, " + first_difference(result, expected))
 
     # Check the checksum hand-off
-    if case.reason == model.DONE and case.encap == 0 and packet.checksum_offset is not None:
-        beyond = packet.checksum_offset + 1 >= model.HEAD_BYTES
+    if case.reason == model.DONE and case.encap == 0 and position is not None:
+        beyond = position + 1 >= model.HEAD_BYTES
         if fields["csum_flag"] != int(beyond):
             failures.append(f"csum_flag {fields['csum_flag']} expected {int(beyond)}")
-        if beyond and fields["csum_offset"] != packet.checksum_offset:
-            failures.append(f"csum_offset {fields['csum_offset']} expected {packet.checksum_offset}")
+        if beyond and fields["csum_offset"] != position:
+            failures.append(f"csum_offset {fields['csum_offset']} expected {position}")
         if beyond and fields["csum_udp"] != int(packet.protocol == model.PROTOCOL_UDP):
             failures.append("csum_udp wrong")
     elif fields["csum_flag"]:
         failures.append("csum_flag set where no checksum is handed on")
 
     for key, value in case.extra.items():
-        if key == "l4_checksum" and case.packet.checksum_offset is not None:
-            offset = case.packet.checksum_offset
-            got = int.from_bytes(result[offset:offset + 2], "big")
+        if key == "l4_checksum" and position is not None:
+            got = int.from_bytes(result[position:position + 2], "big")
             if got != value:
                 failures.append(f"L4 checksum {got:#06x} expected {value:#06x}")
+        if key == "icmp_checksum":
+            offset = packet.l4_start + 2
+            got = int.from_bytes(result[offset:offset + 2], "big")
+            if got != value:
+                failures.append(f"ICMP checksum {got:#06x} expected {value:#06x}")
     return out_data, out_desc, failures
 
 
@@ -457,6 +586,67 @@ def udp_zero_cases(rng):
         cases.append(Case(name, packet, dip_index=rng.randrange(1024), dip_value=dst + 1,
                           config_word=random_config(rng), extra={"l4_checksum": 0xFFFF}))
     return cases
+
+
+def icmp_cases(rng, release):
+    """ICMPv6 DNAT, whose checksum release 1.1 updates, and ICMP heads that keep theirs."""
+    cases = []
+    for l2_code in (0, 1, 2):
+        length = model.L2_LENGTHS[l2_code]
+
+        def add(name, reason=model.DONE, extra=None, dip_value=None, **options):
+            packet = build_packet(rng, l2_code=l2_code, **options)
+            if dip_value is None:
+                dip_value = rng.getrandbits(32 if packet.ipv4 else 128)
+            cases.append(Case(f"{name} L2 {length}", packet, dip_index=rng.randrange(1024),
+                              dip_value=dip_value, config_word=random_config(rng),
+                              reason=reason, head_padding=rng.randbytes(model.HEAD_BYTES),
+                              extra=extra or {}))
+
+        icmpv6 = {"ipv4": False, "protocol": model.PROTOCOL_ICMPV6}
+        add("ICMPv6 echo request", icmp_type=ICMPV6_ECHO_REQUEST, **icmpv6)
+        add("ICMPv6 destination unreachable", icmp_type=ICMPV6_DESTINATION_UNREACHABLE,
+            **icmpv6)
+        add("ICMPv6 short", icmp_type=ICMPV6_ECHO_REQUEST, payload_length=0, **icmpv6)
+        add("ICMPv6 cut to three bytes", payload_length=3, **icmpv6)
+        add("ICMPv6 hop-by-hop", reason=model.EXT_HEADERS, icmp_type=ICMPV6_ECHO_REQUEST,
+            extension=True, **icmpv6)
+        add("protocol 58 over IPv4", protocol=model.PROTOCOL_ICMPV6,
+            icmp_type=ICMPV6_ECHO_REQUEST)
+        add("ICMP over IPv4", protocol=PROTOCOL_ICMP, icmp_type=ICMP_ECHO_REQUEST)
+
+        # Add a checksum of 0x0001 with a DIP one above the old address, which updates to zero
+        dst = rng.getrandbits(128) & ~0xFFFF | rng.randrange(0xFFFF)
+        add("ICMPv6 0x0001", extra={"icmp_checksum": 0x0001 if release == "1.0" else 0x0000},
+            dip_value=dst + 1, dst=dst, icmp_type=ICMPV6_ECHO_REQUEST, wanted_checksum=0x0001,
+            **icmpv6)
+    return cases
+
+
+def icmp_checksum_verdict(case, out_data, out_desc):
+    """Return the family of an ICMP DNAT result and whether its checksum verifies, or None."""
+    packet = case.packet
+    fields = model.parse_out_desc(out_desc)
+    if fields["reason"] != model.DONE or case.encap != 0 or packet.l4_start is None:
+        return None
+    result = deparse(packet.data, packet.ipv4, out_data, out_desc)
+    if packet.protocol == model.PROTOCOL_ICMPV6 and not packet.ipv4:
+        return "ICMPv6", icmpv6_verifies(result, packet.l2_length)
+    if packet.protocol == PROTOCOL_ICMP and packet.ipv4:
+        return "ICMP over IPv4", internet_sum(result[packet.l4_start:]) == 0xFFFF
+    return None
+
+
+def icmp_checksum_failures(counts, release):
+    """Print the checksum counts; ICMPv6 verifies in release 1.1 only, ICMP over IPv4 always."""
+    failures = []
+    for family, (verified, total) in sorted(counts.items()):
+        print(f"{family} checksums that verify after DNAT: {verified} of {total}"
+              f" (release {release})")
+        wanted = 0 if family == "ICMPv6" and release == "1.0" else total
+        if verified != wanted:
+            failures.append(f"{family}: {verified} of {total} verify, expected {wanted}")
+    return failures
 
 
 def other_outcome_cases(rng):
@@ -554,6 +744,7 @@ def break_udp_zero_rule():
 
 def main():
     parser = argparse.ArgumentParser(description="Run whole packets through the model.")
+    parser.add_argument("--release", choices=model.RELEASES, default="1.0")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--random", type=int, default=60, help="number of random cases")
     parser.add_argument("--wrong-model", action="store_true",
@@ -576,14 +767,22 @@ def main():
     for corner_members in (16, 12):
         groups.append((f"member select, MEMBERS {corner_members}",
                        member_cases(rng, corner_members), corner_members))
+    groups.append(("ICMP", icmp_cases(rng, arguments.release), members))
 
     total = 0
+    counts = {}
     for title, cases, group_members in groups:
         model.MEMBERS = group_members
         bad = 0
         for case in cases:
             try:
-                _, _, failures = run_case(case)
+                out_data, out_desc, failures = run_case(case, release=arguments.release)
+                verdict = icmp_checksum_verdict(case, out_data, out_desc)
+                if verdict:
+                    family, verifies = verdict
+                    count = counts.setdefault(family, [0, 0])
+                    count[0] += verifies
+                    count[1] += 1
             except Exception as error:
                 failures = [f"model raised {error!r}"]
             total += 1
@@ -593,6 +792,9 @@ def main():
                 print(f"FAIL {case.name}: {'; '.join(failures)}")
         print(f"{title}: {len(cases) - bad} of {len(cases)} pass")
     model.MEMBERS = members
+    for failure in icmp_checksum_failures(counts, arguments.release):
+        print(f"FAIL {failure}")
+        failed.append(failure)
 
     if failed:
         print(f"{len(failed)} of {total} cases failed")

@@ -28,6 +28,10 @@ ETHERTYPE_IPV4 = 0x0800
 ETHERTYPE_IPV6 = 0x86DD
 PROTOCOL_TCP = 6
 PROTOCOL_UDP = 17
+PROTOCOL_ICMPV6 = 58
+
+# Releases of the block. 1.1 adds the ICMPv6 checksum update after an IPv6 DNAT.
+RELEASES = ("1.0", "1.1")
 
 
 def bits(value, high, low):
@@ -307,11 +311,13 @@ class ChecksumAdjustment:
     flag: int = 0
 
 
-def l4_checksum_offset(descriptor, head, length):
+def l4_checksum_offset(descriptor, head, length, release="1.0"):
     if descriptor.protocol == PROTOCOL_TCP:
         field_offset = 16
     elif descriptor.protocol == PROTOCOL_UDP:
         field_offset = 6
+    elif release != "1.0" and descriptor.protocol == PROTOCOL_ICMPV6 and descriptor.l3_type == 2:
+        field_offset = 2
     else:
         return None
 
@@ -335,7 +341,7 @@ def update_l4_checksum(out, offset, adjustment, udp, ipv4):
     out[offset:offset + 2] = to_bytes(checksum, 2)
 
 
-def dnat(descriptor, head, length, dip):
+def dnat(descriptor, head, length, dip, release="1.0"):
     out = bytearray(head)
     ipv4 = descriptor.l3_type == 1
 
@@ -356,9 +362,10 @@ def dnat(descriptor, head, length, dip):
 
     # Update or hand on the L4 checksum
     csum = ChecksumAdjustment()
-    offset = l4_checksum_offset(descriptor, head, length)
+    offset = l4_checksum_offset(descriptor, head, length, release)
     if offset is None:
         return bytes(out), csum
+    # ICMPv6 takes the TCP rule, so a computed 0x0000 leaves as 0x0000
     udp = descriptor.protocol == PROTOCOL_UDP
     if offset + 1 < HEAD_BYTES:
         update_l4_checksum(out, offset, adjustment, udp, ipv4)
@@ -446,7 +453,10 @@ def make_output(descriptor, out_head, hit, encap, reason,
 
 
 class L4lbRewrite:
-    def __init__(self):
+    def __init__(self, release="1.0"):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release}")
+        self.release = release
         self.tables = Tables()
 
     def reset(self):
@@ -488,7 +498,7 @@ class L4lbRewrite:
         # Rewrite or encapsulate
         dip = self.tables.dip[dip_index]
         if encap == 0:
-            out_head, csum = dnat(descriptor, head, length, dip)
+            out_head, csum = dnat(descriptor, head, length, dip, self.release)
             return make_output(descriptor, out_head, 1, 0, DONE, csum, dip_index)
         out_head = encapsulate(descriptor, head, length, encap, dip, hash_value,
                                self.tables.config)

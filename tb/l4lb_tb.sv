@@ -75,6 +75,9 @@ module l4lb_tb;
   real         pclk_low_ns = 5.004;
   string       test = "workload";
   int unsigned seed = 1;
+  // Release 1.1 expects the ICMPv6 checksum update and reads the vector files of that release
+  string       release_name = "1.0";
+  bit          release_1_1 = 1'b0;
 
   // Error count and end of run
   int errors = 0;
@@ -128,6 +131,10 @@ module l4lb_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("release=%s", release_name));
+    release_1_1 = (release_name == "1.1");
+    sb.icmpv6_update = release_1_1;
+    tm.icmpv6_headers = release_1_1;
     tm.seed(seed);
     full_ps = $rtoi(period_ns * 1000.0 + 0.5);
     half_ps = full_ps / 2;
@@ -222,10 +229,12 @@ module l4lb_tb;
   longint  ready_low_edges = 0;
   bit      checks_on = 1'b0;
 
-  // Last head taken, for the vectors run
-  bit          vec_seen_valid = 1'b0;
-  bit [1023:0] vec_seen_data;
-  bit [63:0]   vec_seen_desc;
+  // Heads taken, for the vector runs
+  bit          capture_outputs = 1'b0;
+  bit [1023:0] seen_data_q[$];
+  bit [63:0]   seen_desc_q[$];
+  longint      seen_edge_q[$];
+  longint      seen_accept_q[$];
 
   // Reset windows
   longint  crst_k = -100;
@@ -341,7 +350,7 @@ module l4lb_tb;
       return;
     end
     // heads built with valid checksums must still verify after DNAT
-    if (x.self_check && !output_checksums_ok(ok_a ? x.a.data : x.b.data, x.desc))
+    if (x.self_check && !output_checksums_ok(ok_a ? x.a.data : x.b.data, x.desc, release_1_1))
       fail($sformatf("bench: the model's output for head %0d fails its own checksum check", x.seq));
     if (!x.two) return;
     if (ok_b && !ok_a) begin
@@ -411,10 +420,11 @@ module l4lb_tb;
 
       // egress transfer
       if (out_valid === 1'b1) begin
-        if (ready) begin
-          vec_seen_valid = 1'b1;
-          vec_seen_data = out_data;
-          vec_seen_desc = out_desc;
+        if (ready && capture_outputs) begin
+          seen_data_q.push_back(out_data);
+          seen_desc_q.push_back(out_desc);
+          seen_edge_q.push_back(e);
+          seen_accept_q.push_back(exp_q.size() > 0 ? exp_q[0].accepted : -1);
         end
         if (exp_q.size() == 0) begin
           fail($sformatf("out_valid with no head outstanding (seq %0d)",
@@ -1087,23 +1097,35 @@ module l4lb_tb;
   // Vectors from the reference model
   localparam int VECTOR_BITS = 2592;
   localparam int VECTOR_MAX = 2048;
+  // Bit 7 of the vip_encap byte: the head goes directly behind the one before
+  localparam int FOLLOW_BIT = 1687;
   bit [VECTOR_BITS-1:0] vectors [VECTOR_MAX];
 
-  task automatic run_vectors();
+  // Vectors of one file of tests/cases, with the expectations of the release. A vector whose follow bit
+  // is set is sent while the head before it is held in the block by out_ready low. Its table writes are
+  // made once that head is accepted, and with none to make it is offered on the next cycle. Both heads
+  // then leave back to back.
+  task automatic run_vectors(input string name);
+    string base = {"tests/cases/", name, release_1_1 ? "_1_1" : ""};
     int fd;
     int count = 0;
     int missing = 0;
     int disagree = 0;
-    fd = $fopen("tests/cases/rewrite_vectors.count", "r");
+    int queued = 0;
+    int writes_between = 0;
+    int expected_index[$];
+    bit [1023:0] expected_data[$];
+    bit [63:0] expected_desc[$];
+    fd = $fopen({base, ".count"}, "r");
     if (fd == 0) begin
-      fail("tests/cases/rewrite_vectors.count is missing: the reference model has not written its vectors");
+      fail($sformatf("%s.count is missing: the reference model has not written its vectors", base));
       return;
     end
-    if ($fscanf(fd, "%d", count) != 1) fail("tests/cases/rewrite_vectors.count holds no number");
+    if ($fscanf(fd, "%d", count) != 1) fail($sformatf("%s.count holds no number", base));
     $fclose(fd);
-    fd = $fopen("tests/cases/rewrite_vectors.hex", "r");
+    fd = $fopen({base, ".hex"}, "r");
     if (fd == 0) begin
-      fail("tests/cases/rewrite_vectors.hex is missing");
+      fail($sformatf("%s.hex is missing", base));
       return;
     end
     $fclose(fd);
@@ -1112,10 +1134,11 @@ module l4lb_tb;
       return;
     end
     for (int i = 0; i < VECTOR_MAX; i++) vectors[i] = '0;
-    $readmemh("tests/cases/rewrite_vectors.hex", vectors, 0, count - 1);
-    note($sformatf("%0d vectors", count));
+    $readmemh({base, ".hex"}, vectors, 0, count - 1);
+    note($sformatf("%0d vectors from %s.hex", count, base));
     valid_pct = 100;
     ready_mode = READY_HIGH;
+    capture_outputs = 1'b1;
 
     for (int i = 0; i < count; i++) begin
       bit [VECTOR_BITS-1:0] line = vectors[i];
@@ -1133,21 +1156,25 @@ module l4lb_tb;
       packet_t p;
       result_t own;
       int reason;
+      int writes_before;
+      bit follow;
+      bit next_follows;
       bit needs_vip;
       bit needs_pool;
       bit needs_dip;
       bit needs_config;
       {desc, head, vindex, vencap, pool_word_v, dindex, dvalue, cfg_v, exp_data, exp_desc} = line;
+      follow = vencap[7];
+      next_follows = (i + 1 < count) && vectors[i + 1][FOLLOW_BIT];
+      if (follow && queued != 1) begin
+        fail($sformatf("vector %0d: the follow bit needs exactly one held head before it, found %0d", i, queued));
+        follow = 1'b0;
+      end
 
       // Table writes of the recipe. A write is left out where the table already holds the value, or where
       // the vector's outcome shows that the head never reads it: no lookup for NOT_IP, no DIP unless DONE,
       // and no configuration for DNAT.
       reason = int'(exp_desc[37:35]);
-      needs_vip = (reason != R_NOT_IP);
-      needs_pool = (reason != R_NOT_IP && reason != R_MISS);
-      needs_dip = (reason == R_DONE);
-      needs_config = (reason == R_DONE && exp_desc[39:38] != 2'd0);
-      if (needs_config && config_to_data(sb.cfg) != {64'h0, cfg_v}) write_config(config_from_data({64'h0, cfg_v}));
       w = '0;
       w.target = T_VIP;
       w.way = 1'b0;
@@ -1157,12 +1184,27 @@ module l4lb_tb;
       w.data[151:0] = make_key(desc[255:128], desc[111:96], desc[95:88]);
       w.data[157:152] = 6'd0;
       w.data[159:158] = vencap[1:0];
-      if (needs_vip && !(sb.vip_valid[0][vindex] && !sb.vip_version[0][vindex] && sb.vip_key[0][vindex] == w.data[151:0] &&
-                         sb.vip_pool[0][vindex] == 0 && sb.vip_encap[0][vindex] == vencap[1:0]))
-        table_write(w);
-      if (needs_pool && !(sb.pool_known[0][0] && sb.pool_word[0][0] == pool_word_v)) write_pool(0, 0, pool_word_v);
-      if (needs_dip && !(sb.dip_known[dindex[9:0]] && sb.dip_word[dindex[9:0]] == dvalue))
-        write_dip(int'(dindex[9:0]), dvalue);
+      needs_config = (reason == R_DONE && exp_desc[39:38] != 2'd0) && config_to_data(sb.cfg) != {64'h0, cfg_v};
+      needs_vip = (reason != R_NOT_IP) && !(sb.vip_valid[0][vindex] && !sb.vip_version[0][vindex] &&
+                                            sb.vip_key[0][vindex] == w.data[151:0] &&
+                                            sb.vip_pool[0][vindex] == 0 && sb.vip_encap[0][vindex] == vencap[1:0]);
+      needs_pool = (reason != R_NOT_IP && reason != R_MISS) && !(sb.pool_known[0][0] && sb.pool_word[0][0] == pool_word_v);
+      needs_dip = (reason == R_DONE) && !(sb.dip_known[dindex[9:0]] && sb.dip_word[dindex[9:0]] == dvalue);
+
+      // hold a pair in the block; the writes for its second head wait until the first is accepted
+      if (next_follows && !follow) ready_mode = READY_LOW;
+      if (follow && (needs_config || needs_vip || needs_pool || needs_dip))
+        while (send_q.size() > 0 || offer_valid) @(posedge clk);
+      writes_before = writes_done;
+      if (needs_config) write_config(config_from_data({64'h0, cfg_v}));
+      if (needs_vip) table_write(w);
+      if (needs_pool) write_pool(0, 0, pool_word_v);
+      if (needs_dip) write_dip(int'(dindex[9:0]), dvalue);
+      if (follow) begin
+        writes_between = writes_done - writes_before;
+        note($sformatf("vector %0d goes directly behind vector %0d, %0d table writes between them", i, i - 1,
+                       writes_between));
+      end
 
       // the vector against this bench's own model
       own = sb.model_head(head, desc, 1'b0);
@@ -1183,20 +1225,50 @@ module l4lb_tb;
       p.desc = desc;
       p.seq = i;
       send_q.push_back(p);
+      expected_index.push_back(i);
+      expected_data.push_back(exp_data);
+      expected_desc.push_back(exp_desc);
+      queued++;
+      if (next_follows) continue;
+      if (queued > 1) begin
+        // let the second head reach the egress skid, so that the pair leaves on consecutive edges
+        while (send_q.size() > 0 || offer_valid) @(posedge clk);
+        wait_cycles(16);
+        ready_mode = READY_HIGH;
+      end
       drain(200);
-      if (vec_seen_valid) begin
-        if (vec_seen_data !== exp_data || vec_seen_desc !== exp_desc) begin
-          fail($sformatf("vector %0d: the design's output differs from the vector", i));
+      for (int k = 0; k < queued; k++) begin
+        int number = expected_index[k];
+        if (k >= seen_data_q.size()) begin
+          fail($sformatf("vector %0d: no output", number));
+        end else if (seen_data_q[k] !== expected_data[k] || seen_desc_q[k] !== expected_desc[k]) begin
+          fail($sformatf("vector %0d: the design's output differs from the vector", number));
           if (verbose()) begin
-            $display("    seen   %s", desc_text(vec_seen_desc));
-            $display("    vector %s%s", desc_text(exp_desc), data_diff(vec_seen_data, exp_data));
+            $display("    seen   %s", desc_text(seen_desc_q[k]));
+            $display("    vector %s%s", desc_text(expected_desc[k]), data_diff(seen_data_q[k], expected_data[k]));
           end
         end
-      end else begin
-        fail($sformatf("vector %0d: no output", i));
       end
-      vec_seen_valid = 1'b0;
+      if (seen_data_q.size() > queued) fail($sformatf("vector %0d: %0d outputs for %0d heads", i, seen_data_q.size(), queued));
+
+      // a pair leaves on consecutive edges, and without writes between them it is also accepted so
+      if (queued == 2 && seen_edge_q.size() == 2) begin
+        if (seen_edge_q[1] != seen_edge_q[0] + 1)
+          fail($sformatf("vector %0d left %0d cycles after vector %0d", i, seen_edge_q[1] - seen_edge_q[0], i - 1));
+        if (writes_between == 0 && seen_accept_q[1] != seen_accept_q[0] + 1)
+          fail($sformatf("vector %0d was accepted %0d cycles after vector %0d", i, seen_accept_q[1] - seen_accept_q[0],
+                         i - 1));
+      end
+      seen_data_q.delete();
+      seen_desc_q.delete();
+      seen_edge_q.delete();
+      seen_accept_q.delete();
+      expected_index.delete();
+      expected_data.delete();
+      expected_desc.delete();
+      queued = 0;
     end
+    capture_outputs = 1'b0;
     if (missing > 0) fail($sformatf("%0d vectors read table entries that were never written", missing));
     note($sformatf("%0d vectors checked, %0d differ from this bench's model", count, disagree));
   endtask
@@ -1932,14 +2004,15 @@ module l4lb_tb;
   initial begin
     #(0.1);
     if (!crc_self_test()) fail("bench: CRC self-test failed");
-    note($sformatf("seed %0d, clk period %0.3f ns", seed, period_ns));
+    if (release_name != "1.0" && release_name != "1.1") fail($sformatf("unknown release %s", release_name));
+    note($sformatf("release %s, seed %0d, clk period %0.3f ns", release_name, seed, period_ns));
     start_up();
     if (test != "apb_reset") wait_ready_for_writes();
     case (test)
       "workload":          run_workload();
       "backpressure":      run_backpressure();
       "flip":              run_flip();
-      "vectors":           run_vectors();
+      "vectors":           run_vectors("rewrite_vectors");
       "checksum":          run_checksum();
       "members":           run_members();
       "apb_reset":         run_apb_reset();
@@ -1947,6 +2020,7 @@ module l4lb_tb;
       "apb_reset_traffic": run_apb_reset_traffic();
       "families":          run_families();
       "vip_sweep":         run_vip_sweep();
+      "icmpv6":            run_vectors("icmpv6_vectors");
       default:             fail($sformatf("unknown test %s", test));
     endcase
     gen_on = 1'b0;

@@ -209,12 +209,14 @@ package l4lb_tb_pkg;
   endfunction
 
   // Build a head and descriptor from a template. seq goes into the source MAC.
+  // An ICMPv6 header is written only with icmpv6 set, so that release 1.0 runs keep their heads.
   function automatic void make_head(input flow_t f, input bit [31:0] seq, input bit [511:0] fill,
-                                    output bit [511:0] head, output bit [383:0] desc);
+                                    input bit icmpv6, output bit [511:0] head, output bit [383:0] desc);
     /*verilator no_inline_task*/
     bit [7:0] b [128];
     int l2;
     int l4;
+    bit icmp;
     bit [127:0] hdst;
     for (int i = 0; i < 64; i++) b[i] = fill[511 - 8*i -: 8];
     for (int i = 64; i < 128; i++) b[i] = 8'h00;
@@ -270,15 +272,21 @@ package l4lb_tb_pkg;
       if (f.next_header == f.proto) l4 = l2 + 40;
     end
 
-    if (l4 >= 0 && (f.proto == 8'd6 || f.proto == 8'd17)) begin
-      int cpos = (f.proto == 8'd6) ? l4 + 16 : l4 + 6;
-      if (l4 + 1 < 64) begin b[l4] = f.sport[15:8]; b[l4+1] = f.sport[7:0]; end
-      if (l4 + 3 < 64) begin b[l4+2] = f.dport[15:8]; b[l4+3] = f.dport[7:0]; end
-      if (f.proto == 8'd17) begin
-        bit [15:0] ulen = f.pkt_len - 16'(l4);
-        if (l4 + 5 < 64) begin b[l4+4] = ulen[15:8]; b[l4+5] = ulen[7:0]; end
-      end else if (l4 + 12 < 64) begin
-        b[l4+12] = 8'h50;
+    icmp = icmpv6 && f.l3 == 2'd2 && f.proto == 8'd58;
+    if (l4 >= 0 && (f.proto == 8'd6 || f.proto == 8'd17 || icmp)) begin
+      int cpos = icmp ? l4 + 2 : (f.proto == 8'd6) ? l4 + 16 : l4 + 6;
+      if (icmp) begin
+        // echo request
+        if (l4 + 1 < 64) begin b[l4] = 8'd128; b[l4+1] = 8'h00; end
+      end else begin
+        if (l4 + 1 < 64) begin b[l4] = f.sport[15:8]; b[l4+1] = f.sport[7:0]; end
+        if (l4 + 3 < 64) begin b[l4+2] = f.dport[15:8]; b[l4+3] = f.dport[7:0]; end
+        if (f.proto == 8'd17) begin
+          bit [15:0] ulen = f.pkt_len - 16'(l4);
+          if (l4 + 5 < 64) begin b[l4+4] = ulen[15:8]; b[l4+5] = ulen[7:0]; end
+        end else if (l4 + 12 < 64) begin
+          b[l4+12] = 8'h50;
+        end
       end
       if (cpos + 1 < 64) begin
         if (f.l4_csum_mode == CSUM_GIVEN) begin
@@ -395,6 +403,9 @@ package l4lb_tb_pkg;
 
     bit           open_valid;
     table_write_t open_write;
+
+    // Release 1.1 updates the ICMPv6 checksum after an IPv6 DNAT
+    bit           icmpv6_update = 1'b0;
 
     function void reset_all();
       for (int w = 0; w < 2; w++)
@@ -586,6 +597,7 @@ package l4lb_tb_pkg;
         int cpos = -1;
         bit flag = 1'b0;
         bit udp = 1'b0;
+        bit icmp = icmpv6_update && (l3 == 2'd2) && (proto == 8'd58);
         int offset = 0;
         bit [15:0] sent_adjust = 16'h0;
 
@@ -609,10 +621,10 @@ package l4lb_tb_pkg;
           l4 = l2 + 40;
         end
 
-        // L4 checksum
-        if (l4 >= 0 && (proto == 8'd6 || proto == 8'd17)) begin
+        // L4 checksum, with the TCP rule for a computed ICMPv6 zero
+        if (l4 >= 0 && (proto == 8'd6 || proto == 8'd17 || icmp)) begin
           udp = (proto == 8'd17);
-          cpos = udp ? l4 + 6 : l4 + 16;
+          cpos = udp ? l4 + 6 : icmp ? l4 + 2 : l4 + 16;
           if (cpos <= 62) begin
             bit [15:0] old = {b[cpos], b[cpos+1]};
             bit [15:0] nc;
@@ -726,6 +738,7 @@ package l4lb_tb_pkg;
     rewrite_model tables;
     bit           taken [2][256];
     bit           variety = 1'b1;
+    bit           icmpv6_headers = 1'b0;
     int           seq_next = 1;
 
     function new(input rewrite_model model);
@@ -847,7 +860,7 @@ package l4lb_tb_pkg;
       packet_t p;
       p.seq = seq_next;
       p.self_check = (f.l4_csum_mode == CSUM_VALID);
-      make_head(f, seq_next, rnd512(), p.head, p.desc);
+      make_head(f, seq_next, rnd512(), icmpv6_headers, p.head, p.desc);
       seq_next++;
       return p;
     endfunction
@@ -882,12 +895,13 @@ package l4lb_tb_pkg;
   endfunction
 
   // Checksum self-test of the model: the output's own checksums must verify
-  function automatic bit output_checksums_ok(input bit [1023:0] data, input bit [383:0] desc);
+  function automatic bit output_checksums_ok(input bit [1023:0] data, input bit [383:0] desc, input bit icmpv6);
     /*verilator no_inline_task*/
     bit [7:0] b [128];
     int l2 = l2_length(desc[85:84]);
     int pkt_len = int'(desc[83:68]);
     bit [7:0] proto = desc[95:88];
+    bit icmp;
     int l4;
     for (int i = 0; i < 128; i++) b[i] = obyte(data, i);
     if (desc[87:86] == 2'd1) begin
@@ -898,8 +912,9 @@ package l4lb_tb_pkg;
     end else begin
       l4 = l2 + 40;
     end
-    if ((proto == 8'd6 || proto == 8'd17) && pkt_len <= 64) begin
-      int cpos = (proto == 8'd17) ? l4 + 6 : l4 + 16;
+    icmp = icmpv6 && desc[87:86] == 2'd2 && proto == 8'd58 && b[l2+6] == proto;
+    if ((proto == 8'd6 || proto == 8'd17 || icmp) && pkt_len <= 64) begin
+      int cpos = (proto == 8'd17) ? l4 + 6 : icmp ? l4 + 2 : l4 + 16;
       bit [31:0] s;
       if (cpos > 62 || cpos + 2 > pkt_len) return 1'b1;
       if (proto == 8'd17 && desc[87:86] == 2'd1 && b[cpos] == 0 && b[cpos+1] == 0) return 1'b1;

@@ -7,17 +7,30 @@ cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/tb}
 period_ns=0.909
 which=both
-case "${1:-}" in
-    --verilator) which=verilator; shift ;;
-    --simulator) which=simulator; shift ;;
-esac
+release=1.0
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --verilator) which=verilator; shift ;;
+        --simulator) which=simulator; shift ;;
+        --release) release=$2; shift 2 ;;
+        *) break ;;
+    esac
+done
 selected="$*"
 mkdir -p "$build/logs"
+
+# Release 1.1 runs on the patched copy of the RTL unless BENCH_RTL names another
+case "$release" in
+    1.0) rtl=${BENCH_RTL:-rtl}; release_arg="" ;;
+    1.1) rtl=${BENCH_RTL:-build/rtl_1_1/rtl}; release_arg=" +release=1.1" ;;
+    *) echo "bench: unknown release $release"; exit 2 ;;
+esac
+echo "bench: release $release, RTL from $rtl"
 
 # Collect the sources: RTL, own SRAM and clock-gate models, the bench
 sources="$build/sources.f"
 {
-    cat rtl/files.f
+    sed "s|^rtl/|$rtl/|" rtl/files.f
     ls sim/macros/*.v sim/cells/*.v
     echo tb/l4lb_tb.sv
 } > "$sources"
@@ -49,6 +62,7 @@ runs=$(grep -v '^#' tb/runs)
 if [ -n "$selected" ]; then
     runs=$(for name in $selected; do grep -e "+test=$name\$" -e "+test=$name " tb/runs; done)
 fi
+runs=$(echo "$runs" | sed "/./s/\$/$release_arg/")
 
 # Build once in Verilator, then run
 if [ "$which" != simulator ]; then
