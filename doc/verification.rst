@@ -16,14 +16,19 @@ Run every bench run in Verilator and in the simulator from the project root:
 
    tb/run_bench.sh                  # both simulators, every run in tb/runs
    tb/run_bench.sh --verilator flip # one run, Verilator only
+   tb/run_bench.sh --release 1.1    # release 1.1 on build/rtl_1_1/rtl
 
 Each run prints its progress, its figures and, as its last line, ``BENCH PASS`` or
 ``BENCH FAIL``. Logs are written to ``build/tb/logs``, or to ``logs`` in the folder that
 ``BENCH_BUILD`` names when you set it. The sources are ``rtl/files.f``, the
 project's own SRAM models in ``sim/macros`` and the clock-gate model in ``sim/cells``. The
-simulator is called through ``tools/simulate.sh`` and runs four-state.
+simulator is called through ``tools/simulate.sh`` and runs four-state. ``--release 1.1`` adds
+``+release=1.1`` to every run and takes the RTL from the patched copy that the build makes in
+``build/rtl_1_1/rtl``. ``BENCH_RTL`` names another RTL folder, so that you can run the 1.1 bench
+on the 1.0 RTL with ``BENCH_RTL=rtl``.
 
-A run is selected by ``+test=NAME`` and may take ``+seed=N`` (default 1). ``+period_ns`` sets the
+A run is selected by ``+test=NAME`` and may take ``+seed=N`` (default 1) and ``+release=1.1``
+(default 1.0, see `Releases`_). ``+period_ns`` sets the
 ``clk`` period (default 0.909). ``pclk`` runs at 10.007 ns, so that its phase walks across
 ``clk`` during every run. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0. A watchdog
 ends a run that has not finished after 400 us of simulated time.
@@ -90,7 +95,7 @@ Runs
      - Every vector of ``tests/cases/rewrite_vectors.hex`` (count in ``rewrite_vectors.count``) from the reference model, each after its table writes. The design's output and the bench's own model are both compared with the vector.
      - R4
    * - ``checksum``
-     - DNAT behind 14, 18 and 22 bytes of L2 for IPv4 TCP, UDP and ICMP and IPv6 TCP, UDP and ICMPv6. IPv4 header lengths of 5 to 15 words move the L4 checksum from the head to beyond it. Checksums that update to 0, UDP checksums of 0 over IPv4, fragments, IPv6 extension headers, IHL below 5, and heads whose destination differs from the descriptor's. Heads built with valid checksums must verify again after the rewrite, which checks the model.
+     - DNAT behind 14, 18 and 22 bytes of L2 for IPv4 TCP, UDP and ICMP and IPv6 TCP, UDP and ICMPv6. IPv4 header lengths of 5 to 15 words move the L4 checksum from the head to beyond it. Checksums that update to 0, UDP checksums of 0 over IPv4, fragments, IPv6 extension headers, IHL below 5, and heads whose destination differs from the descriptor's. Heads built with valid checksums must verify again after the rewrite, which checks the model. With ``+release=1.1`` the ICMPv6 heads carry valid and given ICMPv6 checksums, and those must verify too.
      - R4
    * - ``members``
      - Member counts 0, 1, 16, 17 and 31, total weights 0, 1 and 32,767, weights that are not increasing, and a base that wraps from 1,023 to 0. Flow hashes 0x0000, 0x0001, 0x7FFF, 0x8000, 0xFFFE and 0xFFFF, made by a search over the source port.
@@ -110,9 +115,31 @@ Runs
    * - ``vip_sweep``
      - Every VIP index in both ways, in both states of the valid bit. A random key is searched to each index (its port's low byte is chosen so that the CRC-8 lands there) and written to way 0 valid, then valid 0, then to way 1 valid, then valid 0. Four heads with the key follow each write. The first and third must hit that way, or miss while the key is still in the macros. The second and fourth make no lookup (non-IP, L2 code 3 or IHL below 5) and must leave as NOT_IP. Way 0 entries point at pool version 0 and way 1 entries at version 1, so the DIP shows which way hit. At indices 0x00, 0x33, 0x50, 0x66, 0x99, 0xCC and 0xFF both ways are valid at once, and way 0 must win until it is cleared. The run ends with traffic on eight way 1 VIPs, half of it heads that make no lookup, under random stalls and with VIP writes in mid-traffic.
      - R3
-   * - (one free)
-     - Room for a run that later mutants may need.
+   * - ``icmpv6``
+     - Every vector of ``tests/cases/icmpv6_vectors.hex``, or of ``icmpv6_vectors_1_1.hex`` with ``+release=1.1``, as in the ``vectors`` run: ICMPv6 echo requests and error messages at every L2 length, checksums that update to 0x0000, protocol 58 and ICMP over IPv4, ICMPv6 behind a hop-by-hop header and under both encapsulations. Two pairs of heads are sent while ``out_ready`` is held low and must leave on consecutive cycles: ICMPv6 and then UDP with a VIP and a DIP write between them, and UDP and then ICMPv6 accepted on consecutive cycles with no write between them.
      -
+
+``design.json`` lists the first eleven runs for release 1.0, and ``eco/design.json`` all twelve
+with ``+release=1.1`` for release 1.1. ``tb/run_bench.sh`` runs all twelve in either release. The
+bench may hold twelve runs, so none is free for release 1.1.
+
+Releases
+--------
+
+With ``+release=1.1`` the bench expects release 1.1 of :doc:`interface`, and without it
+release 1.0. The plusarg changes three things:
+
+* The scoreboard updates the ICMPv6 checksum after an IPv6 DNAT (``protocol`` 58, no extension
+  header) at L4 offset 2 with the TCP rule for zero, in place or through ``out_desc``.
+* Heads of protocol 58 over IPv6 carry an echo request header, so that the ``checksum`` run puts
+  valid and given ICMPv6 checksums into them, among them one that updates to 0x0000. The
+  checksum self-check then also covers ICMPv6. Without the plusarg the heads keep the random
+  bytes that release 1.0 runs have always used.
+* The ``vectors`` and ``icmpv6`` runs read the ``_1_1`` vector files.
+
+Without the plusarg every existing run drives the same heads and writes at the same times as
+before the releases were added. Its log differs only where the first line names the release and
+the ``vectors`` run names its file.
 
 Run time
 --------
@@ -226,6 +253,12 @@ each). Each head takes 13.5 cycles. Reading the vector file takes about 3% of th
 and the two compares and the printed lines less than 1%. The length follows from the APB clock and
 the number of distinct table entries, so the run is kept whole.
 
+The ``icmpv6`` run came with release 1.1 and is not in the table. It takes 19,584 core cycles
+in either release, most of them for its 71 table writes, and took 0.11 s of CPU time once alone.
+Each of the other runs has the same length with ``+release=1.1`` as without it. In the sign-off
+command's bench check the eleven 1.0 runs took 3.6 s of simulation together and the twelve 1.1
+runs 4.0 s.
+
 The CI check of the bench (``--only lock,design,bench,coverage,mutants`` with ``-j 4``) took
 5 minutes. Its mutant check took 293 s, against 279 s for the old bench with no coverage check
 beside it. The bench runs in it now take 43 s of CPU time against 166 s, and the check is bound by
@@ -271,6 +304,24 @@ The runs that use no key held in both ways, or no back-pressure, passed.
 
 A copy of the vectors with one bit of one expected output inverted fails the ``vectors`` run in
 both compares, the bench's model against the vector and the design against the vector.
+
+Run in Verilator on the 1.0 RTL, the 1.1 bench fails its ``checksum``, ``vectors`` and
+``icmpv6`` runs on the ICMPv6 heads, and its other nine runs pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on the 1.0 RTL with ``+release=1.1``
+     - First failing line
+   * - ``checksum``
+     - ``head 72 (seen seq 72): out_data or out_desc differs``, bytes 56 and 57
+   * - ``vectors``
+     - ``head 153 (seen seq 2174691353): out_data or out_desc differs``, bytes 60 and 61
+   * - ``icmpv6``
+     - ``head 0 (seen seq 2720554275): out_data or out_desc differs``, bytes 56 and 57
+
+Heads of the vector runs carry no sequence number of the bench's own, so the message quotes the
+vector's MAC bytes instead.
 
 Mutants
 -------
