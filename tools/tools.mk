@@ -43,3 +43,28 @@ define flow_faults_run
 	    grep -h "^flow_fault:" $(BUILD)/faults/$$fault.log; \
 	done
 endef
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# Registers whose next state differs between two synthesized netlists: $(1) old netlist, $(2) new netlist,
+# $(3) output folder. The registers are paired by name, and one sweep lists every point that differs (exit 2,
+# points left); the list goes to $(3)/changed.txt.
+define changed_registers_run
+	rm -rf $(3)/diff && mkdir -p $(3)/diff/in
+	cp $(1) $(3)/diff/in/old.v
+	cp $(2) $(3)/diff/in/new.v
+	printf '%s\n' "input_paths: [in/old.v, in/new.v]" "verilog_design1_top: $(TOP)" "verilog_design2_top: $(TOP)" \
+	    "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))]" "registers: paired" "clock: [clk, pclk]" \
+	    "control_rule: off" "report_json: report.json" "search: points" "max_reported_differences: 5000" \
+	    "threads: $(NUM_CORES)" "budget_wall_s: $(EQUIV_WALL_S)" > $(3)/diff/job.yaml
+	dir=$$(realpath $(3)/diff); cd $$dir && timeout $$(( $(EQUIV_WALL_S) + 120 )) $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep -h "Verdict" run.log; [ $$status = 2 ] || { echo "changed registers: expected points left, exit $$status"; exit 1; }
+	python3 tools/changed_registers.py --report $(3)/diff/report.json --out $(3)/changed.txt
+endef
+
+# A patched netlist against the netlist of the changed RTL: exit 0 equal, 1 a point differs (its witnesses in
+# $(3)/report.json), 2 no answer. $(1) golden, $(2) candidate, $(3) output folder
+patch_check_run = python3 tools/patch_check.py --golden $(1) --candidate $(2) --top $(TOP) --libs $(EQUIV_LIBS) \
+    --out $(3) --threads $(NUM_CORES) --wall $(EQUIV_WALL_S) --exe $(EQUIV_EXE)
