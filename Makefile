@@ -135,6 +135,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish.sha
 include flow/views.mk
 include flow/kit.mk
 include flow/kit_eco.mk
+include flow/func_eco.mk
 
 # Equivalence of the synthesized, placed and final netlists with the RTL
 equiv: equiv-synth equiv-place
@@ -178,24 +179,30 @@ doc-picture: $(PICTURE_DEF)
 	python3 scripts/unit_picture.py $(PICTURE_DEF) $(abspath doc/layout.png) > $(BUILD)/doc_picture.log 2>&1 || (tail -5 $(BUILD)/doc_picture.log; exit 1)
 	@tail -1 $(BUILD)/doc_picture.log
 
-# Sign-off: the frozen database and the kit update ECO on it, each from an empty build folder, both sign-off
-# runs, then the project's own checks on both databases
+# Sign-off: the frozen database, the kit update ECO on it and the release 1.1 ECO on that, from an empty build
+# folder, the three sign-off runs, then the project's own checks on each database
 SIGNOFF_SCRIPTS ?= check-floorplan scan-sim x-check vt-share
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+REL11_SIGNOFF_CONFIG := signoff/$(TOP)_1_1.toml
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(BUILD) $(ECO_DIR)
+	rm -rf $(BUILD) $(ECO_DIR) $(REL11_DIR) $(REL11_RTL_DIR)
 	$(MAKE) finish
 	$(MAKE) kit-eco
+	$(MAKE) eco-1-1
 	status=0; \
 	$(MAKE) views check-views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_eco || status=1; \
+	signoff run $(REL11_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1_1 || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) SCAN_NETLIST=$(RESULTS)/6_final.v VT_DEF=$(RESULTS)/6_final.def \
 	    FLOORPLAN_DEF=$(RESULTS)/6_final.def FLOORPLAN_FLAGS=--routed X_NETLIST=$(RESULTS)/6_final.v CHECK_DIR=build/own/frozen || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) SCAN_NETLIST=$(ECO_DIR)/$(TOP).v VT_DEF=$(ECO_DIR)/$(TOP).def \
 	    FLOORPLAN_DEF=$(ECO_DIR)/$(TOP).def FLOORPLAN_FLAGS=--routed X_NETLIST=$(ECO_DIR)/$(TOP).v CHECK_DIR=build/own/eco || status=1; \
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) SCAN_NETLIST=$(REL11_DIR)/$(TOP).v VT_DEF=$(REL11_DIR)/$(TOP).def \
+	    FLOORPLAN_DEF=$(REL11_DIR)/$(TOP).def FLOORPLAN_FLAGS=--routed X_NETLIST=$(REL11_DIR)/$(TOP).v \
+	    X_DESIGN=eco/design.json CHECK_DIR=build/own/eco_1_1 || status=1; \
 	exit $$status
 
 # Constraints and taps by the sign-off command, before routing
@@ -219,8 +226,9 @@ scan-sim-bad: $(RESULTS)/3_place.odb
 	python3 scripts/plant_fault.py --netlist $(SCAN_NETLIST) --case tests/cases/scan_enable_stuck.json --out $(CHECK_DIR)/scan_bad/$(TOP).v
 	python3 scripts/scan_shift.py --netlist $(CHECK_DIR)/scan_bad/$(TOP).v --chains $(SCAN_CHAINS) --out $(CHECK_DIR)/scan_bad --expect-fail
 
+X_DESIGN ?= design.json
 x-check: $(SYNTH_DIR)/$(TOP).v
-	python3 scripts/x_check.py --out $(CHECK_DIR)/x_rtl
+	python3 scripts/x_check.py --design $(X_DESIGN) --out $(CHECK_DIR)/x_rtl
 	python3 scripts/x_check.py --netlist $(X_NETLIST) --out $(CHECK_DIR)/x_netlist
 
 x-check-bad: $(SYNTH_DIR)/$(TOP).v

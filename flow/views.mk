@@ -1,6 +1,7 @@
 # Hand-off views
 
-# Two databases go to integration: the frozen layout and the ECO database made from it under the updated kit.
+# Three databases go to integration: the frozen layout, the ECO database made from it under the updated kit,
+# and the release 1.1 database made from that one by the functional ECO.
 # Each set holds GDS, abstract, netlist, and for each corner a timing model and parasitics, and the SDC of each mode.
 # The views are taken from each database as it stands. They never rebuild it, because a changed flow input would
 # otherwise turn a view request into a new layout.
@@ -14,6 +15,8 @@ VIEW_DB_frozen = $(RESULTS)/6_final
 VIEW_DB_eco = build/eco/$(TOP)
 VIEW_OUT_frozen = $(VIEWS_ROOT)/frozen
 VIEW_OUT_eco = $(VIEWS_ROOT)/eco
+VIEW_DB_eco_1_1 = build/eco_1_1/$(TOP)
+VIEW_OUT_eco_1_1 = $(VIEWS_ROOT)/eco_1_1
 
 # Cell libraries of one corner, in every Vt; the SRAMs have a typical view only
 VIEW_LIB_CORNER_ss := SS
@@ -24,16 +27,20 @@ view_cell_libs = $(foreach vt,LVT RVT SLVT,asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_22012
     asap7sc7p5t_$(kind).lib.gz))
 VIEW_LIBS_frozen = $(addprefix $(PLATFORM_DIR)/lib/NLDM/,$(call view_cell_libs,$(1))) $(MACRO_LIBS)
 VIEW_LIBS_eco = $(addprefix $(KIT_DIR)/lib/,$(patsubst %.gz,%,$(call view_cell_libs,$(1)))) $(MACRO_LIBS)
+VIEW_LIBS_eco_1_1 = $(VIEW_LIBS_eco)
 
 # Technology and cell LEFs and extraction rules, as sign-off takes them for each database
 VIEW_CELL_LEFS := $(foreach vt,L R SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 VIEW_MACRO_LEFS := $(patsubst %,$(PLATFORM_DIR)/lef/%.lef,$(basename $(notdir $(MACRO_LIBS))))
 VIEW_TECH_LEF_frozen = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 VIEW_TECH_LEF_eco = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+VIEW_TECH_LEF_eco_1_1 = $(VIEW_TECH_LEF_eco)
 VIEW_LEFS_frozen = $(addprefix $(PLATFORM_DIR)/lef/,$(VIEW_CELL_LEFS))
 VIEW_LEFS_eco = $(addprefix $(KIT_DIR)/lef/,$(VIEW_CELL_LEFS))
+VIEW_LEFS_eco_1_1 = $(VIEW_LEFS_eco)
 VIEW_RULES_frozen = $(PLATFORM_DIR)/rcx_patterns.rules
 VIEW_RULES_eco = $(KIT_DIR)/rcx_patterns.rules
+VIEW_RULES_eco_1_1 = $(VIEW_RULES_eco)
 
 # Layers that the abstract must block over the L
 VIEW_BLOCKED_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8 M9
@@ -82,14 +89,17 @@ define views_run
 	@ls -l $(VIEW_OUT_$(1))
 endef
 
-.PHONY: views views-frozen views-eco
-views: views-frozen views-eco
+.PHONY: views views-frozen views-eco views-eco-1-1
+views: views-frozen views-eco views-eco-1-1
 
 views-frozen:
 	$(call views_run,frozen)
 
 views-eco:
 	$(call views_run,eco)
+
+views-eco-1-1:
+	$(call views_run,eco_1_1)
 
 # Check of a view set against its database: flat timing of the ports at each corner, then the comparison
 # $(1): database, $(2): output folder
@@ -106,14 +116,17 @@ define check_views_run
 	    $(foreach corner,$(VIEW_CORNERS),--corner $(corner)=$(2)/flat_$(corner).rpt)
 endef
 
-.PHONY: check-views check-views-frozen check-views-eco check-views-bad
-check-views: check-views-frozen check-views-eco
+.PHONY: check-views check-views-frozen check-views-eco check-views-eco-1-1 check-views-bad
+check-views: check-views-frozen check-views-eco check-views-eco-1-1
 
 check-views-frozen:
 	$(call check_views_run,frozen,$(VIEW_OUT_frozen)/check)
 
 check-views-eco:
 	$(call check_views_run,eco,$(VIEW_OUT_eco)/check)
+
+check-views-eco-1-1:
+	$(call check_views_run,eco_1_1,$(VIEW_OUT_eco_1_1)/check)
 
 # Planted faults: each bad set is the good frozen set with one file broken, and the check must fail on each.
 # The faults are a pin moved in the abstract, a late clock-to-output arc 100 ps longer, the abstract as the

@@ -15,7 +15,8 @@ from verilog_netlist import Netlist  # noqa: E402
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--netlist", help="gate-level netlist; the RTL of design.json when left out")
+parser.add_argument("--netlist", help="gate-level netlist; the RTL of the design description when left out")
+parser.add_argument("--design", default="design.json", help="design description whose RTL is simulated")
 parser.add_argument("--out", required=True)
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--wall", type=int, default=1200, help="seconds allowed for the simulation")
@@ -54,7 +55,7 @@ try:
         sources, libraries = build_models(netlist.masters(), os.path.join(args.out, "models"))
         sources.append(os.path.abspath(args.netlist))
     else:
-        design = json.load(open(os.path.join(PROJECT, "design.json")))
+        design = json.load(open(os.path.join(PROJECT, args.design)))
         print(f"x_check: RTL of {design['top']}, {len(design['files'])} files")
         sources = sorted(glob.glob(os.path.join(PROJECT, "sim", "cells", "*.v")))
         sources += sorted(glob.glob(os.path.join(PROJECT, "sim", "macros", "*.v")))

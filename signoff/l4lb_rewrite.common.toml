@@ -1,6 +1,4 @@
-# Sign-off settings shared by the frozen and the ECO database
-
-design = "design.json"
+# Sign-off settings shared by the frozen database and both ECO databases
 
 # Transition limit of the SDC, held by the sign-off timing checks
 [timing]

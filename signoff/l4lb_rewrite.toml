@@ -1,4 +1,5 @@
 include = ["signoff/l4lb_rewrite.limits.toml", "signoff/l4lb_rewrite.common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/flow/synth/l4lb_rewrite.v"

@@ -1,5 +1,6 @@
 include = ["signoff/l4lb_rewrite.limits.toml", "signoff/l4lb_rewrite.common.toml"]
 name = "l4lb_rewrite_eco"
+design = "design.json"
 
 [files]
 synth = "build/flow/synth/l4lb_rewrite.v"
