@@ -249,8 +249,12 @@ FORCE:
 # Continuous integration: bench by the sign-off command, flow through placement, its checks
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci signoff-function
+.PHONY: ci signoff-function signoff-function-1-1
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) -j $(NUM_CORES) --out $(BUILD)/signoff_function
 
-ci: signoff-function place check-floorplan check-bad-floorplan check-flow-faults equiv early scan-sim scan-sim-bad x-check x-check-bad vt-share vt-share-bad check-kit check-kit-bad
+# The release 1.1 bench on the patched RTL
+signoff-function-1-1: $(REL11_RTL_DIR)/patched
+	signoff run $(REL11_SIGNOFF_CONFIG) --only design,bench -j $(NUM_CORES) --out $(BUILD)/signoff_function_1_1
+
+ci: signoff-function signoff-function-1-1 place check-floorplan check-bad-floorplan check-flow-faults equiv early scan-sim scan-sim-bad x-check x-check-bad vt-share vt-share-bad check-kit check-kit-bad

@@ -372,16 +372,18 @@ The ``DONT_USE`` list of the Makefile already bars ``*xp*``, ``*x1p*``,
 ``SDF*`` and ``ICG*`` from synthesis and repair, so the xp33 and xp67 cells
 were never used. The scan swap (``flow/scan_swap.tcl``) places SDFHx1 to
 SDFHx3 of LVT only, so the SLVT scan flops cost nothing either. What the
-design loses is INVx1 in every Vt. The routed design (``6_final.def``,
-56,682 cells without taps and fillers) holds these banned cells:
+design loses is INVx1 in every Vt. The routed frozen database of run r15
+(``6_final.def``, 62,627 cells and 10 macros besides taps and fillers) holds
+these banned cells, as the ECO's record counts them
+(``build/eco/record/before_SS_banned.txt``):
 
 ========================  ==========
 Master                    Instances
 ========================  ==========
-``INVx1_ASAP7_75t_L``     204
-``INVx1_ASAP7_75t_R``     12,442
-``INVx1_ASAP7_75t_SL``    66
-Total                     12,712
+``INVx1_ASAP7_75t_L``     210
+``INVx1_ASAP7_75t_R``     13,812
+``INVx1_ASAP7_75t_SL``    214
+Total                     14,236
 ========================  ==========
 
 The smallest inverter left is INVx2, which is one site (0.054 um) wider than

@@ -52,13 +52,14 @@ patch-1-1: $(REL11_PATCH_DIR)/patch.tcl
 
 $(STAMPS)/patch_1_1.sha: $(SYNTH_DIR)/$(TOP).v $(REL11_SYNTH_DIR)/$(TOP).v $(ECO_FINAL)
 
-# A patch whose netlist still differs from the new one has cut a cone at a net that only looked equal: the
-# witnesses of that difference join the patterns and the patch is made again.
+# Every database net that the patch takes is proved equal to the new one over its whole support, so the first
+# round should pass. Should the patched netlist still differ, the witnesses of that difference join the
+# patterns and the patch is made again.
 REL11_PATCH_ROUNDS := 6
 $(REL11_PATCH_DIR)/patch.tcl: $(STAMPS)/patch_1_1.sha
 	rm -rf $(REL11_PATCH_DIR) && mkdir -p $(REL11_PATCH_DIR)
 	$(call changed_registers_run,$(SYNTH_DIR)/$(TOP).v,$(REL11_SYNTH_DIR)/$(TOP).v,$(REL11_PATCH_DIR))
-	witnesses=$(REL11_PATCH_DIR)/diff/report.json; \
+	witnesses=""; \
 	for round in $$(seq 1 $(REL11_PATCH_ROUNDS)); do \
 	    echo "patch: round $$round"; \
 	    python3 scripts/func_eco_patch.py --new $(REL11_SYNTH_DIR)/$(TOP).v --database $(ECO_DIR)/$(TOP).v \
@@ -91,7 +92,8 @@ ORFS_REL11 = $(ORFS) FLOW_VARIANT=$(REL11_VARIANT) KIT_DIR=$(abspath $(KIT_DIR))
     LAYER_PARASITICS_FILE=$(abspath $(KIT_DIR))/setRC.tcl RCX_RULES=$(KIT_RULES)
 
 ECO_1_1_INPUTS = $(STAMPS)/patch_1_1.sha $(REL11_PATCH_DIR)/patch.tcl flow/func_eco.mk flow/func_eco.tcl flow/kit_classes.tcl \
-    flow/kit_eco_record.tcl flow/extract.tcl
+    flow/kit_eco_record.tcl flow/extract.tcl scripts/func_eco_table.py
+ECO_RECORD_1_0 := $(ECO_RECORD)
 $(STAMPS)/eco_1_1.sha: $(REL11_PATCH_DIR)/patch.tcl
 
 .PHONY: eco-1-1
@@ -113,4 +115,5 @@ $(REL11_FINAL): $(STAMPS)/eco_1_1.sha
 	cp $(REL11_REPORTS)/6_0_func_eco_changes.txt $(REL11_DIR)/record/changes.txt
 	cp $(REL11_PATCH_DIR)/changed.txt $(REL11_PATCH_DIR)/record.txt $(REL11_DIR)/record/
 	for ext in odb def v sdc spef; do cp $(REL11_RESULTS)/6_final.$$ext $(REL11_DIR)/$(TOP).$$ext; done
+	python3 scripts/func_eco_table.py --before $(ECO_RECORD_1_0) --after $(REL11_DIR)/record
 	cp $(REL11_RESULTS)/6_final.gds $(REL11_FINAL)

@@ -377,8 +377,8 @@ def main():
     if missing:
         raise SystemExit(f"func_eco_patch: boundary not in the database: {missing[:5]}")
 
-    # Database nets by signature. Constant signatures are never matched, since a rare condition looks constant.
-    # Of equal nets, one that a hold buffer drives is taken last.
+    # Database nets by signature, as candidates for the exact comparison. Constant signatures are never taken.
+    # Of equal nets, one that a hold buffer drives is tried last.
     mask = (1 << patterns.width) - 1
     by_signature = {}
     for net in sorted(database_values):
@@ -386,8 +386,9 @@ def main():
         if value in (0, mask):
             continue
         rank = 1 if database.driver[net][0].startswith("hold") else 0
-        if value not in by_signature or rank < by_signature[value][0]:
-            by_signature[value] = (rank, net)
+        by_signature.setdefault(value, []).append((rank, net))
+    for candidates in by_signature.values():
+        candidates.sort()
 
     # Copy the new cone, cut where a database net carries the same function. A reference is the database
     # net's name and the Tcl that finds it, or a new net.
@@ -415,15 +416,17 @@ def main():
             instance, pin = key.rsplit("/", 1)
             return database.pins[instance][pin], f"[eco_pin_net {tcl_name(instance)} {pin}]"
         value = new_values[net]
-        if value in by_signature and net not in rejected:
-            match = by_signature[value][1]
-            keys = new.support(net, new_support) | database.support(match, database_support)
-            if len(keys) <= EXACT_SUPPORT and equal_exactly(new, net, database, match, keys, functions):
-                reused.add(match)
-                return database_reference(match)
-            rejected.add(net)
-            if len(keys) <= EXACT_SUPPORT:
+        if net not in rejected:
+            for _, match in by_signature.get(value, []):
+                keys = new.support(net, new_support) | database.support(match, database_support)
+                if len(keys) > EXACT_SUPPORT:
+                    continue
+                if equal_exactly(new, net, database, match, keys, functions):
+                    reused.add(match)
+                    return database_reference(match)
                 unequal.add(net)
+            if value in by_signature:
+                rejected.add(net)
         if net in created:
             return created[net]
         instance, _ = new.driver[net]
