@@ -253,8 +253,9 @@ SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) -j $(NUM_CORES) --out $(BUILD)/signoff_function
 
-# The release 1.1 bench on the patched RTL
-signoff-function-1-1: $(REL11_RTL_DIR)/patched
+# The release 1.1 bench on the patched RTL. Its configuration names the updated kit's Liberty, which the design
+# check reads for the ports.
+signoff-function-1-1: $(REL11_RTL_DIR)/patched $(KIT_DIR)/banned.txt
 	signoff run $(REL11_SIGNOFF_CONFIG) --only design,bench -j $(NUM_CORES) --out $(BUILD)/signoff_function_1_1
 
 ci: signoff-function signoff-function-1-1 place check-floorplan check-bad-floorplan check-flow-faults equiv early scan-sim scan-sim-bad x-check x-check-bad vt-share vt-share-bad check-kit check-kit-bad
