@@ -11,7 +11,7 @@ models, the netlist with scan, SPEF and the SDC of each mode.
 Which database to integrate
 ---------------------------
 
-Two databases are handed over, each with a view set.
+Three databases are handed over, each with a view set. Integrate the 1.1 database.
 
 .. list-table::
    :header-rows: 1
@@ -20,14 +20,18 @@ Two databases are handed over, each with a view set.
      - Made by
      - Kit to integrate it with
      - Views
-   * - Frozen
+   * - Frozen (release 1.0)
      - the layout flow (``make finish``)
      - the installed ASAP7 platform
      - ``build/views/frozen``
-   * - ECO
+   * - ECO (release 1.0)
      - the kit update ECO on the frozen database (``make kit-eco``)
      - the updated kit in ``build/kit``
      - ``build/views/eco``
+   * - 1.1
+     - the release 1.1 ECO on the ECO database (``make eco-1-1``)
+     - the updated kit in ``build/kit``
+     - ``build/views/eco_1_1``
 
 The ECO database is the frozen one after the kit update. The update bans the inverters and
 buffers below x2 in all three Vt (``INVx1``, ``INVxp33``, ``INVxp67`` and ``HB1xp67`` to
@@ -35,9 +39,17 @@ buffers below x2 in all three Vt (``INVx1``, ``INVxp33``, ``INVxp67`` and ``HB1x
 raises the capacitance per unit length of M1 to M4 by 12%. The ECO replaces the banned cells
 or folds them into the buffer they drive, and repairs timing in place. It keeps the outline, the
 pins, the supply grid, the logic and the clock tree, and moved 4.5% of the frozen database's cells
-and taps, within the goal of at most 5% (``runs/r18_inverter_fold.rst``). Integrate the ECO
-database. Its hold slack at FF is +4.5 ps inside the block, against +8.5 ps in the frozen one:
-keep the top's own hold margin on paths into and out of the block.
+and taps, within the goal of at most 5% (``runs/r18_inverter_fold.rst``).
+
+The 1.1 database is the ECO database with the one functional change of release 1.1: the ICMPv6
+checksum is updated after an IPv6 DNAT (``doc/interface.rst``). The change was made by a
+functional ECO that adds logic cells in free sites and reroutes the nets it touches. Nothing
+changed at the ports: the pins, their shapes and order, the outline, the supply grid, the clock
+tree and the port budgets are those of the ECO database, and only 5 of its cells moved
+(``runs/r20_icmpv6_eco.rst``). A top that was built around the ECO database's views takes the
+1.1 views in their place. Its hold slack at FF is +4.5 ps inside the block, as in the ECO
+database, against +8.5 ps in the frozen one, so keep the top's own hold margin on paths into and
+out of the block.
 
 Kit update
 ~~~~~~~~~~
@@ -63,13 +75,15 @@ Building and checking the views
 
    make views-frozen        # build/views/frozen from the layout flow's final database
    make views-eco           # build/views/eco from build/eco/l4lb_rewrite.* and build/kit
-   make views               # both
-   make check-views         # check both sets against their databases
+   make views-eco-1-1       # build/views/eco_1_1 from build/eco_1_1/l4lb_rewrite.* and build/kit
+   make views               # all three
+   make check-views         # check each set against its database
 
 The views are taken from each database as it stands. A view target does not rebuild the layout,
-so run ``make finish`` or ``make kit-eco`` first. ``make views-eco`` stops with a message while
-the ECO database or the kit is missing. The database and output folder of each set can be
-given on the command line (``VIEW_DB_eco``, ``VIEW_OUT_eco``, and the same for ``frozen``).
+so run ``make finish``, ``make kit-eco`` or ``make eco-1-1`` first. ``make views-eco`` and
+``make views-eco-1-1`` stop with a message while their database or the kit is missing. The
+database and output folder of each set can be given on the command line (``VIEW_DB_eco``,
+``VIEW_OUT_eco``, and the same for ``frozen`` and ``eco_1_1``).
 
 Each set holds these files:
 
@@ -81,31 +95,31 @@ Each set holds these files:
      - Target
    * - ``l4lb_rewrite.gds``
      - merged GDS of the final database
-     - ``views-frozen``, ``views-eco``
+     - ``views-frozen``, ``views-eco``, ``views-eco-1-1``
    * - ``l4lb_rewrite.lef``
      - abstract with the pins, all layers blocked over the L and the notch left free
-     - ``views-frozen``, ``views-eco``
+     - ``views-frozen``, ``views-eco``, ``views-eco-1-1``
    * - ``l4lb_rewrite_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing model at each corner
-     - ``views-frozen``, ``views-eco``
+     - ``views-frozen``, ``views-eco``, ``views-eco-1-1``
    * - ``l4lb_rewrite.v``
      - final netlist with the scan chains
-     - ``views-frozen``, ``views-eco``
+     - ``views-frozen``, ``views-eco``, ``views-eco-1-1``
    * - ``l4lb_rewrite_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics of the routed block
-     - ``views-frozen``, ``views-eco``
+     - ``views-frozen``, ``views-eco``, ``views-eco-1-1``
    * - ``l4lb_rewrite_func.sdc``, ``l4lb_rewrite_shift.sdc``
      - constraints of each mode, with the reference pins resolved on this layout
-     - ``views-frozen``, ``views-eco``
+     - ``views-frozen``, ``views-eco``, ``views-eco-1-1``
    * - ``clock_arrival_ss.txt``, ``_tt.txt``, ``_ff.txt``
      - clock arrival at the registers (below)
-     - ``views-frozen``, ``views-eco``
+     - ``views-frozen``, ``views-eco``, ``views-eco-1-1``
    * - ``check/``
      - flat timing reports of the ports at each corner
      - ``check-views``
 
 The extraction is the one that sign-off runs, with the installed rules for the frozen database
-and the updated rules for the ECO database. ASAP7 has one set of rules, so the three SPEF files
+and the updated rules for the ECO and 1.1 databases. ASAP7 has one set of rules, so the three SPEF files
 of a set are equal. ``work/`` holds the logs, the raw abstract and the constraints the models
 were written from.
 
@@ -169,7 +183,7 @@ the block's registers, from the clock pin, with the propagated tree, the extract
 5% derates, taken midway between the early and the late arrival. The SRAMs are clocked ahead of
 the registers on purpose and are left out.
 
-.. list-table:: Clock arrival at the registers in ps (frozen database of run r15, commit ecf8624, and ECO database of run r18, commit 2392a9a)
+.. list-table:: Clock arrival at the registers in ps (frozen database of run r15, commit ecf8624, ECO database of run r18, commit 2392a9a, and 1.1 database of run r20, commit 9cc7c06)
    :header-rows: 1
 
    * - Clock
@@ -181,6 +195,9 @@ the registers on purpose and are left out.
      - ECO min
      - ECO mean
      - ECO max
+     - 1.1 min
+     - 1.1 mean
+     - 1.1 max
    * - ``clk``
      - SS
      - 13,679
@@ -190,6 +207,10 @@ the registers on purpose and are left out.
      - 245.1
      - 252.2
      - 258.0
+     - 245.0
+     - 252.0
+     - 257.8
+
    * - ``clk``
      - TT
      - 13,679
@@ -199,6 +220,10 @@ the registers on purpose and are left out.
      - 178.6
      - 185.3
      - 192.0
+     - 178.5
+     - 185.2
+     - 191.8
+
    * - ``clk``
      - FF
      - 13,679
@@ -208,6 +233,10 @@ the registers on purpose and are left out.
      - 138.4
      - 146.9
      - 154.3
+     - 138.3
+     - 146.8
+     - 154.1
+
    * - ``pclk``
      - SS
      - 279
@@ -217,6 +246,10 @@ the registers on purpose and are left out.
      - 168.4
      - 176.3
      - 177.9
+     - 168.4
+     - 176.3
+     - 177.9
+
    * - ``pclk``
      - TT
      - 279
@@ -226,12 +259,19 @@ the registers on purpose and are left out.
      - 126.6
      - 130.4
      - 131.8
+     - 126.6
+     - 130.4
+     - 131.8
+
    * - ``pclk``
      - FF
      - 279
      - 101.5
      - 102.9
      - 104.1
+     - 102.3
+     - 103.9
+     - 105.1
      - 102.3
      - 103.9
      - 105.1
@@ -331,8 +371,8 @@ are the ``sources`` of the ``[power]`` table in the sign-off configuration, whic
 ``make power-sources`` writes. You must place the bumps there, or feed the M9 straps at least as
 densely. The specification's 3% limit on static drop is the block's whole share. The top's drop
 from the bumps down to the M9 straps adds to it, so the switch's budget must leave room for both.
-The worst rail dropped 1.37% in the frozen database (run r15) and 1.38% in the ECO database
-(run r18).
+The worst rail dropped 1.37% in the frozen database (run r15), 1.38% in the ECO database
+(run r18) and 1.38% in the 1.1 database (run r20).
 
 Resets
 ------

@@ -526,3 +526,53 @@ its place. That leaves 7,631 swaps, a bound of 3,081 and 3,193 cells moved,
 repair gives back with 192 new buffers; 53 more repair transitions on rerouted
 nets. ``make kit-eco`` writes the bound and
 the moved count to ``build/eco/record/min_moves.txt``.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes the function: the ICMPv6 checksum is updated after an IPv6
+DNAT. ``rtl/`` keeps the 1.0 RTL, because both 1.0 databases are rebuilt from
+it, and the change is the patch ``eco/icmpv6_checksum.patch``. ``make
+eco-1-1`` applies it to a copy of the RTL in ``build/rtl_1_1`` and applies the
+result to the ECO database (``flow/func_eco.mk``):
+
+1. The copy is synthesized with the script and settings of 1.0 into
+   ``build/flow/synth_1_1``, and ``make equiv-1-1`` proves that netlist equal
+   to the patched RTL.
+2. The 1.0 and 1.1 netlists are compared register by register, which gives
+   the registers whose next state changes (``changed.txt``).
+3. ``scripts/func_eco_patch.py`` takes those registers' fan-in cones from the
+   1.1 netlist, back to registers, macros and ports, and copies them into the
+   ECO database's netlist. Wherever a net of the new cone has the same function
+   as a net of the database, the copy stops and takes the database's net. Equal
+   random signatures make a candidate, and the two nets must then agree on
+   every assignment of their joint support, so only nets that depend on at
+   most 20 registers and ports are taken. The patched netlist is held against
+   the 1.1 netlist register by register before any layout work.
+4. ``flow/func_eco.tcl`` applies the patch to the ECO database: it creates the
+   new cells and nets, moves each changed register's D pin to its new cone,
+   and sweeps the old cone's gates that drive nothing any more. A new cell of a
+   banned master takes the kit update's replacement.
+5. Each new cell is put at the mean place of the cells it connects to and
+   legalized with every other cell locked. Transitions, capacitance, setup and
+   hold are repaired on the ECO database's wires extracted with the updated
+   rules, only the touched nets are rerouted, and a second round repairs on
+   the routed and extracted wires. Fill, DEF and GDS follow, as for the kit
+   update. No cell is placed again and the clock tree is kept.
+
+The ECO database has no spare cells, so the change needs the base layers.
+The patch is 268 cells of 31 masters: 65 inverters (62 of them INVx1, which
+became INVx2), 118 AND-OR and OR-AND gates, 73 AND, OR, NAND and NOR gates
+and 12 XOR and XNOR gates. A metal-only version would have needed 268 spare
+gates of those kinds within reach of the header builder's S10 registers, where
+the database has none. ``runs/r20_icmpv6_eco.rst`` lists the registers and
+the cells, and the figures before and after.
+
+The 1.1 sign-off configuration, ``signoff/l4lb_rewrite_1_1.toml``, includes
+the same locked limits with the updated kit. Its design description is
+``eco/design.json``, which names the patched RTL and the bench's 1.1 runs, and
+its ``files.synth`` is the 1.1 netlist. Its ``[frozen]`` start is the ECO
+database's DEF (ports, pins, pin order, outline and clock tree kept), and its
+goal is at most 643 cells moved, 1% of the ECO database's 56,061 cells, 8,301
+taps and 10 macros. Filler and decap cells are left out of that count, as the
+frozen check leaves them out.

@@ -344,3 +344,7 @@ that was not read. In two-state simulation that word has a defined value and no 
 In the four-state simulator, run on the mutant check's own mutated design, it is unknown, and
 ``out_data`` or ``out_desc`` changes while a head waits for ``out_ready``. The mutant check
 therefore still counts it as a survivor.
+
+On release 1.1 (``signoff/l4lb_rewrite_1_1.toml``, run r20) the draw over the patched RTL caught
+29 of 30 and 20 of 20 with the twelve 1.1 runs, and the one survivor is the second mutant above.
+Coverage of the patched RTL was 99.2% of lines and 98.3% of branches.

@@ -13,6 +13,8 @@ update ECO on r15's database, with the updated kit, and routes incrementally,
 so it has no overflow of its own; r18 is the same ECO with the inverters that
 drive a single buffer folded into it. r17 rebuilt r15 and r16 byte for byte,
 and r19 rebuilt r15 and r18; their rows give the frozen database's figures.
+r20 is release 1.1, the functional ECO of the ICMPv6 checksum update on r18's
+database, and its RTL is the 1.0 RTL with ``eco/icmpv6_checksum.patch``.
 
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 Run   RTL                             Stage reached        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)      Record
@@ -36,6 +38,7 @@ r16   kit update ECO on r15           ECO, whole sign-off  +39.2     0         +
 r17   release run at 0aa6ebc          both, release bars   +40.9     0         +8.5    7         0      22,198          ``r17_release.rst``
 r18   inverters folded, ECO on r15    ECO, whole sign-off  +40.6     0         +4.5    n/a       0      21,943          ``r18_inverter_fold.rst``
 r19   release run at 2feccbe          both, release bars   +40.9     0         +8.5    7         0      22,198          ``r19_release.rst``
+r20   1.1 patch, ECO on r18           ECO, whole sign-off  +40.2     0         +4.5    n/a       0      21,970          ``r20_icmpv6_eco.rst``
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 
 The synthesis slack of r02 is by ideal clocks and wire loads by fan-out, before
