@@ -14,7 +14,8 @@ so it has no overflow of its own; r18 is the same ECO with the inverters that
 drive a single buffer folded into it. r17 rebuilt r15 and r16 byte for byte,
 and r19 rebuilt r15 and r18; their rows give the frozen database's figures.
 r20 is release 1.1, the functional ECO of the ICMPv6 checksum update on r18's
-database, and its RTL is the 1.0 RTL with ``eco/icmpv6_checksum.patch``.
+database, and its RTL is the 1.0 RTL with ``eco/icmpv6_checksum.patch``. r21
+rebuilt r15, r18 and r20 byte for byte.
 
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 Run   RTL                             Stage reached        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)      Record
@@ -39,6 +40,7 @@ r17   release run at 0aa6ebc          both, release bars   +40.9     0         +
 r18   inverters folded, ECO on r15    ECO, whole sign-off  +40.6     0         +4.5    n/a       0      21,943          ``r18_inverter_fold.rst``
 r19   release run at 2feccbe          both, release bars   +40.9     0         +8.5    7         0      22,198          ``r19_release.rst``
 r20   1.1 patch, ECO on r18           ECO, whole sign-off  +40.2     0         +4.5    n/a       0      21,970          ``r20_icmpv6_eco.rst``
+r21   release run at c7af852          all, release bars    +40.9     0         +8.5    7         0      22,198          ``r21_release.rst``
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 
 The synthesis slack of r02 is by ideal clocks and wire loads by fan-out, before
