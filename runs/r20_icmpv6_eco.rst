@@ -137,8 +137,16 @@ Wire length (um)                        414,631                   417,836
 Clock skew (ps)                         15.9                      15.7
 ======================================  ========================  ========================
 
-Hold at FF and the worst data edge at SS are no worse than the 1.0 ECO database's. Setup at SS
+The worst data edge is the same pin in both databases (``_059085_/C2``, 145.5 ps at SS by
+sign-off's count). Hold at FF rounds to +4.5 ps in both, but sign-off reads 4.494 ps against
+4.496 ps: 0.002 ps less, on the same worst path (``u_header_builder.s10_head[434]`` to
+``s11_head[434]``), whose neighbourhood in the header builder holds rerouted nets of the patch.
+The ECO's hold repair acts only below its 4 ps margin, so it left that path alone. Setup at SS
 lost 0.4 ps, on the new cones' paths from the S9 head registers to ``s10_l4_csum_old``.
+
+The goal's instances are the ECO database's cells, taps and macros (64,372). Filler and decap
+cells are left out of that count and of ``cells_moved``, as the frozen check leaves them out: the
+ECO removes the fillers, places the new cells and fills the rows again.
 
 Not run or not checked
 ----------------------
