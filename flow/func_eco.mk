@@ -86,7 +86,16 @@ REL11_FINAL := $(REL11_DIR)/$(TOP).gds
 # 10 ps their paths came out 25 ps positive after routing, against 40 ps before the ECO.
 FUNC_ECO_SETUP_MARGIN := 30
 
+# Hold is repaired 5 ps inside the limit, 1 ps more than in the kit update ECO, so that the rerouted nets'
+# neighbours keep at least the ECO database's hold slack at FF (+4.5 ps)
+FUNC_ECO_HOLD_MARGIN := 5
+
+# Transitions are repaired 3% inside the limit (above 145.5 ps), so that the new hold buffers' loads keep the
+# ECO database's transition margin at SS
+FUNC_ECO_SLEW_MARGIN := 3
+
 ORFS_REL11 = $(ORFS) FLOW_VARIANT=$(REL11_VARIANT) KIT_DIR=$(abspath $(KIT_DIR)) FUNC_ECO_SETUP_MARGIN=$(FUNC_ECO_SETUP_MARGIN) \
+    FUNC_ECO_HOLD_MARGIN=$(FUNC_ECO_HOLD_MARGIN) FUNC_ECO_SLEW_MARGIN=$(FUNC_ECO_SLEW_MARGIN) \
     FUNC_ECO_PATCH=$(abspath $(REL11_PATCH_DIR))/patch.tcl \
     SLOW_LIB_FILES='$(call kit_corner_libs,SS)' FAST_LIB_FILES='$(call kit_corner_libs,FF)' \
     LAYER_PARASITICS_FILE=$(abspath $(KIT_DIR))/setRC.tcl RCX_RULES=$(KIT_RULES)

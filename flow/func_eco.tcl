@@ -180,9 +180,9 @@ proc repair_round {round snapshot extra_nets} {
 
     # Repair transitions and capacitance, then setup at the slow corner, then hold at the fast one.
     # No placed cell is moved by the repair; new cells go beside their nets.
-    repair_design -slew_margin 0 -cap_margin 0 -verbose
+    repair_design -slew_margin $::env(FUNC_ECO_SLEW_MARGIN) -cap_margin 0 -verbose
     repair_timing -setup -setup_margin $::env(FUNC_ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again -verbose
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -hold_missed_only -skip_cell_moves \
+    repair_timing -hold -hold_margin $::env(FUNC_ECO_HOLD_MARGIN) -setup_margin 0 -hold_missed_only -skip_cell_moves \
         -skip_placing_again -verbose
     puts [format "func_eco: round %d after repair, setup WNS %.1f ps at slow, hold WNS %.1f ps at fast, %d pins over the transition limits" \
         $round [worst_slack -max -scene slow] [worst_slack -min -scene fast] [sta::max_slew_violation_count]]
