@@ -18,19 +18,19 @@ l4lb_rewrite,wire_length_um,412478
 l4lb_rewrite_1_1,bench_cycles,16243
 l4lb_rewrite_1_1,bench_heads_per_kcycle,1000
 l4lb_rewrite_1_1,bench_latency_cycles,12
-l4lb_rewrite_1_1,cell_area_um2,9026.49
+l4lb_rewrite_1_1,cell_area_um2,9028.55
 l4lb_rewrite_1_1,core_area_um2,58944.1
 l4lb_rewrite_1_1,die_area_um2,60025
 l4lb_rewrite_1_1,excepted_endpoints,564
 l4lb_rewrite_1_1,exceptions,12
-l4lb_rewrite_1_1,hold_slack_ns,0.004494
+l4lb_rewrite_1_1,hold_slack_ns,0.005082
 l4lb_rewrite_1_1,max_delays_ns,10.909
 l4lb_rewrite_1_1,period_ns,0.909
-l4lb_rewrite_1_1,power_mw,99.2318
-l4lb_rewrite_1_1,setup_slack_ns,0.040175
+l4lb_rewrite_1_1,power_mw,99.2334
+l4lb_rewrite_1_1,setup_slack_ns,0.039407
 l4lb_rewrite_1_1,synth_cells,41606
 l4lb_rewrite_1_1,timed_endpoints,60699
-l4lb_rewrite_1_1,wire_length_um,417836
+l4lb_rewrite_1_1,wire_length_um,417847
 l4lb_rewrite_eco,bench_cycles,16243
 l4lb_rewrite_eco,bench_heads_per_kcycle,1000
 l4lb_rewrite_eco,bench_latency_cycles,12
