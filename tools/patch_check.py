@@ -45,16 +45,23 @@ job = [
     f"budget_wall_s: {args.wall}",
 ]
 open(os.path.join(out, "job.yaml"), "w").write("\n".join(job) + "\n")
-with open(os.path.join(out, "run.log"), "w") as log:
-    status = subprocess.run([args.exe, "--config", "job.yaml"], cwd=out, stdout=log, stderr=subprocess.STDOUT,
-                            timeout=args.wall + 120).returncode
+
+# The report's list of points can come out with points undecided on a loaded machine, so such a run is
+# repeated up to three times
+for attempt in range(1, 4):
+    with open(os.path.join(out, "run.log"), "w") as log:
+        status = subprocess.run([args.exe, "--config", "job.yaml"], cwd=out, stdout=log, stderr=subprocess.STDOUT,
+                                timeout=args.wall + 120).returncode
+    try:
+        report = json.load(open(os.path.join(out, "report.json")))
+    except (OSError, ValueError) as error:
+        sys.exit(f"patch_check: no report ({error}), exit {status}")
+    diagnosis = report.get("diagnosis") or {}
+    if not diagnosis.get("undecided") or diagnosis.get("failing_found"):
+        break
+    print(f"patch_check: attempt {attempt} left {diagnosis.get('undecided')} points undecided")
 
 # Only the scan lockup latches may lack a partner: with scan held off they feed nothing that is compared
-try:
-    report = json.load(open(os.path.join(out, "report.json")))
-except (OSError, ValueError) as error:
-    sys.exit(f"patch_check: no report ({error}), exit {status}")
-diagnosis = report.get("diagnosis") or {}
 if report.get("verdict") == "EQUIVALENT":
     print("patch_check: equivalent")
     sys.exit(0)

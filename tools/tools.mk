@@ -50,7 +50,8 @@ space := $(empty) $(empty)
 
 # Registers whose next state differs between two synthesized netlists: $(1) old netlist, $(2) new netlist,
 # $(3) output folder. The registers are paired by name, and one sweep lists every point that differs (exit 2,
-# points left); the list goes to $(3)/changed.txt.
+# points left); the list goes to $(3)/changed.txt. The report's list of points came out incomplete (points
+# undecided) once in four runs while the machine was loaded, so an incomplete list is tried again.
 define changed_registers_run
 	rm -rf $(3)/diff && mkdir -p $(3)/diff/in
 	cp $(1) $(3)/diff/in/old.v
@@ -59,9 +60,13 @@ define changed_registers_run
 	    "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))]" "registers: paired" "clock: [clk, pclk]" \
 	    "control_rule: off" "report_json: report.json" "search: points" "max_reported_differences: 5000" \
 	    "threads: $(NUM_CORES)" "budget_wall_s: $(EQUIV_WALL_S)" > $(3)/diff/job.yaml
-	dir=$$(realpath $(3)/diff); cd $$dir && timeout $$(( $(EQUIV_WALL_S) + 120 )) $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
-	    status=$$?; grep -h "Verdict" run.log; [ $$status = 2 ] || { echo "changed registers: expected points left, exit $$status"; exit 1; }
-	python3 tools/changed_registers.py --report $(3)/diff/report.json --out $(3)/changed.txt
+	dir=$$(realpath $(3)/diff); for attempt in 1 2 3; do \
+	    (cd $$dir && timeout $$(( $(EQUIV_WALL_S) + 120 )) $(EQUIV_EXE) --config job.yaml > run.log 2>&1); status=$$?; \
+	    grep -h "Verdict" $$dir/run.log; \
+	    [ $$status = 2 ] || { echo "changed registers: expected points left, exit $$status"; exit 1; }; \
+	    python3 tools/changed_registers.py --report $(3)/diff/report.json --out $(3)/changed.txt && exit 0; \
+	    echo "changed registers: the list of attempt $$attempt is incomplete"; \
+	done; exit 1
 endef
 
 # A patched netlist against the netlist of the changed RTL: exit 0 equal, 1 a point differs (its witnesses in
