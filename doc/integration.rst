@@ -45,11 +45,11 @@ The 1.1 database is the ECO database with the one functional change of release 1
 checksum is updated after an IPv6 DNAT (``doc/interface.rst``). The change was made by a
 functional ECO that adds logic cells in free sites and reroutes the nets it touches. Nothing
 changed at the ports: the pins, their shapes and order, the outline, the supply grid, the clock
-tree and the port budgets are those of the ECO database, and only 5 of its cells moved
-(``runs/r20_icmpv6_eco.rst``). A top that was built around the ECO database's views takes the
-1.1 views in their place. Its hold slack at FF is +4.5 ps inside the block, as in the ECO
-database, against +8.5 ps in the frozen one, so keep the top's own hold margin on paths into and
-out of the block.
+tree and the port budgets are those of the ECO database, and only 3 of its cells moved
+(``runs/r20_icmpv6_eco.rst``, ``runs/r22_eco_margins.rst``). A top that was built around the ECO
+database's views takes the 1.1 views in their place. Its hold slack at FF is +5.1 ps inside the
+block, against +4.5 ps in the ECO database and +8.5 ps in the frozen one, so keep the top's own
+hold margin on paths into and out of the block.
 
 Kit update
 ~~~~~~~~~~
@@ -183,7 +183,7 @@ the block's registers, from the clock pin, with the propagated tree, the extract
 5% derates, taken midway between the early and the late arrival. The SRAMs are clocked ahead of
 the registers on purpose and are left out.
 
-.. list-table:: Clock arrival at the registers in ps (frozen database of run r15, commit ecf8624, ECO database of run r18, commit 2392a9a, and 1.1 database of run r20, commit 9cc7c06)
+.. list-table:: Clock arrival at the registers in ps (frozen database of run r15, commit ecf8624, ECO database of run r18, commit 2392a9a, and 1.1 database of run r22, commit e63584f)
    :header-rows: 1
 
    * - Clock
@@ -209,7 +209,7 @@ the registers on purpose and are left out.
      - 258.0
      - 245.0
      - 252.0
-     - 257.8
+     - 257.7
 
    * - ``clk``
      - TT
@@ -221,7 +221,7 @@ the registers on purpose and are left out.
      - 185.3
      - 192.0
      - 178.5
-     - 185.2
+     - 185.1
      - 191.8
 
    * - ``clk``
@@ -372,7 +372,7 @@ are the ``sources`` of the ``[power]`` table in the sign-off configuration, whic
 densely. The specification's 3% limit on static drop is the block's whole share. The top's drop
 from the bumps down to the M9 straps adds to it, so the switch's budget must leave room for both.
 The worst rail dropped 1.37% in the frozen database (run r15), 1.38% in the ECO database
-(run r18) and 1.38% in the 1.1 database (run r20).
+(run r18) and 1.38% in the 1.1 database (run r22).
 
 Resets
 ------

@@ -557,8 +557,11 @@ result to the ECO database (``flow/func_eco.mk``):
    legalized with every other cell locked. Transitions, capacitance, setup and
    hold are repaired on the ECO database's wires extracted with the updated
    rules, only the touched nets are rerouted, and a second round repairs on
-   the routed and extracted wires. Fill, DEF and GDS follow, as for the kit
-   update. No cell is placed again and the clock tree is kept.
+   the routed and extracted wires. Hold is repaired 5 ps inside the limit
+   and transitions 3% inside it (above 145.5 ps), one step tighter than in
+   the kit update, so that the database keeps at least the ECO database's
+   hold and transition margins (run r22). Fill, DEF and GDS follow, as for
+   the kit update. No cell is placed again and the clock tree is kept.
 
 The ECO database has no spare cells, so the change needs the base layers.
 The patch is 268 cells of 31 masters: 65 inverters (62 of them INVx1, which

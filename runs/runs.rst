@@ -15,7 +15,9 @@ drive a single buffer folded into it. r17 rebuilt r15 and r16 byte for byte,
 and r19 rebuilt r15 and r18; their rows give the frozen database's figures.
 r20 is release 1.1, the functional ECO of the ICMPv6 checksum update on r18's
 database, and its RTL is the 1.0 RTL with ``eco/icmpv6_checksum.patch``. r21
-rebuilt r15, r18 and r20 byte for byte.
+rebuilt r15, r18 and r20 byte for byte. r22 is the same ECO with hold and
+transitions repaired inside tighter margins, and is the released 1.1 database,
+which r23 rebuilt byte for byte.
 
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 Run   RTL                             Stage reached        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)      Record
@@ -41,6 +43,8 @@ r18   inverters folded, ECO on r15    ECO, whole sign-off  +40.6     0         +
 r19   release run at 2feccbe          both, release bars   +40.9     0         +8.5    7         0      22,198          ``r19_release.rst``
 r20   1.1 patch, ECO on r18           ECO, whole sign-off  +40.2     0         +4.5    n/a       0      21,970          ``r20_icmpv6_eco.rst``
 r21   release run at c7af852          all, release bars    +40.9     0         +8.5    7         0      22,198          ``r21_release.rst``
+r22   1.1 ECO, tighter repair         ECO, whole sign-off  +39.4     0         +5.1    n/a       0      21,972          ``r22_eco_margins.rst``
+r23   1.1 release run at aa04480      1.1, release bars    +39.4     0         +5.1    n/a       0      21,972          ``r23_release.rst``
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 
 The synthesis slack of r02 is by ideal clocks and wire loads by fan-out, before
