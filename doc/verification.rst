@@ -345,6 +345,6 @@ In the four-state simulator, run on the mutant check's own mutated design, it is
 ``out_data`` or ``out_desc`` changes while a head waits for ``out_ready``. The mutant check
 therefore still counts it as a survivor.
 
-On release 1.1 (``signoff/l4lb_rewrite_1_1.toml``, run r20) the draw over the patched RTL caught
+On release 1.1 (``signoff/l4lb_rewrite_1_1.toml``, runs r20 to r23) the draw over the patched RTL caught
 29 of 30 and 20 of 20 with the twelve 1.1 runs, and the one survivor is the second mutant above.
 Coverage of the patched RTL was 99.2% of lines and 98.3% of branches.
