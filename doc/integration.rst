@@ -397,3 +397,42 @@ starts on ``pclk`` flops and passes to ``clk`` flops through one lockup latch, s
 is taken by a ``pclk`` register and the timing models give its setup and hold against ``pclk``.
 Every other chain is clocked by ``clk`` alone. Hook the chains to the switch's test controller
 with ``scan_en`` and ``test_mode`` held at 0 in functional mode.
+
+Repository
+----------
+
+The repository builds every view from its own checkout with the installed tools.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``rtl/``
+     - SystemVerilog RTL, one module per file, compile order in ``design.json``
+   * - ``sim/``
+     - simulation models of the SRAM macros and the clock-gate cell, scan and four-state benches
+   * - ``tb/``
+     - self-checking top-level testbench and its runs
+   * - ``model/``
+     - Python reference model, whole-packet checksum check, vector generator
+   * - ``tests/cases/``
+     - vectors and the bad inputs that each of the project's own checks must fail on
+   * - ``constraints/``
+     - SDC for the functional and scan shift modes
+   * - ``flow/``
+     - layout settings and hooks: floorplan, pins, macros, grid, scan, clock tree, routing, the
+       kit update ECO, the 1.1 ECO, views
+   * - ``eco/``
+     - the 1.1 RTL patch and the 1.1 design description
+   * - ``scripts/``
+     - the project's own checks and picture scripts
+   * - ``signoff/``
+     - sign-off configurations of the three databases, locked limits, open items
+   * - ``doc/``
+     - specification, interface, design review, verification, model, layout and integration
+       guides, results by database
+   * - ``runs/``
+     - run table and records
+   * - ``tools/``
+     - everything that names a particular synthesis, layout, simulation or equivalence tool

@@ -8,9 +8,9 @@ integration takes over. Every step is a make target, and the tools that run
 each step are named in ``tools/README.rst``.
 
 .. image:: layout.png
-   :alt: ECO database of l4lb_rewrite, cells shaded by unit
+   :alt: 1.1 database of l4lb_rewrite, cells shaded by unit
 
-The picture shows the ECO database of run r18, with its cells shaded by unit
+The picture shows the 1.1 database of run r22, with its cells shaded by unit
 and no wires. The VIP group stands in the north of the west leg, the pool
 macros at the inner corner and the DIP banks under the notch. The head pipe
 and the header builder fill the south-west, between the ingress pins on the
@@ -33,11 +33,11 @@ Target                  Result
 ``make kit``            the updated kit views in ``build/kit``
 ``make check-kit``      the updated kit against the installed one
 ``make kit-eco``        the kit update ECO on the frozen database, in ``build/eco``
-``make views``          hand-off views of both databases in ``build/views``
+``make views``          hand-off views of the three databases in ``build/views``
 ``make check-views``    each view set against its database
 ``make picture``        picture of the placed design
-``make doc-picture``    ``doc/layout.png`` from the ECO database's DEF
-``make signoff``        both databases from an empty build folder, then sign-off
+``make doc-picture``    ``doc/layout.png`` from the DEF that ``PICTURE_DEF`` names
+``make signoff``        the three databases from an empty build folder, then sign-off
 ======================  ===========================================================
 
 Each target builds what it needs before it. A stage runs again only when the
@@ -238,9 +238,11 @@ Routing
 -------
 
 Signals are routed on M2 to M7, and clock nets on M4 to M7. M8 and M9 carry
-only the supply mesh. Input ports that meet gates directly get a buffer before
-global routing, because repair sometimes rebuilds logic up to a port. Global
-routing is judged by its congestion report (``congestion.rpt``) and the
+only the supply mesh. The specification also allows signals on M1, but M1
+holds the cells' pins and the supply rails, so the router starts at M2
+(``MIN_ROUTING_LAYER``). Input ports that meet gates directly get a buffer
+before global routing, because repair sometimes rebuilds logic up to a port.
+Global routing is judged by its congestion report (``congestion.rpt``) and the
 picture of the routed design, and detailed routing must end with no violation.
 Global routing holds back a quarter of each layer for detailed routing. In r13
 no gcell edge is short of real tracks, and 2 edges use one track of that
@@ -284,21 +286,22 @@ Hand-off views
 --------------
 
 ``make views`` writes one set of views for each database, the frozen one into
-``build/views/frozen`` and the ECO database into ``build/views/eco``, and
-``make check-views`` holds each set to its database. The files, the targets
-that build them and what the timing models leave to the top are listed in
-``doc/integration.rst``. Each timing model is written in a session of its
-own with one corner loaded, from a copy of the functional SDC without its
-``set_driving_cell`` lines.
+``build/views/frozen``, the ECO database into ``build/views/eco`` and the 1.1
+database into ``build/views/eco_1_1``, and ``make check-views`` holds each set
+to its database. The files, the targets that build them and what the timing
+models leave to the top are listed in ``doc/integration.rst``. Each timing
+model is written in a session of its own with one corner loaded, from a copy
+of the functional SDC without its ``set_driving_cell`` lines.
 
 Sign-off
 --------
 
-``make signoff`` empties ``build/flow`` and ``build/eco``, rebuilds the
-frozen database to its GDS, applies the kit update ECO to it, writes and
-checks both view sets, and runs both sign-off configurations:
-``signoff/l4lb_rewrite.toml`` for the frozen database and
-``signoff/l4lb_rewrite_eco.toml`` for the ECO database. The project's own
+``make signoff`` empties ``build/flow``, ``build/eco`` and ``build/eco_1_1``,
+rebuilds the frozen database to its GDS, applies the kit update ECO to it and
+the 1.1 ECO to that, writes and checks the three view sets, and runs the three
+sign-off configurations: ``signoff/l4lb_rewrite.toml`` for the frozen
+database, ``signoff/l4lb_rewrite_eco.toml`` for the ECO database and
+``signoff/l4lb_rewrite_1_1.toml`` for the 1.1 database. The project's own
 checks named by ``SIGNOFF_SCRIPTS`` then run on each final database: the
 floorplan and scan check on the routed DEF (``check-floorplan``, which traces
 the chains through hold buffers and reports rather than judges the starting

@@ -43,7 +43,7 @@ Targets
    * - Utilization
      - 46% at the start of placement
    * - Routing
-     - signals on M2 to M7, M8 and M9 for supply only
+     - signals on M1 to M7, M8 and M9 for power
    * - Static IR drop
      - at most 3% per rail, with 3 mW per 256x128 macro and 2 mW per other macro
 

@@ -265,6 +265,18 @@ beside it. The bench runs in it now take 43 s of CPU time against 166 s, and the
 its build and by its proofs of about 8 s per mutant. Its ``vectors`` runs on mutants took 2.3 to
 4.0 s against a limit of 16 s, where they took 8.5 to 12.7 s against 57 s before.
 
+Continuous integration
+----------------------
+
+``make ci`` runs the sign-off command's lock, design, bench, coverage and mutant checks, the 1.1
+design and bench checks on the patched RTL, the flow through placement with its constraint,
+macro and supply checks, and the equivalence of the synthesized and placed netlists with the RTL.
+It then makes the early sign-off run on the placed design and runs the floorplan and scan check,
+the scan shift, unknown-output and Vt checks, and the check of the derived kit, each with its
+failing case. From a clean clone at the release commit aa04480 with no ``HOME`` it passed in
+12 minutes 17 seconds on eight cores while the 1.1 release run shared the machine, against the
+20 minutes that CI aims at.
+
 Where the specification is open
 -------------------------------
 

@@ -63,4 +63,5 @@ RTL freeze
 
 The RTL was frozen at commit 48b4507 after r12. The outline frozen with it is a 245 by 245 um
 bounding box with the notch above and right of (122.5, 122.5) and a core square of 242.8 um, so
-the L holds 44,241 um2, which the placed design of r12 fills to 47.5%.
+the L holds 44,241 um2, which the placed design of r12 fills to 47.5%. The outline's area is a
+locked limit from then on, and CI has checked coverage since the freeze.
