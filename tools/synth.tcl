@@ -5,6 +5,14 @@
 lassign $argv top out_dir sdc_files
 set sources [lrange $argv 3 end]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set macro_dir $lib_dir
+set lib_suffix .lib.gz
+
+# Read the updated kit's uncompressed Liberty instead, when SYNTH_LIB_DIR names it
+if {[info exists ::env(SYNTH_LIB_DIR)] && $::env(SYNTH_LIB_DIR) ne ""} {
+    set lib_dir $::env(SYNTH_LIB_DIR)
+    set lib_suffix .lib
+}
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 file mkdir $out_dir
 set_thread_count $threads
@@ -15,12 +23,12 @@ foreach vt {L R SL} {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
     foreach group {INVBUF_220122 AO_211120 OA_211120 SIMPLE_211120} {
         lassign [split $group _] kind date
-        read_liberty $lib_dir/asap7sc7p5t_${kind}_${tag}_SS_nldm_${date}.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_${kind}_${tag}_SS_nldm_${date}$lib_suffix
     }
 }
 set macros {fakeram_256x128 fakeram_256x64 fakeram7_64x256}
 foreach macro $macros {
-    read_liberty $lib_dir/$macro.lib
+    read_liberty $macro_dir/$macro.lib
 }
 
 # Keep cells that scan and layout expect
@@ -30,6 +38,15 @@ foreach macro $macros {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7*}
 set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*}
 set_dont_use {DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL}
+
+# Bar the cells that the updated kit bans, one name a line in SYNTH_BANNED
+if {[info exists ::env(SYNTH_BANNED)] && $::env(SYNTH_BANNED) ne ""} {
+    set banned_file [open $::env(SYNTH_BANNED)]
+    set banned [split [string trim [read $banned_file]] "\n"]
+    close $banned_file
+    if {![llength $banned]} { error "synth: no banned cells in $::env(SYNTH_BANNED)" }
+    set_dont_use $banned
+}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # Keep registers by name for the equivalence check

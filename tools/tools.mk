@@ -4,18 +4,23 @@ SYNTH_EXE ?= gatesyn
 PNR_EXE ?= /usr/local/bin/laypnr
 EQUIV_EXE ?= eqcheck
 
-# Synthesis: netlist, reports and the inner stages that guide the equivalence check
+# Synthesis: netlist, reports and the inner stages that guide the equivalence check. SYNTH_LIB_DIR and
+# SYNTH_BANNED, when set, name the updated kit's Liberty folder and its list of banned cells.
+SYNTH_LIB_DIR ?=
+SYNTH_BANNED ?=
 define synth_run
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_EXE) tools/synth.tcl $(TOP) $(SYNTH_DIR) "$(SYNTH_SDC)" $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) SYNTH_BANNED=$(SYNTH_BANNED) $(SYNTH_EXE) tools/synth.tcl $(TOP) $(SYNTH_DIR) "$(SYNTH_SDC)" $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log
 endef
 
 # Layout: the flow's scripts run in the place-and-route tool
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds it, so the written skew target is
 # passed as that bound.
-CLOCK_SKEW_TARGET := $(shell sed -n 's/^export CLOCK_SKEW_TARGET = //p' $(FLOW_CONFIG))
-ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS='-repair_clock_nets -max_skew $(CLOCK_SKEW_TARGET)'
+# A layout that names CTS_BUFFERS builds its trees of those buffers alone.
+CLOCK_SKEW_TARGET := $(call flow_setting,CLOCK_SKEW_TARGET)
+CTS_BUFFERS := $(call flow_setting,CTS_BUFFERS)
+ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS='-repair_clock_nets -max_skew $(CLOCK_SKEW_TARGET)$(if $(CTS_BUFFERS), -buf_list {$(CTS_BUFFERS)})'
 
 # Equivalence of a netlist with the RTL: $(1) names the run, $(2) is the netlist
 EQUIV_WALL_S ?= 1800
