@@ -15,6 +15,8 @@ FUNC_SDC := constraints/func.sdc
 SYNTH_SDC := $(FUNC_SDC) constraints/synthesis.sdc
 SHIFT_SDC := constraints/shift.sdc
 FLOW_CONFIG := flow/config.mk
+# A setting of the layout, from flow/config.mk or from the configuration that includes it
+flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) | tail -n 1)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
@@ -37,15 +39,16 @@ ORFS := cd $(ORFS_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
     DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOL_VARS) \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
-FLOORPLAN_INPUTS = $(STAMPS)/synth.sha $(FLOW_CONFIG) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
+# Layouts of other releases add their own inputs to a stage in <STAGE>_MORE
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_MORE)
+FLOORPLAN_INPUTS = $(STAMPS)/synth.sha $(FLOW_CONFIG) $(FLOORPLAN_MORE) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
     flow/macros.tcl flow/check_macros.tcl flow/channels.tcl flow/pdn.tcl flow/check_supply.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/check_constraints.tcl flow/report_place.tcl
-CTS_INPUTS = $(STAMPS)/place.sha flow/cts_prepare.tcl flow/cts_finish.tcl flow/report_slack.tcl
-GRT_INPUTS = $(STAMPS)/cts.sha flow/grt_prepare.tcl flow/report_grt.tcl
-ROUTE_INPUTS = $(STAMPS)/grt.sha
-ECO_INPUTS = $(STAMPS)/route.sha flow/eco.tcl flow/extract.tcl flow/eco_check.tcl flow/report_slack.tcl
-FINISH_INPUTS = $(STAMPS)/eco.sha flow/final_prepare.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/check_constraints.tcl flow/report_place.tcl $(PLACE_MORE)
+CTS_INPUTS = $(STAMPS)/place.sha flow/cts_prepare.tcl flow/cts_finish.tcl flow/report_slack.tcl $(CTS_MORE)
+GRT_INPUTS = $(STAMPS)/cts.sha flow/grt_prepare.tcl flow/report_grt.tcl $(GRT_MORE)
+ROUTE_INPUTS = $(STAMPS)/grt.sha $(ROUTE_MORE)
+ECO_INPUTS = $(STAMPS)/route.sha flow/eco.tcl flow/extract.tcl flow/eco_check.tcl flow/report_slack.tcl $(ECO_MORE)
+FINISH_INPUTS = $(STAMPS)/eco.sha flow/final_prepare.tcl $(FINISH_MORE)
 
 .PHONY: all synth floorplan place cts grt route eco finish views equiv equiv-synth equiv-place equiv-final check-floorplan check-bad-floorplan check-flow-faults power-sources picture doc-picture signoff early clean FORCE
 
@@ -136,6 +139,7 @@ include flow/views.mk
 include flow/kit.mk
 include flow/kit_eco.mk
 include flow/func_eco.mk
+include flow/rel20.mk
 
 # Equivalence of the synthesized, placed and final netlists with the RTL
 equiv: equiv-synth equiv-place
@@ -159,8 +163,8 @@ check-bad-floorplan:
 	python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --config $(FLOW_CONFIG) --routed --expect-fail
 
 # Planted faults: an unmatched query, an unconstrained endpoint, an illegal macro, an unconnected supply
-NOTCH_X := $(shell sed -n 's/^export NOTCH_X = //p' $(FLOW_CONFIG))
-NOTCH_Y := $(shell sed -n 's/^export NOTCH_Y = //p' $(FLOW_CONFIG))
+NOTCH_X := $(call flow_setting,NOTCH_X)
+NOTCH_Y := $(call flow_setting,NOTCH_Y)
 check-flow-faults: $(RESULTS)/3_place.odb
 	$(flow_faults_run)
 
@@ -213,7 +217,7 @@ early: $(RESULTS)/3_place.odb
 # Give SCAN_NETLIST and VT_DEF the final netlist and DEF once the design is routed.
 CHECK_DIR ?= build/own
 X_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
-SCAN_CHAINS := $(shell sed -n 's/^export SCAN_CHAINS = //p' $(FLOW_CONFIG))
+SCAN_CHAINS := $(call flow_setting,SCAN_CHAINS)
 SCAN_NETLIST ?= $(RESULTS)/3_place.v
 VT_DEF ?= $(RESULTS)/3_place.def
 SLVT_MAX_PCT := 35
