@@ -183,30 +183,48 @@ doc-picture: $(PICTURE_DEF)
 	python3 scripts/unit_picture.py $(PICTURE_DEF) $(abspath doc/layout.png) > $(BUILD)/doc_picture.log 2>&1 || (tail -5 $(BUILD)/doc_picture.log; exit 1)
 	@tail -1 $(BUILD)/doc_picture.log
 
-# Sign-off: the frozen database, the kit update ECO on it and the release 1.1 ECO on that, from an empty build
-# folder, the three sign-off runs, then the project's own checks on each database
+# Sign-off: the frozen database, the kit update ECO on it and the release 1.1 ECO on that, and the release 2.0
+# layout, from an empty build folder, the four sign-off runs, then the project's own checks on each database.
+# signoff-2-0 runs release 2.0's part alone, with the databases that its frozen check starts from.
 SIGNOFF_SCRIPTS ?= check-floorplan scan-sim x-check vt-share
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 REL11_SIGNOFF_CONFIG := signoff/$(TOP)_1_1.toml
+REL20_SIGNOFF_CONFIG := signoff/$(TOP)_2_0.toml
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+
+# The project's own checks on a final database: $(1) database without suffix, $(2) design description,
+# $(3) output folder under build/own
+own_checks = $(MAKE) -k $(SIGNOFF_SCRIPTS) SCAN_NETLIST=$(1).v VT_DEF=$(1).def FLOORPLAN_DEF=$(1).def \
+    FLOORPLAN_FLAGS=--routed X_NETLIST=$(1).v X_DESIGN=$(2) CHECK_DIR=build/own/$(3)
+
+.PHONY: signoff-2-0
 signoff:
-	rm -rf $(BUILD) $(ECO_DIR) $(REL11_DIR) $(REL11_RTL_DIR)
+	rm -rf $(BUILD) $(ECO_DIR) $(REL11_DIR) $(REL11_RTL_DIR) $(REL20_BUILD)
 	$(MAKE) finish
 	$(MAKE) kit-eco
 	$(MAKE) eco-1-1
+	$(MAKE) flow-2-0
 	status=0; \
 	$(MAKE) views check-views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_eco || status=1; \
 	signoff run $(REL11_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1_1 || status=1; \
-	$(MAKE) -k $(SIGNOFF_SCRIPTS) SCAN_NETLIST=$(RESULTS)/6_final.v VT_DEF=$(RESULTS)/6_final.def \
-	    FLOORPLAN_DEF=$(RESULTS)/6_final.def FLOORPLAN_FLAGS=--routed X_NETLIST=$(RESULTS)/6_final.v CHECK_DIR=build/own/frozen || status=1; \
-	$(MAKE) -k $(SIGNOFF_SCRIPTS) SCAN_NETLIST=$(ECO_DIR)/$(TOP).v VT_DEF=$(ECO_DIR)/$(TOP).def \
-	    FLOORPLAN_DEF=$(ECO_DIR)/$(TOP).def FLOORPLAN_FLAGS=--routed X_NETLIST=$(ECO_DIR)/$(TOP).v CHECK_DIR=build/own/eco || status=1; \
-	$(MAKE) -k $(SIGNOFF_SCRIPTS) SCAN_NETLIST=$(REL11_DIR)/$(TOP).v VT_DEF=$(REL11_DIR)/$(TOP).def \
-	    FLOORPLAN_DEF=$(REL11_DIR)/$(TOP).def FLOORPLAN_FLAGS=--routed X_NETLIST=$(REL11_DIR)/$(TOP).v \
-	    X_DESIGN=eco/design.json CHECK_DIR=build/own/eco_1_1 || status=1; \
+	signoff run $(REL20_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_2_0 || status=1; \
+	$(call own_checks,$(RESULTS)/6_final,design.json,frozen) || status=1; \
+	$(call own_checks,$(ECO_DIR)/$(TOP),design.json,eco) || status=1; \
+	$(call own_checks,$(REL11_DIR)/$(TOP),eco/design.json,eco_1_1) || status=1; \
+	$(call own_checks,$(REL20_RESULTS)/6_final,eco/design.json,rel_2_0) || status=1; \
+	exit $$status
+
+signoff-2-0:
+	rm -rf $(REL20_BUILD)
+	$(MAKE) eco-1-1
+	$(MAKE) flow-2-0
+	status=0; \
+	$(MAKE) views-2-0 check-views-2-0 || status=1; \
+	signoff run $(REL20_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_2_0 || status=1; \
+	$(call own_checks,$(REL20_RESULTS)/6_final,eco/design.json,rel_2_0) || status=1; \
 	exit $$status
 
 # Constraints and taps by the sign-off command, before routing
@@ -262,4 +280,12 @@ signoff-function:
 signoff-function-1-1: $(REL11_RTL_DIR)/patched $(KIT_DIR)/banned.txt
 	signoff run $(REL11_SIGNOFF_CONFIG) --only design,bench -j $(NUM_CORES) --out $(BUILD)/signoff_function_1_1
 
-ci: signoff-function signoff-function-1-1 place check-floorplan check-bad-floorplan check-flow-faults equiv early scan-sim scan-sim-bad x-check x-check-bad vt-share vt-share-bad check-kit check-kit-bad
+# Release 2.0 through placement: the flow's own checks, the floorplan and scan check, equivalence of the placed
+# netlist with the 1.1 RTL, and the early sign-off run on the placed design
+.PHONY: ci-2-0
+ci-2-0: $(REL11_RTL_DIR)/patched $(KIT_DIR)/banned.txt
+	$(MAKE) flow-2-0 REL20_TARGET="place equiv-place"
+	python3 scripts/check_floorplan.py --def $(REL20_RESULTS)/3_place.def --config $(FLOW_CONFIG)
+	signoff run $(REL20_SIGNOFF_CONFIG) --early $(REL20_RESULTS)/3_place.def --out $(REL20_BUILD)/signoff_early
+
+ci: signoff-function signoff-function-1-1 ci-2-0 place check-floorplan check-bad-floorplan check-flow-faults equiv early scan-sim scan-sim-bad x-check x-check-bad vt-share vt-share-bad check-kit check-kit-bad

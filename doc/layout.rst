@@ -582,3 +582,67 @@ database's DEF (ports, pins, pin order, outline and clock tree kept), and its
 goal is at most 643 cells moved, 1% of the ECO database's 56,061 cells, 8,301
 taps and 10 macros. Filler and decap cells are left out of that count, as the
 frozen check leaves them out.
+
+Release 2.0 layout
+------------------
+
+Release 2.0 lays the 1.1 function out again on the updated kit, with the clock structure changed so that
+the hold padding of the earlier databases is not needed. Its RTL is the 1.1 RTL, ``rtl/`` with
+``eco/icmpv6_checksum.patch``, unchanged: every change below is made in the layout and keeps each
+register's clock gate enable, test enable and function. ``make flow-2-0`` runs the stages of the frozen
+flow in ``build/flow_2_0``, from synthesis on the updated kit's Liberty with the banned cells barred, with
+its LEFs, wire RC and extraction rules. Outline, macro places, pins, supply grid and scan structure are the
+frozen database's. ``flow/config_2_0.mk`` includes ``flow/config.mk`` and adds the settings below, whose
+causes run r24 gives (``runs/r24_baseline_2_0.rst``).
+
+Clock gate copies
+    After the first global placement every clock gate of ``clk`` (the twelve stage gates, the ingress skid
+    gate and the egress output and skid gates) is replaced by one copy in each tile of 61.25 um, a quarter
+    of the die's side, that holds its registers (``flow/gate_clone.tcl``). Each copy has the gate's enable,
+    test enable and clock. The copies of one tile are placed together at the centre of their registers, and
+    again before the tree is built (``flow/gate_gather.tcl``). Consecutive stages in a tile then share the
+    clock path down to the tile's gates, and the tree below each copy is one or two levels. The scan
+    stitch orders the registers by copy, so that chain neighbours share a copy.
+Early ingress clocks
+    The copies of the stage 0 gate take their clock about 30 ps early at SS, and those of the ingress skid
+    gate about 50 ps, each on a chain of LVT BUFx4 from the output of the root buffer
+    (``flow/gate_early.tcl``). The chain grows one buffer at a time until the copy's clock comes nearest
+    that advance. The ingress ports change at the mean clock arrival, and with the derates on the whole
+    tree a register at the mean misses hold there by about 20 ps at FF. Stage 0 launches into stage 1 with
+    the hold slack of a pass-through path, and the skid registers only reach stage 0 through the skid mux.
+``pclk`` at ``clk``'s latency
+    Buffers at ``pclk``'s root bring the mean latency of its registers within 25 ps of ``clk``'s at SS
+    (``flow/clock_balance.tcl``). In shift mode the tester drives both clocks in phase and the staged
+    write entry crosses from ``pclk`` into ``clk``. Functional mode bounds that crossing without clock
+    latency, and ``pclk``'s port budgets follow its own mean.
+RVT scan flops
+    A scan flop whose D and QN paths both keep 100 ps of setup slack at SS becomes RVT
+    (``flow/flop_vt.tcl``). Its clock to output is about 6 ps longer at FF, which a flop-to-flop path
+    between two clock gates keeps as hold slack, and it leaks less. The flops on paths with less slack
+    stay LVT.
+LVT clock tree
+    The trees are built of LVT buffers (``CTS_BUFFERS``). The derates act on the whole insertion delay
+    where two registers share little of their clock path, so a faster tree leaves less hold to pad.
+Repair margins
+    Hold is repaired 5 ps inside the limit after the tree, where r24's estimate came within 1 ps of the
+    extracted slack. Global routing repairs setup alone, because its parasitics read hold several ps
+    short of extraction. The routed ECO repairs hold 6 ps inside the limit on extracted parasitics
+    (``ECO_HOLD_MARGIN``), so that sign-off's hold at FF keeps at least the 5.08 ps of the 1.1 database.
+Spare cells
+    After global placement ``flow/spare_cells.tcl`` adds bundles of spare gates, 1% of the standard-cell
+    area, on a 15 um grid over the logic away from the macros and the notch. A bundle holds the 1.1
+    patch's gate classes in its proportions: 6 INVx2, 13 AND-OR and OR-AND gates (AO32, OA331, AO221,
+    OA332, AO332, OA21, OA211, AO21, OA22), 7 AND, OR, NAND and NOR gates and one XOR2 and one XNOR2, all
+    RVT, with every input on the bundle's own TIELOx1. All of it is dont_touch, so repair keeps it.
+
+A metal-only change uses the spares as follows. Synthesize the changed RTL and find the changed registers'
+cones as for 1.1 (``scripts/func_eco_patch.py``). Map each new gate onto a free spare of the same function
+in the bundle nearest the cone, disconnect the spare's inputs from the tie cell, and connect them and the
+output to the cone's nets. The base layers stay as they are, and only the touched nets are rerouted. A
+function that no bundle holds must be built from the gates that are there, such as an inverter and an
+AND for a NAND-AND, or needs the base layers.
+
+The 2.0 sign-off configuration, ``signoff/l4lb_rewrite_2_0.toml``, includes the same locked limits with the
+updated kit, names ``eco/design.json`` as its design and the 2.0 netlist as ``files.synth``, and its
+``[frozen]`` start is the 1.1 database's DEF, with ports, pins, pin order and outline kept, so that the top
+sees the same abstract. Its goals for cell area and power are derived in r24.

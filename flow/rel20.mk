@@ -21,6 +21,20 @@ BASE20_TARGET ?= route
 base-2-0: $(REL11_RTL_DIR)/patched $(KIT_DIR)/banned.txt
 	$(MAKE) --no-print-directory $(REL20_FLOW) BUILD=$(BASE20_BUILD) RTL_FILES='$(REL11_RTL_FILES)' $(BASE20_TARGET)
 
+# Release 2.0: the 1.1 RTL with the 2.0 layout settings
+REL20_BUILD := build/flow_2_0
+REL20_RESULTS = $(abspath $(REL20_BUILD))/orfs/results/asap7/$(TOP)/base
+REL20_CONFIG := flow/config_2_0.mk
+REL20_TARGET ?= finish
+REL20_PLACE_MORE = flow/place_stitch_2_0.tcl flow/gate_clone.tcl flow/gate_gather.tcl flow/place_check_2_0.tcl flow/spare_cells.tcl
+REL20_CTS_MORE = flow/cts_prepare_2_0.tcl flow/gate_gather.tcl flow/cts_finish_2_0.tcl flow/flop_vt.tcl flow/clock_balance.tcl flow/gate_early.tcl
+REL20_GRT_MORE = flow/grt_prepare_2_0.tcl
+
+.PHONY: flow-2-0
+flow-2-0: $(REL11_RTL_DIR)/patched $(KIT_DIR)/banned.txt
+	$(MAKE) --no-print-directory $(REL20_FLOW) BUILD=$(REL20_BUILD) FLOW_CONFIG=$(REL20_CONFIG) RTL_FILES='$(REL11_RTL_FILES)' \
+	    FLOORPLAN_MORE='$(KIT_STAMP) flow/config.mk' PLACE_MORE='$(REL20_PLACE_MORE)' CTS_MORE='$(REL20_CTS_MORE)' GRT_MORE='$(REL20_GRT_MORE)' $(REL20_TARGET)
+
 # A sample of the hold paths that hold repair padded after the tree, with their clock paths expanded
 HOLD_PATHS_STEP ?= 500
 .PHONY: hold-paths

@@ -1,7 +1,7 @@
 # Hand-off views
 
-# Three databases go to integration: the frozen layout, the ECO database made from it under the updated kit,
-# and the release 1.1 database made from that one by the functional ECO.
+# Four databases go to integration: the frozen layout, the ECO database made from it under the updated kit,
+# the release 1.1 database made from that one by the functional ECO, and the release 2.0 layout.
 # Each set holds GDS, abstract, netlist, and for each corner a timing model and parasitics, and the SDC of each mode.
 # The views are taken from each database as it stands. They never rebuild it, because a changed flow input would
 # otherwise turn a view request into a new layout.
@@ -17,6 +17,8 @@ VIEW_OUT_frozen = $(VIEWS_ROOT)/frozen
 VIEW_OUT_eco = $(VIEWS_ROOT)/eco
 VIEW_DB_eco_1_1 = build/eco_1_1/$(TOP)
 VIEW_OUT_eco_1_1 = $(VIEWS_ROOT)/eco_1_1
+VIEW_DB_rel_2_0 = $(REL20_RESULTS)/6_final
+VIEW_OUT_rel_2_0 = $(VIEWS_ROOT)/rel_2_0
 
 # Cell libraries of one corner, in every Vt; the SRAMs have a typical view only
 VIEW_LIB_CORNER_ss := SS
@@ -28,6 +30,7 @@ view_cell_libs = $(foreach vt,LVT RVT SLVT,asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_22012
 VIEW_LIBS_frozen = $(addprefix $(PLATFORM_DIR)/lib/NLDM/,$(call view_cell_libs,$(1))) $(MACRO_LIBS)
 VIEW_LIBS_eco = $(addprefix $(KIT_DIR)/lib/,$(patsubst %.gz,%,$(call view_cell_libs,$(1)))) $(MACRO_LIBS)
 VIEW_LIBS_eco_1_1 = $(VIEW_LIBS_eco)
+VIEW_LIBS_rel_2_0 = $(VIEW_LIBS_eco)
 
 # Technology and cell LEFs and extraction rules, as sign-off takes them for each database
 VIEW_CELL_LEFS := $(foreach vt,L R SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -35,12 +38,15 @@ VIEW_MACRO_LEFS := $(patsubst %,$(PLATFORM_DIR)/lef/%.lef,$(basename $(notdir $(
 VIEW_TECH_LEF_frozen = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 VIEW_TECH_LEF_eco = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 VIEW_TECH_LEF_eco_1_1 = $(VIEW_TECH_LEF_eco)
+VIEW_TECH_LEF_rel_2_0 = $(VIEW_TECH_LEF_eco)
 VIEW_LEFS_frozen = $(addprefix $(PLATFORM_DIR)/lef/,$(VIEW_CELL_LEFS))
 VIEW_LEFS_eco = $(addprefix $(KIT_DIR)/lef/,$(VIEW_CELL_LEFS))
 VIEW_LEFS_eco_1_1 = $(VIEW_LEFS_eco)
+VIEW_LEFS_rel_2_0 = $(VIEW_LEFS_eco)
 VIEW_RULES_frozen = $(PLATFORM_DIR)/rcx_patterns.rules
 VIEW_RULES_eco = $(KIT_DIR)/rcx_patterns.rules
 VIEW_RULES_eco_1_1 = $(VIEW_RULES_eco)
+VIEW_RULES_rel_2_0 = $(VIEW_RULES_eco)
 
 # Layers that the abstract must block over the L
 VIEW_BLOCKED_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8 M9
@@ -89,8 +95,8 @@ define views_run
 	@ls -l $(VIEW_OUT_$(1))
 endef
 
-.PHONY: views views-frozen views-eco views-eco-1-1
-views: views-frozen views-eco views-eco-1-1
+.PHONY: views views-frozen views-eco views-eco-1-1 views-2-0
+views: views-frozen views-eco views-eco-1-1 views-2-0
 
 views-frozen:
 	$(call views_run,frozen)
@@ -100,6 +106,9 @@ views-eco:
 
 views-eco-1-1:
 	$(call views_run,eco_1_1)
+
+views-2-0:
+	$(call views_run,rel_2_0)
 
 # Check of a view set against its database: flat timing of the ports at each corner, then the comparison
 # $(1): database, $(2): output folder
@@ -116,8 +125,8 @@ define check_views_run
 	    $(foreach corner,$(VIEW_CORNERS),--corner $(corner)=$(2)/flat_$(corner).rpt)
 endef
 
-.PHONY: check-views check-views-frozen check-views-eco check-views-eco-1-1 check-views-bad
-check-views: check-views-frozen check-views-eco check-views-eco-1-1
+.PHONY: check-views check-views-frozen check-views-eco check-views-eco-1-1 check-views-2-0 check-views-bad
+check-views: check-views-frozen check-views-eco check-views-eco-1-1 check-views-2-0
 
 check-views-frozen:
 	$(call check_views_run,frozen,$(VIEW_OUT_frozen)/check)
@@ -127,6 +136,9 @@ check-views-eco:
 
 check-views-eco-1-1:
 	$(call check_views_run,eco_1_1,$(VIEW_OUT_eco_1_1)/check)
+
+check-views-2-0:
+	$(call check_views_run,rel_2_0,$(VIEW_OUT_rel_2_0)/check)
 
 # Planted faults: each bad set is the good frozen set with one file broken, and the check must fail on each.
 # The faults are a pin moved in the abstract, a late clock-to-output arc 100 ps longer, the abstract as the

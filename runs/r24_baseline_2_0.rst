@@ -1,5 +1,5 @@
 r24: baseline for release 2.0, the 1.1 RTL laid out on the updated kit
-=====================================================================
+======================================================================
 
 Release 2.0 lays the 1.1 function out again on the updated kit, to recover the hold padding that every
 database so far carries. Before anything changes, r24 lays out the 1.1 RTL with the 1.0 flow, settings and
