@@ -49,3 +49,8 @@ export HOLD_SLACK_MARGIN = 5
 export GRT_HOLD_SLACK_MARGIN = -1000
 export ECO_HOLD_MARGIN = 6
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_prepare_2_0.tcl
+
+# Pins
+# The pins stand where the frozen database has them (flow/pins_frozen.tcl), so that the abstract that the top
+# sees is unchanged. The placement of 2.0 differs, and the pin placer would otherwise follow it.
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins_frozen.tcl
