@@ -78,3 +78,8 @@ endef
 # $(3)/report.json), 2 no answer. $(1) golden, $(2) candidate, $(3) output folder
 patch_check_run = python3 tools/patch_check.py --golden $(1) --candidate $(2) --top $(TOP) --libs $(EQUIV_LIBS) \
     --out $(3) --threads $(NUM_CORES) --wall $(EQUIV_WALL_S) --exe $(EQUIV_EXE)
+
+# A laid-out netlist against the synthesized one, where registers hang on copies of their clock gates:
+# $(1) synthesized netlist, $(2) laid-out netlist, $(3) output folder
+netlist_equiv_run = python3 tools/netlist_equiv.py --golden $(1) --candidate $(2) --top $(TOP) --libs $(EQUIV_LIBS) \
+    --out $(3) --threads $(NUM_CORES) --wall $(EQUIV_WALL_S) --exe $(EQUIV_EXE)
