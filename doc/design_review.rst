@@ -122,3 +122,36 @@ These figures were recomputed and held: macro area of 12,944 um2 and an L near 2
 46%, the ten macros in their regions with pins facing their logic, 900 west, 1,090 south and
 133 east-leg pins, S3 near 640 ps, member select always finding a member for a count from 1 to
 ``MEMBERS`` with a non-zero total, and the longest output of 112 bytes.
+
+Release 2.0 clock structure
+---------------------------
+
+The clock change of release 2.0 (:doc:`layout`, "Release 2.0 layout") was reviewed against the
+requirements, the specification and the 2.0 plan by working concrete cases through the first 2.0
+database, at commit 16d1f63. Each row below is fixed in the layout or its documents and names the run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``in_desc[299]`` into ``u_ingress_stage.skid_desc[299]`` at SS. The skid gate's copies take their clock about 50 ps early, which is already beyond the 45.45 ps (5% of the period) within which sign-off holds port registers to their clock's mean. 265 of 2,787 port registers lie outside it, up to 54.3 ps.
+     - serious
+     - The skid registers are listed as registers clocked apart for pin timing, with the reason, in the 2.0 configuration. The timing views carry the offset.
+     - sign-off ``clocks`` (run r26)
+   * - C2
+     - ``u_dip_table.u_dip_bank3.u_macro`` at SS. The SRAMs hang on the nearest net that feeds a clock gate, which with the copies is a leaf, so five SRAMs take the edge after the registers (DIP bank 3 by 52.9 ps) against the specification's lead of about 50 ps. The S3 read path loses 67 ps of setup slack and hold repair pads 33 SRAM inputs.
+     - medium
+     - Each SRAM is tried on every net from its nearest gate feed up to the root and keeps the one nearest 50 ps ahead of the mean register latency, behind a BUFx4 copy of that net's driver (``flow/sram_clock_2_0.tcl``).
+     - SRAM leads of the tree stage and sign-off ``slack`` (run r26)
+   * - C3
+     - Registers of ``g_stage_gate[5]``'s copy in tile 0_1 lie in another tile, the copies of one tile hang on up to seven leaves, and one copy has three levels below it, where the plan said that every register lies in its copy's tile, that consecutive stages share the path down to the tile's gates and that a copy has one or two levels. r25 gave figures of a build before the frozen pins, and the integration guide gave the 1.1 clock arrivals.
+     - low
+     - The plan states what the layout does. r26 gives the figures of the final database, and the integration guide its clock arrivals.
+     - run r26

@@ -596,13 +596,16 @@ frozen database's. ``flow/config_2_0.mk`` includes ``flow/config.mk`` and adds t
 causes run r24 gives (``runs/r24_baseline_2_0.rst``).
 
 Clock gate copies
-    After the first global placement every clock gate of ``clk`` (the twelve stage gates, the ingress skid
-    gate and the egress output and skid gates) is replaced by one copy in each tile of 61.25 um, a quarter
-    of the die's side, that holds its registers (``flow/gate_clone.tcl``). Each copy has the gate's enable,
-    test enable and clock. The copies of one tile are placed together at the centre of their registers, and
-    again before the tree is built (``flow/gate_gather.tcl``). Consecutive stages in a tile then share the
-    clock path down to the tile's gates, and the tree below each copy is one or two levels. The scan
-    stitch orders the registers by copy, so that chain neighbours share a copy.
+    After the first global placement, the one made without pins, every clock gate of ``clk`` (the twelve
+    stage gates, the ingress skid gate and the egress output and skid gates) is replaced by one copy in
+    each tile of 61.25 um, a quarter of the die's side, that holds its registers (``flow/gate_clone.tcl``).
+    Each copy has the gate's enable, test enable and clock. The copies of one tile are placed together at
+    the centre of their registers, and again before the tree is built (``flow/gate_gather.tcl``). The
+    placement with pins moves registers after the tiles are given, so some registers end up in a
+    neighbouring tile of their copy. The tree builder hangs the copies of one tile on a few leaves of the
+    upper tree, so consecutive stages share most of their clock path but not all of it, and each copy has
+    a tree of up to three levels below it. The scan stitch orders the registers by copy, so that chain
+    neighbours share a copy.
 Early ingress clocks
     The copies of the stage 0 gate take their clock about 30 ps early at SS, and those of the ingress skid
     gate about 50 ps, each on a chain of LVT BUFx4 from the output of the root buffer
@@ -610,6 +613,9 @@ Early ingress clocks
     that advance. The ingress ports change at the mean clock arrival, and with the derates on the whole
     tree a register at the mean misses hold there by about 20 ps at FF. Stage 0 launches into stage 1 with
     the hold slack of a pass-through path, and the skid registers only reach stage 0 through the skid mux.
+    The skid registers then lie up to 54 ps ahead of the mean at SS, beyond the 5% of the period within
+    which sign-off holds port registers, so the 2.0 configuration lists them as registers clocked apart
+    for pin timing (``[[timing.offset]]``). The timing views carry the offset in the ports' setup and hold.
 ``pclk`` at ``clk``'s latency
     Buffers at ``pclk``'s root bring the mean latency of its registers within 25 ps of ``clk``'s at SS
     (``flow/clock_balance.tcl``). In shift mode the tester drives both clocks in phase and the staged
@@ -623,6 +629,15 @@ RVT scan flops
 LVT clock tree
     The trees are built of LVT buffers (``CTS_BUFFERS``). The derates act on the whole insertion delay
     where two registers share little of their clock path, so a faster tree leaves less hold to pad.
+SRAM clocks
+    The SRAMs must see each edge about 50 ps before the registers (:doc:`spec`). With gate copies the
+    nets that feed the gates are leaves, and an SRAM hung on the nearest of them would take its edge
+    after the registers. ``flow/sram_clock_2_0.tcl`` tries each SRAM on every net from the nearest gate
+    feed up to the root and keeps the one whose edge comes nearest 50 ps ahead of the mean register
+    latency at SS (``SRAM_CLOCK_LEAD``). Each SRAM has a BUFx4 beside that net's driver, a strong buffer
+    beside it, repeaters every 40 um and a buffer at its pin. A BUFx4 takes a fifth of the input
+    capacitance of the BUFx12f that the frozen flow copies, so the upper tree keeps the load that it was
+    balanced for.
 Repair margins
     Hold is repaired 5 ps inside the limit after the tree, where r24's estimate came within 1 ps of the
     extracted slack. Global routing repairs setup alone, because its parasitics read hold several ps

@@ -36,6 +36,11 @@ export SPARE_BUNDLE = INVx2_ASAP7_75t_R 6 AO32x1_ASAP7_75t_R 3 OA331x1_ASAP7_75t
     OA22x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 \
     OR3x1_ASAP7_75t_R 1 XOR2x2_ASAP7_75t_R 1 XNOR2x2_ASAP7_75t_R 1
 
+# The SRAMs take each edge of clk about 50 ps before the registers, each from the net of the tree that
+# comes nearest that lead (flow/sram_clock_2_0.tcl)
+export SRAM_CLOCK_LEAD = 50
+export SRAM_CLOCK_COPY = BUFx4_ASAP7_75t_L
+
 # Clock tree of LVT buffers. The derates act on the whole insertion delay where two registers share little of
 # their clock path, so a faster tree leaves less hold to pad.
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L

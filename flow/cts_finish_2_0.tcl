@@ -6,4 +6,5 @@ estimate_parasitics -placement
 source $::env(PROJECT_DIR)/flow/gate_early.tcl
 source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 source $::env(PROJECT_DIR)/flow/flop_vt.tcl
+source $::env(PROJECT_DIR)/flow/sram_clock_2_0.tcl
 source $::env(PROJECT_DIR)/flow/cts_finish.tcl

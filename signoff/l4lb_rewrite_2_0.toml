@@ -32,6 +32,13 @@ name = "FF"
 lib = ["build/kit/lib/*_FF_nldm_*.lib"]
 rcx = "build/kit/rcx_patterns.rules"
 
+# The ingress skid registers capture the ports alone and take their clock about 50 ps early, so that ports
+# that change at the mean clock arrival keep hold without padding (flow/gate_early.tcl). The Liberty views
+# carry the offset in the ports' setup and hold.
+[[timing.offset]]
+name = ["u_ingress_stage.skid_*"]
+reason = "the ingress skid registers capture only the in_head and in_desc ports and are clocked about 50 ps early at SS, so that ports changing at the mean clock arrival keep their hold slack without padding; the timing views carry the offset"
+
 # The abstract that the top sees is the 1.1 database's
 [frozen]
 start = "build/eco_1_1/l4lb_rewrite.def"
