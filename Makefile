@@ -50,7 +50,7 @@ ROUTE_INPUTS = $(STAMPS)/grt.sha $(ROUTE_MORE)
 ECO_INPUTS = $(STAMPS)/route.sha flow/eco.tcl flow/extract.tcl flow/eco_check.tcl flow/report_slack.tcl $(ECO_MORE)
 FINISH_INPUTS = $(STAMPS)/eco.sha flow/final_prepare.tcl $(FINISH_MORE)
 
-.PHONY: all synth floorplan place cts grt route eco finish views equiv equiv-synth equiv-place equiv-final check-floorplan check-bad-floorplan check-flow-faults power-sources picture doc-picture signoff early clean FORCE
+.PHONY: all synth floorplan place cts grt route eco finish views equiv equiv-synth equiv-place equiv-final equiv-place-synth check-floorplan check-bad-floorplan check-flow-faults power-sources picture doc-picture signoff early clean FORCE
 
 all: place
 
@@ -152,6 +152,11 @@ equiv-place: $(RESULTS)/3_place.odb
 
 equiv-final: $(RESULTS)/6_final.gds
 	$(call equiv_run,final,$(RESULTS)/6_final.v)
+
+# A placed netlist whose registers hang on copies of their clock gates, against the synthesized netlist.
+# equiv-synth ties that netlist to the RTL.
+equiv-place-synth: $(RESULTS)/3_place.odb
+	$(call netlist_equiv_run,$(SYNTH_DIR)/$(TOP).v,$(RESULTS)/3_place.v,$(EQUIV_DIR)/place_synth)
 
 # Floorplan and scan targets held against the placed design
 FLOORPLAN_DEF ?= $(RESULTS)/3_place.def
@@ -280,11 +285,12 @@ signoff-function:
 signoff-function-1-1: $(REL11_RTL_DIR)/patched $(KIT_DIR)/banned.txt
 	signoff run $(REL11_SIGNOFF_CONFIG) --only design,bench -j $(NUM_CORES) --out $(BUILD)/signoff_function_1_1
 
-# Release 2.0 through placement: the flow's own checks, the floorplan and scan check, equivalence of the placed
-# netlist with the 1.1 RTL, and the early sign-off run on the placed design
+# Release 2.0 through placement: the flow's own checks, the floorplan and scan check, equivalence of the
+# synthesized netlist with the 1.1 RTL and of the placed netlist with the synthesized one, and the early
+# sign-off run on the placed design
 .PHONY: ci-2-0
 ci-2-0: $(REL11_RTL_DIR)/patched $(KIT_DIR)/banned.txt
-	$(MAKE) flow-2-0 REL20_TARGET="place equiv-place"
+	$(MAKE) flow-2-0 REL20_TARGET="place equiv-synth equiv-place-synth"
 	python3 scripts/check_floorplan.py --def $(REL20_RESULTS)/3_place.def --config $(FLOW_CONFIG)
 	signoff run $(REL20_SIGNOFF_CONFIG) --early $(REL20_RESULTS)/3_place.def --out $(REL20_BUILD)/signoff_early
 

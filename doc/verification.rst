@@ -141,6 +141,19 @@ Without the plusarg every existing run drives the same heads and writes at the s
 before the releases were added. Its log differs only where the first line names the release and
 the ``vectors`` run names its file.
 
+Release 2.0 has the 1.1 RTL and the 1.1 design description (``eco/design.json``), so the bench
+runs every case with ``+release=1.1``, and coverage and mutants run on the same RTL at the same
+bars. Its clock change lies in the layout alone, so no register's next state differs from 1.1's,
+with the clock gates taken as enables. Three proofs show it:
+
+* The 2.0 netlist, synthesized on the updated kit, is proved equal to the 1.1 RTL register by
+  register (``make flow-2-0 REL20_TARGET=equiv-synth``).
+* The placed 2.0 netlist, in which each register hangs on a copy of its clock gate, is proved
+  equal to the 1.1 RTL with every register paired and each copy of a gate allowed to stand for the
+  gate (``make flow-2-0 REL20_TARGET=equiv-place``).
+* The sign-off command's ``equiv`` check proves the final 2.0 netlist equal to the synthesized one
+  with each register's clock, edge, reset and set.
+
 Run time
 --------
 
