@@ -183,9 +183,10 @@ picture: $(RESULTS)/3_place.odb
 
 # Picture of the ECO database for the documents, with cells shaded by unit
 PICTURE_DEF ?= $(ECO_DIR)/$(TOP).def
+PICTURE_PNG ?= doc/layout.png
 doc-picture: $(PICTURE_DEF)
 	@mkdir -p $(BUILD)
-	python3 scripts/unit_picture.py $(PICTURE_DEF) $(abspath doc/layout.png) > $(BUILD)/doc_picture.log 2>&1 || (tail -5 $(BUILD)/doc_picture.log; exit 1)
+	python3 scripts/unit_picture.py $(PICTURE_DEF) $(abspath $(PICTURE_PNG)) > $(BUILD)/doc_picture.log 2>&1 || (tail -5 $(BUILD)/doc_picture.log; exit 1)
 	@tail -1 $(BUILD)/doc_picture.log
 
 # Sign-off: the frozen database, the kit update ECO on it and the release 1.1 ECO on that, and the release 2.0

@@ -11,7 +11,8 @@ models, the netlist with scan, SPEF and the SDC of each mode.
 Which database to integrate
 ---------------------------
 
-Three databases are handed over, each with a view set. Integrate the 1.1 database.
+Four databases are handed over, each with a view set. Integrate the 2.0 database once release 2.0
+is signed off (the README's status says whether it is), and the 1.1 database until then.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +33,10 @@ Three databases are handed over, each with a view set. Integrate the 1.1 databas
      - the release 1.1 ECO on the ECO database (``make eco-1-1``)
      - the updated kit in ``build/kit``
      - ``build/views/eco_1_1``
+   * - 2.0
+     - a new layout of the 1.1 function on the updated kit (``make flow-2-0``)
+     - the updated kit in ``build/kit``
+     - ``build/views/rel_2_0``
 
 The ECO database is the frozen one after the kit update. The update bans the inverters and
 buffers below x2 in all three Vt (``INVx1``, ``INVxp33``, ``INVxp67`` and ``HB1xp67`` to
@@ -50,6 +55,27 @@ tree and the port budgets are those of the ECO database, and only 3 of its cells
 database's views takes the 1.1 views in their place. Its hold slack at FF is +5.1 ps inside the
 block, against +4.5 ps in the ECO database and +8.5 ps in the frozen one, so keep the top's own
 hold margin on paths into and out of the block.
+
+The 2.0 database is a new layout of the 1.1 function on the updated kit, with the clock structure
+changed so that the hold padding of the earlier databases is gone (:doc:`layout`, "Release 2.0
+layout"). Nothing changed at the ports: the sign-off configuration of 2.0 holds its ports, pins, pin
+shapes, pin order and outline to those of the 1.1 database, and the supply grid, the scan chains and
+the port budgets are the same. A top built around the 1.1 views takes the 2.0 views in their place,
+with the timing changes below.
+
+* ``clk``'s registers take the edge earlier and over a wider spread (the table below). The ingress
+  skid registers are clocked about 50 ps ahead of the mean and the stage 0 registers about 30 ps, so
+  that the inputs keep their hold without padding. The setup and hold arcs of ``in_head`` and
+  ``in_desc`` carry that offset.
+* ``pclk``'s tree is delayed to ``clk``'s mean latency (202 ps at SS against 176 ps in 1.1), so the
+  APB arcs are later by about that much.
+* The SRAMs take the edge 14 to 67 ps ahead of the registers' mean at SS.
+* At SS and the smallest table point, the clock to output of ``out_data`` rises from at most 413 ps to
+  at most 493 ps, and the setup of ``out_ready`` falls from 105 to 59 ps. All of them stay within
+  the port budgets, which sign-off times with the block.
+* 784 spare gates in 28 bundles are placed over the logic with their inputs tied low. They are
+  ``dont_touch`` and must stay in the netlist that the top reads. They let a later functional change be
+  made in the metal layers alone.
 
 Kit update
 ~~~~~~~~~~
@@ -275,6 +301,55 @@ the registers on purpose and are left out.
      - 102.3
      - 103.9
      - 105.1
+
+.. list-table:: Clock arrival at the registers of the 2.0 database in ps (run r26)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - 2.0 min
+     - 2.0 mean
+     - 2.0 max
+   * - ``clk``
+     - SS
+     - 13,679
+     - 166.8
+     - 222.4
+     - 242.2
+   * - ``clk``
+     - TT
+     - 13,679
+     - 122.1
+     - 167.7
+     - 183.8
+   * - ``clk``
+     - FF
+     - 13,679
+     - 97.0
+     - 137.5
+     - 152.3
+   * - ``pclk``
+     - SS
+     - 279
+     - 200.8
+     - 202.4
+     - 203.8
+   * - ``pclk``
+     - TT
+     - 279
+     - 148.7
+     - 150.4
+     - 151.9
+   * - ``pclk``
+     - FF
+     - 279
+     - 118.8
+     - 120.6
+     - 122.2
+
+In the 2.0 database the minimum of ``clk`` belongs to the ingress skid registers, which are clocked
+early on purpose.
 
 The port budgets below count from the mean arrival of their clock. The top's tree must deliver
 ``clk`` to the pin so that the parser's and deparser's registers see the same mean arrival as

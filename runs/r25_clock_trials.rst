@@ -6,8 +6,9 @@ thing whose cause the hold paths of the run before gave. Each was judged after t
 that repair added there and by the hold slack before repair (``make flow-2-0 REL20_TARGET=hold-slack``),
 and the ones kept went on through routing, where the routed ECO reports hold and transitions on extracted
 parasitics. The trials ran in build folders of their own at the settings of the uncommitted tree at the
-time. The settings they led to are those of ``flow/config_2_0.mk``, and run r26 is the 2.0 database made
-from them.
+time. The settings they led to are those of ``flow/config_2_0.mk``. The trials placed the pins anew, so
+their figures are not those of the committed settings, which keep the frozen database's pins and clock the
+SRAMs ahead of the registers again. Run r26 gives those trials (T10 to T13) and the 2.0 database.
 
 ======  ===================================================================  ============  ============
 Trial   Change against the trial before                                      After tree    Routed

@@ -17,7 +17,9 @@ r20 is release 1.1, the functional ECO of the ICMPv6 checksum update on r18's
 database, and its RTL is the 1.0 RTL with ``eco/icmpv6_checksum.patch``. r21
 rebuilt r15, r18 and r20 byte for byte. r22 is the same ECO with hold and
 transitions repaired inside tighter margins, and is the released 1.1 database,
-which r23 rebuilt byte for byte.
+which r23 rebuilt byte for byte. r24 lays the 1.1 RTL out on the updated kit
+with the 1.0 flow as the baseline of release 2.0, r25 records the trials of the
+2.0 clock structure (the row gives T9's routed ECO) and r26 is the 2.0 database.
 
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 Run   RTL                             Stage reached        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)      Record
@@ -45,6 +47,9 @@ r20   1.1 patch, ECO on r18           ECO, whole sign-off  +40.2     0         +
 r21   release run at c7af852          all, release bars    +40.9     0         +8.5    7         0      22,198          ``r21_release.rst``
 r22   1.1 ECO, tighter repair         ECO, whole sign-off  +39.4     0         +5.1    n/a       0      21,972          ``r22_eco_margins.rst``
 r23   1.1 release run at aa04480      1.1, release bars    +39.4     0         +5.1    n/a       0      21,972          ``r23_release.rst``
+r24   1.1 RTL, updated kit, 1.0 flow  partial sign-off     +39.3     0         +9.0    21        0      22,389          ``r24_baseline_2_0.rst``
+r25   trials T1 to T9 of 2.0          GDS and hold ECO     +114.2    0         +6.7    n/a       n/a    not read        ``r25_clock_trials.rst``
+r26   2.0 at 10efcb3                  whole sign-off       +78.0     0         +7.7    17        0      21,692          ``r26_release_2_0_layout.rst``
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 
 The synthesis slack of r02 is by ideal clocks and wire loads by fan-out, before
