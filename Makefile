@@ -287,11 +287,12 @@ signoff-function-1-1: $(REL11_RTL_DIR)/patched $(KIT_DIR)/banned.txt
 	signoff run $(REL11_SIGNOFF_CONFIG) --only design,bench -j $(NUM_CORES) --out $(BUILD)/signoff_function_1_1
 
 # Release 2.0 through placement: the flow's own checks, the floorplan and scan check, equivalence of the
-# synthesized netlist with the 1.1 RTL and of the placed netlist with the synthesized one, and the early
-# sign-off run on the placed design
+# synthesized netlist with the 1.1 RTL and with the 1.1 netlist register by register, of the placed netlist
+# with the synthesized one, and the early sign-off run on the placed design
 .PHONY: ci-2-0
 ci-2-0: $(REL11_RTL_DIR)/patched $(KIT_DIR)/banned.txt
 	$(MAKE) flow-2-0 REL20_TARGET="place equiv-synth equiv-place-synth"
+	$(MAKE) compare-2-0
 	python3 scripts/check_floorplan.py --def $(REL20_RESULTS)/3_place.def --config $(FLOW_CONFIG)
 	signoff run $(REL20_SIGNOFF_CONFIG) --early $(REL20_RESULTS)/3_place.def --out $(REL20_BUILD)/signoff_early
 

@@ -144,13 +144,18 @@ the ``vectors`` run names its file.
 Release 2.0 has the 1.1 RTL and the 1.1 design description (``eco/design.json``), so the bench
 runs every case with ``+release=1.1``, and coverage and mutants run on the same RTL at the same
 bars. Its clock change lies in the layout alone, so no register's next state differs from 1.1's,
-with the clock gates taken as enables. Three proofs show it:
+with the clock gates taken as registers. Four proofs show it:
 
-* The 2.0 netlist, synthesized on the updated kit, is proved equal to the 1.1 RTL register by
-  register (``make flow-2-0 REL20_TARGET=equiv-synth``).
-* The placed 2.0 netlist, in which each register hangs on a copy of its clock gate, is proved
-  equal to the 1.1 RTL with every register paired and each copy of a gate allowed to stand for the
-  gate (``make flow-2-0 REL20_TARGET=equiv-place``).
+* ``make compare-2-0`` compares the 2.0 netlist, synthesized on the updated kit, with the 1.1
+  netlist register by register, each clock gate paired with its own (``tools/patch_check.py``). It
+  proves them equal, so the list of registers whose next state differs is empty. A copy of the 2.0
+  netlist with one AND gate turned into an OR failed it with five points.
+* The 1.1 netlist is proved equal to the patched RTL (``make equiv-1-1``), and the 2.0 netlist to
+  the same RTL with free registers (``make flow-2-0 REL20_TARGET=equiv-synth``).
+* The placed 2.0 netlist, in which each register hangs on a copy of its clock gate, is proved equal
+  to the synthesized one with free registers and each copy allowed to stand for its gate
+  (``make flow-2-0 REL20_TARGET=equiv-place-synth``). A register-by-register proof fails to pair the
+  copies.
 * The sign-off command's ``equiv`` check proves the final 2.0 netlist equal to the synthesized one
   with each register's clock, edge, reset and set.
 
@@ -286,9 +291,12 @@ design and bench checks on the patched RTL, the flow through placement with its 
 macro and supply checks, and the equivalence of the synthesized and placed netlists with the RTL.
 It then makes the early sign-off run on the placed design and runs the floorplan and scan check,
 the scan shift, unknown-output and Vt checks, and the check of the derived kit, each with its
-failing case. From a clean clone at the release commit aa04480 with no ``HOME`` it passed in
-12 minutes 17 seconds on eight cores while the 1.1 release run shared the machine, against the
-20 minutes that CI aims at.
+failing case. For release 2.0 it runs the 2.0 layout through placement, the equivalence proofs
+above, the floorplan and scan check on the placed 2.0 design and its early sign-off run. From a
+clean clone at commit 2330a83 with no ``HOME`` it passed in 11 minutes 10 seconds on eight cores
+while the 2.0 release run shared the machine, against the 20 minutes that CI aims at. The
+register-by-register comparison with the 1.1 netlist (``compare-2-0``) joined CI after that run.
+Alone it took 6 s, and the 1.1 synthesis that it needs took 13 s.
 
 Where the specification is open
 -------------------------------

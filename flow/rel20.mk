@@ -74,3 +74,10 @@ hold-slack:
 spare-coverage: $(RESULTS)/6_final.gds
 	python3 scripts/spare_coverage.py --patched-def $(REL11_DIR)/$(TOP).def --spare-def $(RESULTS)/6_final.def \
 	    --changed $(REL11_DIR)/record/record.txt
+
+# The 2.0 netlist against the 1.1 netlist register by register, with the clock gates as registers: the 2.0
+# RTL is the 1.1 RTL, so no register may differ (tools/patch_check.py)
+.PHONY: compare-2-0
+compare-2-0: $(REL11_SYNTH_DIR)/$(TOP).v $(REL11_RTL_DIR)/patched $(KIT_DIR)/banned.txt
+	$(MAKE) --no-print-directory flow-2-0 REL20_TARGET=synth
+	$(call patch_check_run,$(REL11_SYNTH_DIR)/$(TOP).v,$(REL20_BUILD)/synth/$(TOP).v,$(BUILD)/compare_2_0)

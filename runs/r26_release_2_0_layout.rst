@@ -156,9 +156,10 @@ What failed or went unchecked
 
 * The register-by-register proof of the placed 2.0 netlist against the RTL (``equiv-place``) ended
   without an answer after 16 minutes, because the checker pairs no gate copy with its gate. CI proves the
-  synthesized netlist against the RTL register by register and the placed netlist against the
-  synthesized one with free registers (``equiv-place-synth``), and sign-off's ``equiv`` proves the final
-  netlist against the synthesized one with each register's clock.
+  synthesized netlist equal to the 1.1 netlist register by register (``compare-2-0``) and to the RTL
+  with free registers, and the placed netlist equal to the synthesized one with free registers
+  (``equiv-place-synth``). Sign-off's ``equiv`` proves the final netlist against the synthesized one
+  with each register's clock.
 * Hold at FF falls short of the frozen database's +8.5 ps, which the 2.0 work aimed at.
 * No metal-only change was made with the spares, and their reach is estimated from distances alone.
 * The 1.0 and 1.1 databases of r21 and r23 were not kept, so the rebuilds here were compared with them by
