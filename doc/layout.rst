@@ -641,8 +641,10 @@ SRAM clocks
 Repair margins
     Hold is repaired 5 ps inside the limit after the tree, where r24's estimate came within 1 ps of the
     extracted slack. Global routing repairs setup alone, because its parasitics read hold several ps
-    short of extraction. The routed ECO repairs hold 6 ps inside the limit on extracted parasitics
-    (``ECO_HOLD_MARGIN``), so that sign-off's hold at FF keeps at least the 5.08 ps of the 1.1 database.
+    short of extraction. The routed ECO repairs hold 9 ps inside the limit on extracted parasitics
+    (``ECO_HOLD_MARGIN``), so that sign-off's hold at FF comes above the frozen database's +8.5 ps. The
+    ECO's timing and sign-off's differ by about a picosecond on single paths, and at margins of 6 and
+    7.5 ps sign-off's worst hold path stayed at +7.7 and +7.8 ps.
 Spare cells
     After global placement ``flow/spare_cells.tcl`` adds bundles of spare gates, 1% of the standard-cell
     area, on a 15 um grid over the logic away from the macros and the notch. A bundle holds the 1.1

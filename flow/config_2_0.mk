@@ -48,11 +48,12 @@ export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUF
 # Repair
 # The estimate after the tree came within 1 ps of the extracted hold slack on the baseline (r24), so hold is
 # repaired 5 ps inside the limit after the tree. Global routing's parasitics read hold several ps short of the
-# extracted ones, so that stage repairs setup alone, and the routed ECO repairs hold 6 ps inside the limit
-# on extracted parasitics.
+# extracted ones, so that stage repairs setup alone. The routed ECO repairs hold 9 ps inside the limit on
+# extracted parasitics: at 6 and 7.5 ps sign-off read +7.7 and +7.8 ps at FF on paths that the ECO's own
+# timing put above its margin, against the frozen database's +8.5 ps.
 export HOLD_SLACK_MARGIN = 5
 export GRT_HOLD_SLACK_MARGIN = -1000
-export ECO_HOLD_MARGIN = 6
+export ECO_HOLD_MARGIN = 9
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_prepare_2_0.tcl
 
 # Pins
