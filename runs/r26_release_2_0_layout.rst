@@ -1,13 +1,14 @@
 r26: the release 2.0 database
 =============================
 
-r26 is the 2.0 database made by ``make flow-2-0`` at commit 10efcb3, in ``build/flow_2_0``, with the
-settings of ``flow/config_2_0.mk`` that trials T1 to T9 (r25) led to, the frozen database's pin places
-and the SRAM clock change that the review of the 2.0 clock structure asked for. Its whole sign-off run
+r26 is the 2.0 database made by ``make flow-2-0`` at commit ab44eb6, in ``build/flow_2_0``, with the
+settings of ``flow/config_2_0.mk`` that trials T1 to T9 (r25) led to, the frozen database's pin places,
+the SRAM clock change that the review of the 2.0 clock structure asked for and a routed hold margin of
+9 ps. Its whole sign-off run
 (``signoff run signoff/l4lb_rewrite_2_0.toml --record``) ended::
 
-    figures: ... cell_area_um2=8748.8 wire_length_um=4.4277e+05 power_mw=96.557 period_ns=0.909
-             setup_slack_ns=0.078046 hold_slack_ns=0.007677 ...
+    figures: ... cell_area_um2=8756.3 wire_length_um=4.4283e+05 power_mw=96.585 period_ns=0.909
+             setup_slack_ns=0.078046 hold_slack_ns=0.009139 ...
     SIGNOFF PASS l4lb_rewrite_2_0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Trials after r25
@@ -23,6 +24,8 @@ T10     T9 with the frozen database's pin places (``flow/pins_frozen.tcl``)  1,5
 T11     T10 with the SRAMs on the net nearest a 50 ps lead, BUFx12f copies   2,397
 T12     T11 with one BUFx4 copy shared by the SRAMs of a net                 1,796
 T13     T11 with a BUFx4 copy for each SRAM                                  1,776         1,839
+T14     T13 with the routed ECO's hold margin at 7.5 ps against 6            1,776         1,884
+T15     T13 with the routed ECO's hold margin at 9 ps                        1,776         1,942
 ======  ===================================================================  ============  ============
 
 T10, frozen pins
@@ -45,7 +48,15 @@ T12, a shared copy
     on the root net drove six trunks and DIP bank 3 came only 4 ps ahead of the mean. Not kept.
 T13, a copy for each SRAM
     Every SRAM leads the mean register latency at SS by 14 to 67 ps (DIP bank 3 14 ps, the rest 19 ps or
-    more), and hold repair pads no SRAM input. Kept.
+    more), and hold repair pads no SRAM input. Sign-off passed with hold +7.7 ps at FF, short of the
+    frozen database's +8.5 ps that release 2.0 aims at.
+T14, routed hold margin 7.5 ps
+    The ECO read +7.6 ps after repair, but sign-off's worst hold path at FF stayed at +7.8 ps:
+    ``u_pipe_ctrl.cfg_ipv6_src[5]`` (ungated) to ``u_header_builder.s10_ipv6_src[5]`` behind a copy of the
+    stage 10 gate, with 14.1 ps of pessimism credited. The ECO's timing put that path above its margin.
+    Not kept.
+T15, routed hold margin 9 ps
+    The ECO added or resized 152 cells and read +8.9 ps, and sign-off +9.1 ps at FF. Kept.
 
 Sign-off lists the ingress skid registers as registers clocked apart for pin timing, since they are
 clocked early on purpose and their offset reaches the timing views. The stage 0 registers stay within the
@@ -57,27 +68,27 @@ Hold cells
 Counted as in r24 (``make flow-2-0 REL20_TARGET=hold-cells HOLD_CELL_POWER=...``), with power from the
 sign-off run's ``instances.tsv``::
 
-    hold cells: 1839
-    hold cell area um2: 144.24
-    hold cell power mW: 0.458 of 70.557 (0.65%)
+    hold cells: 1942
+    hold cell area um2: 151.78
+    hold cell power mW: 0.485 of 70.585 (0.69%)
 
 =================================  ===============  ======================================
 Destination                        After the tree   Routed (cells, um2, uW)
 =================================  ===============  ======================================
-Register D, other clock gate       1,377            1,377, 110.5, 410
+Register D, other clock gate       1,377            1,382, 110.9, 412
 Register D, same clock gate        0                0
-Register D, from an input port     370              417, 30.4, 47
-Scan input                         44               45, 3.3, 1
+Register D, from an input port     370              514, 37.5, 73
+Scan input                         44               46, 3.4, 1
 SRAM input, output port, other     0                0
-Total                              1,791            1,839, 144.2 um2, 0.46 mW
+Total                              1,791            1,942, 151.8 um2, 0.49 mW
 =================================  ===============  ======================================
 
-The routed cells are 1,490 BUFx2 and 349 BUFx4, all RVT. The routed ECO added the 48 between the counts,
-on extracted parasitics with a 6 ps margin::
+The routed cells are 1,592 BUFx2 and 350 BUFx4, all RVT. The routed ECO added the 151 between the
+counts, most of them in front of the ingress registers, on extracted parasitics with a 9 ps margin::
 
     eco: before, hold WNS -0.8 ps at fast, setup WNS 77.7 ps at slow
-    eco: 48 cells added or resized
-    eco_check: hold WNS 6.1 ps at fast, setup WNS 77.7 ps at slow
+    eco: 152 cells added or resized
+    eco_check: hold WNS 8.9 ps at fast, setup WNS 77.7 ps at slow
 
 "Other clock gate" includes launches from SRAMs, which now lead the registers again, and the pass-through
 paths between copies of consecutive stages that hang on different leaves of the upper tree.
@@ -92,29 +103,29 @@ its database, ``-D layout=build/base_2_0``). The 1.1 column is the 1.1 database 
 ===============================  ===================  ===================  ===================
 Figure                           Baseline (r24)       2.0 (r26)            1.1 (r22, r23)
 ===============================  ===================  ===================  ===================
-Hold cells, routed               11,834               1,839                not separable [1]_
-  between clock gates            6,841                1,377
-  from input ports               4,673                417
-  at scan inputs                 320                  45
-Hold cell area                   960.2 um2            144.2 um2
-Cell area                        9,445.1 um2          8,748.8 um2          9,028.5 um2
-Placed cells, taps               61,373, 8,301        52,859, 8,301        56,343, 8,301
-Power, workload at TT            100.55 mW            96.56 mW             99.23 mW
+Hold cells, routed               11,834               1,942                not separable [1]_
+  between clock gates            6,841                1,382
+  from input ports               4,673                514
+  at scan inputs                 320                  46
+Hold cell area                   960.2 um2            151.8 um2
+Cell area                        9,445.1 um2          8,756.3 um2          9,028.5 um2
+Placed cells, taps               61,373, 8,301        52,962, 8,301        56,343, 8,301
+Power, workload at TT            100.55 mW            96.59 mW             99.23 mW
   clock tree                     8.24                 7.43                 8.22
   registers                      23.73                22.36                24.46
-  logic                          11.52                9.71                 9.48
+  logic                          11.52                9.73                 9.48
   SRAMs                          57.07                57.05                57.09
   leakage                        1.35                 1.31                 1.35
 Setup, SS, TT, FF (ps)           +39.3, +158.8,       +78.0, +189.2,       +39.4, +151.2,
                                  +218.5               +242.0               +208.7
-Hold, SS, TT, FF (ps)            +19.4, +13.3, +9.0   +9.9, +9.2, +7.7     +18.4, +10.3, +5.1
+Hold, SS, TT, FF (ps)            +19.4, +13.3, +9.0   +13.0, +12.0, +9.1   +18.4, +10.3, +5.1
 Worst data edge, SS, TT, FF      121.9, 93.2, 85.5    114.6, 95.4, 87.8    145.5, 123.1, 115.4
 Clock latency, mean at SS        302.9 ps             237.4 ps             281.0 ps
 Register skew at SS              20.9 ps              75.5 ps [2]_         15.7 ps
 Port register spread at SS       11.4 ps              38.3 ps [2]_         8.5 ps
 Worst clock edge, TT             40.9 ps              43.7 ps              41.4 ps
 Static IR drop                   1.28% (8.98 mV)      1.27% (8.88 mV)      1.38% (9.65 mV)
-Wire length                      421,449 um [3]_      442,768 um           417,847 um
+Wire length                      421,449 um [3]_      442,825 um           417,847 um
 ===============================  ===================  ===================  ===================
 
 .. [1] The kit update folded 4,356 hold buffers of the 1.1 database into the inverters ahead of them
@@ -125,9 +136,8 @@ Wire length                      421,449 um [3]_      442,768 um           417,8
    baseline.
 
 The shift mode gives the same hold slack at each corner. Setup and hold are sign-off's worst over both
-modes. The area goal of 8,931.5 um2 and the power goal of 100.5 mW hold with 182.7 um2 and 3.9 mW to
-spare. Hold at FF, +7.7 ps, is above the 1.1 database's +5.1 ps but short of the frozen database's
-+8.5 ps. The routed ECO's 6 ps margin over its extraction came out as +7.7 ps in sign-off.
+modes. The area goal of 8,931.5 um2 and the power goal of 100.5 mW hold with 175.2 um2 and 3.9 mW to
+spare. Hold at FF, +9.1 ps, is above the 1.1 database's +5.1 ps and the frozen database's +8.5 ps.
 
 The wire length grows by 5% over the baseline. The gate copies, the early chains, the SRAM trunks and a
 scan order by copy add wires, while 10,000 fewer hold cells take some away.
@@ -160,7 +170,8 @@ What failed or went unchecked
   with free registers, and the placed netlist equal to the synthesized one with free registers
   (``equiv-place-synth``). Sign-off's ``equiv`` proves the final netlist against the synthesized one
   with each register's clock.
-* Hold at FF falls short of the frozen database's +8.5 ps, which the 2.0 work aimed at.
+* The hold cells are 58 below their limit of 2,000, since the 9 ps margin of the routed ECO took 103
+  more than T13's 6 ps.
 * No metal-only change was made with the spares, and their reach is estimated from distances alone.
 * The 1.0 and 1.1 databases of r21 and r23 were not kept, so the rebuilds here were compared with them by
   sign-off's figures, not byte for byte.

@@ -49,7 +49,7 @@ r22   1.1 ECO, tighter repair         ECO, whole sign-off  +39.4     0         +
 r23   1.1 release run at aa04480      1.1, release bars    +39.4     0         +5.1    n/a       0      21,972          ``r23_release.rst``
 r24   1.1 RTL, updated kit, 1.0 flow  partial sign-off     +39.3     0         +9.0    21        0      22,389          ``r24_baseline_2_0.rst``
 r25   trials T1 to T9 of 2.0          GDS and hold ECO     +114.2    0         +6.7    n/a       n/a    not read        ``r25_clock_trials.rst``
-r26   2.0 at 10efcb3                  whole sign-off       +78.0     0         +7.7    17        0      21,692          ``r26_release_2_0_layout.rst``
+r26   2.0 at ab44eb6                  whole sign-off       +78.0     0         +9.1    17        0      21,700          ``r26_release_2_0_layout.rst``
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 
 The synthesis slack of r02 is by ideal clocks and wire loads by fan-out, before

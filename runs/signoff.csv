@@ -34,19 +34,19 @@ l4lb_rewrite_1_1,wire_length_um,417847
 l4lb_rewrite_2_0,bench_cycles,16243
 l4lb_rewrite_2_0,bench_heads_per_kcycle,1000
 l4lb_rewrite_2_0,bench_latency_cycles,12
-l4lb_rewrite_2_0,cell_area_um2,8748.8
+l4lb_rewrite_2_0,cell_area_um2,8756.33
 l4lb_rewrite_2_0,core_area_um2,58944.1
 l4lb_rewrite_2_0,die_area_um2,60025
 l4lb_rewrite_2_0,excepted_endpoints,566
 l4lb_rewrite_2_0,exceptions,12
-l4lb_rewrite_2_0,hold_slack_ns,0.007677
+l4lb_rewrite_2_0,hold_slack_ns,0.009139
 l4lb_rewrite_2_0,max_delays_ns,10.909
 l4lb_rewrite_2_0,period_ns,0.909
-l4lb_rewrite_2_0,power_mw,96.557
+l4lb_rewrite_2_0,power_mw,96.5852
 l4lb_rewrite_2_0,setup_slack_ns,0.078046
 l4lb_rewrite_2_0,synth_cells,40398
 l4lb_rewrite_2_0,timed_endpoints,60804
-l4lb_rewrite_2_0,wire_length_um,442768
+l4lb_rewrite_2_0,wire_length_um,442825
 l4lb_rewrite_eco,bench_cycles,16243
 l4lb_rewrite_eco,bench_heads_per_kcycle,1000
 l4lb_rewrite_eco,bench_latency_cycles,12
