@@ -293,10 +293,8 @@ It then makes the early sign-off run on the placed design and runs the floorplan
 the scan shift, unknown-output and Vt checks, and the check of the derived kit, each with its
 failing case. For release 2.0 it runs the 2.0 layout through placement, the equivalence proofs
 above, the floorplan and scan check on the placed 2.0 design and its early sign-off run. From a
-clean clone at commit 2330a83 with no ``HOME`` it passed in 11 minutes 10 seconds on eight cores
-while the 2.0 release run shared the machine, against the 20 minutes that CI aims at. The
-register-by-register comparison with the 1.1 netlist (``compare-2-0``) joined CI after that run.
-Alone it took 6 s, and the 1.1 synthesis that it needs took 13 s.
+clean clone at the release commit ae7e3c1 with no ``HOME`` it passed in 11 minutes 8 seconds on
+eight cores while the 2.0 release run shared the machine, against the 20 minutes that CI aims at.
 
 Where the specification is open
 -------------------------------
