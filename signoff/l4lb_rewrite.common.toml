@@ -1,16 +1,9 @@
-# Sign-off settings shared by the frozen database and both ECO databases
+# Sign-off settings shared by every database. The modes stand in each database's configuration or in
+# signoff/l4lb_rewrite.modes.toml, since included tables add up and never override.
 
 # Transition limit of the SDC, held by the sign-off timing checks
 [timing]
 max_slew_ns = 0.150
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # Scan ports in functional mode, a fifth of the core period outside
 [[timing.port]]
