@@ -45,10 +45,13 @@ module x_check_tb;
 
     l4lb_rewrite dut (.*);
 
-    // Run the core clock at 909 ps and the APB clock at 10 ns, with no fixed phase
+    // Run the core clock at the period of the design description (x_check_clock, written by
+    // scripts/x_check.py) and the APB clock at 10 ns, with no fixed phase
+    localparam realtime CLK_HIGH = x_check_clock::CLK_HIGH_NS * 1ns;
+    localparam realtime CLK_LOW  = x_check_clock::CLK_LOW_NS * 1ns;
     always begin
-        #0.454ns clk = 1'b1;
-        #0.455ns clk = 1'b0;
+        #CLK_HIGH clk = 1'b1;
+        #CLK_LOW clk = 1'b0;
     end
 
     initial begin
