@@ -16,7 +16,9 @@ SYNTH_SDC := $(FUNC_SDC) constraints/synthesis.sdc
 SHIFT_SDC := constraints/shift.sdc
 FLOW_CONFIG := flow/config.mk
 # A setting of the layout, from flow/config.mk or from the configuration that includes it
-flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) | tail -n 1)
+# A configuration that includes another (config_3_0.mk includes config_2_0.mk) names the whole chain.
+FLOW_CONFIG_CHAIN = flow/config.mk $(if $(filter flow/config_3_0.mk,$(FLOW_CONFIG)),flow/config_2_0.mk) $(filter-out flow/config.mk,$(FLOW_CONFIG))
+flow_setting = $(shell sed -n 's/^export $(1) = //p' $(FLOW_CONFIG_CHAIN) | tail -n 1)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
@@ -141,6 +143,7 @@ include flow/kit_eco.mk
 include flow/func_eco.mk
 include flow/rel20.mk
 include flow/rel21.mk
+include flow/rel30.mk
 include flow/spare_eco.mk
 include flow/eco_route.mk
 include flow/func_eco_2_1.mk
@@ -278,11 +281,11 @@ scan-sim-bad: $(RESULTS)/3_place.odb
 X_DESIGN ?= design.json
 x-check: $(SYNTH_DIR)/$(TOP).v
 	python3 scripts/x_check.py --design $(X_DESIGN) --out $(CHECK_DIR)/x_rtl
-	python3 scripts/x_check.py --netlist $(X_NETLIST) --out $(CHECK_DIR)/x_netlist
+	python3 scripts/x_check.py --netlist $(X_NETLIST) --design $(X_DESIGN) --out $(CHECK_DIR)/x_netlist
 
 x-check-bad: $(SYNTH_DIR)/$(TOP).v
 	python3 scripts/plant_fault.py --netlist $(SYNTH_DIR)/$(TOP).v --case tests/cases/unknown_ready.json --out $(CHECK_DIR)/x_bad/$(TOP).v
-	python3 scripts/x_check.py --netlist $(CHECK_DIR)/x_bad/$(TOP).v --out $(CHECK_DIR)/x_bad --expect-fail
+	python3 scripts/x_check.py --netlist $(CHECK_DIR)/x_bad/$(TOP).v --design $(X_DESIGN) --out $(CHECK_DIR)/x_bad --expect-fail
 
 vt-share: $(RESULTS)/3_place.odb
 	python3 scripts/vt_share.py --def $(VT_DEF) --limits signoff/$(TOP).limits.toml --slvt-max-pct $(SLVT_MAX_PCT)

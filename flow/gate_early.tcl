@@ -30,6 +30,66 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
 if {$root eq ""} { error "gate_early: no root buffer on clk" }
 set root_net [[$root findITerm Y] getNet]
 
+# With EARLY_CLOCK_FEED = port, spread chains start on the clock port's net ahead of the root buffer, which
+# gains that buffer's delay
+set early_feed $root_net
+if {[info exists ::env(EARLY_CLOCK_FEED)] && $::env(EARLY_CLOCK_FEED) eq "port"} {
+    set early_feed [[$block findBTerm clk] getNet]
+}
+
+# With EARLY_CLOCK_SPREAD, a chain of n buffers stands evenly on the line from the root to the gate, the first
+# beside the root, so that no buffer drives the whole distance. Every n from 1 to EARLY_CLOCK_MAX is tried, and
+# the chain whose end comes nearest the target is kept.
+proc early_chain_place {chain root_x root_y gate_x gate_y} {
+    set count [llength $chain]
+    set index 0
+    foreach buffer $chain {
+        set x [expr {int($root_x + ($gate_x - $root_x) * double($index) / $count)}]
+        set y [expr {int($root_y + ($gate_y - $root_y) * double($index) / $count)}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+}
+proc early_chain_spread {block master root_net root_x root_y gate_x gate_y pin target moved} {
+    set limit [expr {[info exists ::env(EARLY_CLOCK_MAX)] ? $::env(EARLY_CLOCK_MAX) : 8}]
+    set chain {}
+    set feed $root_net
+    set errors {}
+    for {set step 0} {$step < $limit} {incr step} {
+        set buffer [odb::dbInst_create $block $master early_clock_${moved}_$step]
+        set output [odb::dbNet_create $block early_clock_${moved}_${step}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $output
+        $pin disconnect
+        $pin connect $output
+        lappend chain $buffer
+        early_chain_place $chain $root_x $root_y $gate_x $gate_y
+        estimate_parasitics -placement
+        lappend errors [expr {[arrival $buffer] - $target}]
+        set feed $output
+    }
+    # Keep the length whose end comes nearest the target
+    set best 0
+    for {set index 1} {$index < [llength $errors]} {incr index} {
+        if {abs([lindex $errors $index]) < abs([lindex $errors $best])} { set best $index }
+    }
+    # Take the buffers after the best one off, and place the rest again
+    while {[llength $chain] > $best + 1} {
+        set buffer [lindex $chain end]
+        set output [[$buffer findITerm Y] getNet]
+        set input [[$buffer findITerm A] getNet]
+        $pin disconnect
+        $pin connect $input
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        set chain [lrange $chain 0 end-1]
+    }
+    early_chain_place $chain $root_x $root_y $gate_x $gate_y
+    set ::early_chain $chain
+}
+
 set moved 0
 set added 0
 set leaves [dict create]
@@ -54,6 +114,16 @@ foreach inst [$block getInsts] {
     # Grow the chain from the root until its end comes nearest the target
     lassign [$root getLocation] root_x root_y
     lassign [$inst getLocation] gate_x gate_y
+    if {[info exists ::env(EARLY_CLOCK_SPREAD)] && $::env(EARLY_CLOCK_SPREAD)} {
+        early_chain_spread $block $master $early_feed $root_x $root_y $gate_x $gate_y $pin $target $moved
+        set chain $::early_chain
+        estimate_parasitics -placement
+        puts [format "gate_early: %s on %d buffers spread from %s, %.1f ps earlier at slow (asked %s)" \
+            $name [llength $chain] [$early_feed getName] [expr {$start - [arrival [lindex $chain end]]}] $advance]
+        incr added [llength $chain]
+        incr moved
+        continue
+    }
     set feed $root_net
     set chain {}
     set best_error ""

@@ -54,11 +54,52 @@ if {[llength $points] < $bundles} {
     error "spare_cells: $bundles bundles wanted, but only [llength $points] grid points are free at a pitch of $::env(SPARE_PITCH) um"
 }
 
+# With SPARE_NEAR, SPARE_NEAR_BUNDLES bundles first take the free points with the most registers of those
+# patterns within half a pitch, so that a patch of those registers finds its spares beside them
+set chosen {}
+if {[info exists ::env(SPARE_NEAR)] && $::env(SPARE_NEAR) ne ""} {
+    set near_bundles $::env(SPARE_NEAR_BUNDLES)
+    set counts [dict create]
+    set registers 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set match 0
+        foreach pattern $::env(SPARE_NEAR) { if {[string match $pattern $name]} { set match 1; break } }
+        if {!$match} continue
+        incr registers
+        lassign [$inst getLocation] x y
+        set key [list [expr {int(($x - [$core xMin]) / $pitch)}] [expr {int(($y - [$core yMin]) / $pitch)}]]
+        dict incr counts $key
+    }
+    set ranked {}
+    foreach point $points {
+        lassign $point x y
+        set key [list [expr {int(($x - [$core xMin]) / $pitch)}] [expr {int(($y - [$core yMin]) / $pitch)}]]
+        set count [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}]
+        lappend ranked [list $count $x $y]
+    }
+    set ranked [lsort -integer -decreasing -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $ranked]]]
+    set taken 0
+    foreach entry [lrange $ranked 0 [expr {$near_bundles - 1}]] {
+        lassign $entry count x y
+        lappend chosen [list $x $y]
+        incr taken $count
+    }
+    set rest {}
+    foreach point $points { if {[lsearch -exact $chosen $point] < 0} { lappend rest $point } }
+    set points $rest
+    puts "spare_cells: $near_bundles bundles beside $taken of the $registers registers of $::env(SPARE_NEAR)"
+}
+
 # Take every n-th free point, so that the bundles spread over the whole logic
-set step [expr {double([llength $points]) / $bundles}]
+set spread [expr {$bundles - [llength $chosen]}]
+set step [expr {double([llength $points]) / $spread}]
+for {set index 0} {$index < $spread} {incr index} {
+    lappend chosen [lindex $points [expr {int($index * $step)}]]
+}
 set cells 0
 for {set index 0} {$index < $bundles} {incr index} {
-    lassign [lindex $points [expr {int($index * $step)}]] x y
+    lassign [lindex $chosen $index] x y
     set tie [odb::dbInst_create $block $tie_master spare_${index}_tie]
     set low [odb::dbNet_create $block spare_${index}_low]
     [$tie findITerm L] connect $low

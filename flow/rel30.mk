@@ -1,0 +1,36 @@
+# Release 3.0 layout
+
+# Release 3.0 is the 2.1 function at 1.2 GHz, a new layout on the updated kit with the pins of the earlier
+# releases. Each trial runs the stages of this Makefile again in a build folder of its own, from synthesis, with the
+# updated kit as for release 2.0 (flow/rel20.mk) and the functional constraints of the 833 ps period.
+REL30_BUILD ?= build/flow_3_0
+REL30_RESULTS = $(abspath $(REL30_BUILD))/orfs/results/asap7/$(TOP)/base
+REL30_CONFIG ?= flow/config_3_0.mk
+REL30_SDC := constraints/func_3_0.sdc
+REL30_SYNTH_SDC := $(REL30_SDC) constraints/synthesis_3_0.sdc
+REL30_TARGET ?= finish
+REL30_RTL_FILES = $(REL21_RTL_FILES)
+REL30_PLACE_MORE = $(REL20_PLACE_MORE)
+REL30_CTS_MORE = $(REL20_CTS_MORE)
+REL30_GRT_MORE = $(REL20_GRT_MORE)
+
+.PHONY: flow-3-0
+flow-3-0: $(REL21_RTL_DIR)/patched $(KIT_DIR)/banned.txt
+	$(MAKE) --no-print-directory $(REL20_FLOW) BUILD=$(REL30_BUILD) FLOW_CONFIG=$(REL30_CONFIG) RTL_FILES='$(REL30_RTL_FILES)' \
+	    FUNC_SDC=$(REL30_SDC) SYNTH_SDC='$(REL30_SYNTH_SDC)' \
+	    FLOORPLAN_MORE='$(KIT_STAMP) flow/config.mk flow/config_2_0.mk' PLACE_MORE='$(REL30_PLACE_MORE)' \
+	    CTS_MORE='$(REL30_CTS_MORE)' GRT_MORE='$(REL30_GRT_MORE)' $(REL30_TARGET)
+
+# Setup slack by pipeline stage at the slow corner (flow/report_stages.tcl, scripts/stage_table.py): STAGES_DB
+# names the stage's database, and after the tree the clocks are propagated
+STAGES_DB ?= 3_place.odb
+STAGES_CLOCKS = $(if $(filter 3_%,$(STAGES_DB)),ideal,propagated)
+STAGES_SDC = $(if $(filter 3_%,$(STAGES_DB)),3_place.sdc,4_cts.sdc)
+STAGES_DIR = $(abspath $(BUILD))/stages
+.PHONY: stage-report
+stage-report:
+	mkdir -p $(STAGES_DIR)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_stages.tcl) RUN_LOG_NAME_STEM=stages_$(basename $(STAGES_DB)) \
+	    STAGES_DB=$(STAGES_DB) STAGES_SDC=$(STAGES_SDC) STAGES_CLOCKS=$(STAGES_CLOCKS) STAGES_OUT=$(STAGES_DIR)/$(basename $(STAGES_DB)).tsv
+	python3 scripts/stage_table.py $(STAGES_DIR)/$(basename $(STAGES_DB)).tsv | tee $(STAGES_DIR)/$(basename $(STAGES_DB)).txt
+
