@@ -34,3 +34,21 @@ stage-report:
 	    STAGES_DB=$(STAGES_DB) STAGES_SDC=$(STAGES_SDC) STAGES_CLOCKS=$(STAGES_CLOCKS) STAGES_OUT=$(STAGES_DIR)/$(basename $(STAGES_DB)).tsv
 	python3 scripts/stage_table.py $(STAGES_DIR)/$(basename $(STAGES_DB)).tsv | tee $(STAGES_DIR)/$(basename $(STAGES_DB)).txt
 
+# The 3.0 netlist against the 2.1 netlist register by register, with the clock gates as registers. The 3.0 RTL
+# is the 2.1 RTL, so every register keeps its meaning and none may differ (tools/patch_check.py).
+.PHONY: compare-3-0
+compare-3-0: $(REL21_RTL_DIR)/patched $(KIT_DIR)/banned.txt
+	$(MAKE) --no-print-directory synth-2-1
+	$(MAKE) --no-print-directory flow-3-0 REL30_TARGET=synth
+	$(call patch_check_run,$(REL21_SYNTH),$(REL30_BUILD)/synth/$(TOP).v,$(BUILD)/compare_3_0)
+
+# Release 3.0 in CI: the 2.1 bench runs on the 3.0 RTL at 833 ps, the flow through placement with its own checks,
+# equivalence of the synthesized netlist with the RTL and with the 2.1 netlist, of the placed netlist with the
+# synthesized one, the floorplan and scan check and the early sign-off run on the placed design
+.PHONY: ci-3-0
+ci-3-0: $(REL21_RTL_DIR)/patched $(KIT_DIR)/banned.txt
+	signoff run $(REL30_SIGNOFF_CONFIG) --only design,bench -j $(NUM_CORES) --out $(BUILD)/signoff_function_3_0
+	$(MAKE) flow-3-0 REL30_TARGET="place equiv-synth equiv-place-synth"
+	$(MAKE) compare-3-0
+	python3 scripts/check_floorplan.py --def $(REL30_RESULTS)/3_place.def --config $(FLOW_CONFIG)
+	signoff run $(REL30_SIGNOFF_CONFIG) --early $(REL30_RESULTS)/3_place.def --out $(REL30_BUILD)/signoff_early

@@ -1,8 +1,8 @@
 # Hand-off views
 
-# Five databases go to integration: the frozen layout, the ECO database made from it under the updated kit,
-# the release 1.1 database made from that one by the functional ECO, the release 2.0 layout and the release 2.1
-# database made from it by the functional ECO.
+# Six databases go to integration: the frozen layout, the ECO database made from it under the updated kit,
+# the release 1.1 database made from that one by the functional ECO, the release 2.0 layout, the release 2.1
+# database made from it by the functional ECO and the release 3.0 layout, the 1.2 GHz grade.
 # Each set holds GDS, abstract, netlist, and for each corner a timing model and parasitics, and the SDC of each mode.
 # The views are taken from each database as it stands. They never rebuild it, because a changed flow input would
 # otherwise turn a view request into a new layout.
@@ -22,6 +22,11 @@ VIEW_DB_rel_2_0 = $(REL20_RESULTS)/6_final
 VIEW_OUT_rel_2_0 = $(VIEWS_ROOT)/rel_2_0
 VIEW_DB_rel_2_1 = build/eco_2_1_all/$(TOP)
 VIEW_OUT_rel_2_1 = $(VIEWS_ROOT)/rel_2_1
+VIEW_DB_rel_3_0 = $(REL30_RESULTS)/6_final
+VIEW_OUT_rel_3_0 = $(VIEWS_ROOT)/rel_3_0
+
+# Functional constraints of each database: the 1.1 GHz ones but for release 3.0
+view_func_sdc = $(if $(filter rel_3_0,$(1)),$(REL30_SDC),$(FUNC_SDC))
 
 # Cell libraries of one corner, in every Vt; the SRAMs have a typical view only
 VIEW_LIB_CORNER_ss := SS
@@ -35,6 +40,7 @@ VIEW_LIBS_eco = $(addprefix $(KIT_DIR)/lib/,$(patsubst %.gz,%,$(call view_cell_l
 VIEW_LIBS_eco_1_1 = $(VIEW_LIBS_eco)
 VIEW_LIBS_rel_2_0 = $(VIEW_LIBS_eco)
 VIEW_LIBS_rel_2_1 = $(VIEW_LIBS_eco)
+VIEW_LIBS_rel_3_0 = $(VIEW_LIBS_eco)
 
 # Technology and cell LEFs and extraction rules, as sign-off takes them for each database
 VIEW_CELL_LEFS := $(foreach vt,L R SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -44,16 +50,19 @@ VIEW_TECH_LEF_eco = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 VIEW_TECH_LEF_eco_1_1 = $(VIEW_TECH_LEF_eco)
 VIEW_TECH_LEF_rel_2_0 = $(VIEW_TECH_LEF_eco)
 VIEW_TECH_LEF_rel_2_1 = $(VIEW_TECH_LEF_eco)
+VIEW_TECH_LEF_rel_3_0 = $(VIEW_TECH_LEF_eco)
 VIEW_LEFS_frozen = $(addprefix $(PLATFORM_DIR)/lef/,$(VIEW_CELL_LEFS))
 VIEW_LEFS_eco = $(addprefix $(KIT_DIR)/lef/,$(VIEW_CELL_LEFS))
 VIEW_LEFS_eco_1_1 = $(VIEW_LEFS_eco)
 VIEW_LEFS_rel_2_0 = $(VIEW_LEFS_eco)
 VIEW_LEFS_rel_2_1 = $(VIEW_LEFS_eco)
+VIEW_LEFS_rel_3_0 = $(VIEW_LEFS_eco)
 VIEW_RULES_frozen = $(PLATFORM_DIR)/rcx_patterns.rules
 VIEW_RULES_eco = $(KIT_DIR)/rcx_patterns.rules
 VIEW_RULES_eco_1_1 = $(VIEW_RULES_eco)
 VIEW_RULES_rel_2_0 = $(VIEW_RULES_eco)
 VIEW_RULES_rel_2_1 = $(VIEW_RULES_eco)
+VIEW_RULES_rel_3_0 = $(VIEW_RULES_eco)
 
 # Layers that the abstract must block over the L
 VIEW_BLOCKED_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8 M9
@@ -75,7 +84,7 @@ define views_run
 	    test -f $$file || { echo "views: $(1) needs $$file"; exit 1; }; \
 	done
 	rm -rf $(VIEW_OUT_$(1)) && mkdir -p $(VIEW_OUT_$(1))/work
-	sed '/set_driving_cell/d' $(FUNC_SDC) > $(VIEW_OUT_$(1))/work/func_no_driver.sdc
+	sed '/set_driving_cell/d' $(call view_func_sdc,$(1)) > $(VIEW_OUT_$(1))/work/func_no_driver.sdc
 
 	@echo "views: $(1) extraction with $(VIEW_RULES_$(1))"
 	TECH_LEF=$(VIEW_TECH_LEF_$(1)) SC_LEF="$(firstword $(VIEW_LEFS_$(1)))" \
@@ -93,7 +102,7 @@ define views_run
 	python3 scripts/abstract_notch.py --lef $(VIEW_OUT_$(1))/work/$(TOP)_raw.lef --config $(FLOW_CONFIG) --out $(VIEW_OUT_$(1))/$(TOP).lef
 
 	@echo "views: $(1) constraints by mode"
-	$(call view_session,$(1),mode,ss,$(FUNC_SDC),$(VIEW_OUT_$(1))/$(TOP)_func.sdc,$(VIEW_OUT_$(1))/work/mode_func.log)
+	$(call view_session,$(1),mode,ss,$(call view_func_sdc,$(1)),$(VIEW_OUT_$(1))/$(TOP)_func.sdc,$(VIEW_OUT_$(1))/work/mode_func.log)
 	$(call view_session,$(1),mode,ss,$(SHIFT_SDC),$(VIEW_OUT_$(1))/$(TOP)_shift.sdc,$(VIEW_OUT_$(1))/work/mode_shift.log)
 
 	cp $(VIEW_DB_$(1)).gds $(VIEW_OUT_$(1))/$(TOP).gds
@@ -102,8 +111,8 @@ define views_run
 	@ls -l $(VIEW_OUT_$(1))
 endef
 
-.PHONY: views views-frozen views-eco views-eco-1-1 views-2-0 views-2-1
-views: views-frozen views-eco views-eco-1-1 views-2-0 views-2-1
+.PHONY: views views-frozen views-eco views-eco-1-1 views-2-0 views-2-1 views-3-0
+views: views-frozen views-eco views-eco-1-1 views-2-0 views-2-1 views-3-0
 
 views-frozen:
 	$(call views_run,frozen)
@@ -120,12 +129,15 @@ views-2-0:
 views-2-1:
 	$(call views_run,rel_2_1)
 
+views-3-0:
+	$(call views_run,rel_3_0)
+
 # Check of a view set against its database: flat timing of the ports at each corner, then the comparison
 # $(1): database, $(2): output folder
 define check_views_run
 	@test -f $(VIEW_OUT_$(1))/$(TOP).lef || { echo "check-views: no $(1) views in $(VIEW_OUT_$(1))"; exit 1; }
 	rm -rf $(2) && mkdir -p $(2)
-	sed '/set_driving_cell/d' $(FUNC_SDC) > $(2)/func_no_driver.sdc
+	sed '/set_driving_cell/d' $(call view_func_sdc,$(1)) > $(2)/func_no_driver.sdc
 	@echo "check-views: $(1) flat timing at $(VIEW_CORNERS)"
 	$(call view_session,$(1),flat,ss,$(2)/func_no_driver.sdc,$(2)/flat_ss.rpt,$(2)/flat_ss.log)
 	$(call view_session,$(1),flat,tt,$(2)/func_no_driver.sdc,$(2)/flat_tt.rpt,$(2)/flat_tt.log)
@@ -135,8 +147,8 @@ define check_views_run
 	    $(foreach corner,$(VIEW_CORNERS),--corner $(corner)=$(2)/flat_$(corner).rpt)
 endef
 
-.PHONY: check-views check-views-frozen check-views-eco check-views-eco-1-1 check-views-2-0 check-views-2-1 check-views-bad
-check-views: check-views-frozen check-views-eco check-views-eco-1-1 check-views-2-0 check-views-2-1
+.PHONY: check-views check-views-frozen check-views-eco check-views-eco-1-1 check-views-2-0 check-views-2-1 check-views-3-0 check-views-bad
+check-views: check-views-frozen check-views-eco check-views-eco-1-1 check-views-2-0 check-views-2-1 check-views-3-0
 
 check-views-frozen:
 	$(call check_views_run,frozen,$(VIEW_OUT_frozen)/check)
@@ -152,6 +164,9 @@ check-views-2-0:
 
 check-views-2-1:
 	$(call check_views_run,rel_2_1,$(VIEW_OUT_rel_2_1)/check)
+
+check-views-3-0:
+	$(call check_views_run,rel_3_0,$(VIEW_OUT_rel_3_0)/check)
 
 # Planted faults: each bad set is the good frozen set with one file broken, and the check must fail on each.
 # The faults are a pin moved in the abstract, a late clock-to-output arc 100 ps longer, the abstract as the
