@@ -43,12 +43,22 @@ compare-3-0: $(REL21_RTL_DIR)/patched $(KIT_DIR)/banned.txt
 	$(call patch_check_run,$(REL21_SYNTH),$(REL30_BUILD)/synth/$(TOP).v,$(BUILD)/compare_3_0)
 
 # Release 3.0 in CI: the 2.1 bench runs on the 3.0 RTL at 833 ps, the flow through placement with its own checks,
-# equivalence of the synthesized netlist with the RTL and with the 2.1 netlist, of the placed netlist with the
-# synthesized one, the floorplan and scan check and the early sign-off run on the placed design
+# equivalence of the synthesized netlist with the RTL and with the 2.1 netlist (and that comparison's failing
+# case), of the placed netlist with the synthesized one, the floorplan and scan check and the early sign-off run
+# on the placed design
 .PHONY: ci-3-0
 ci-3-0: $(REL21_RTL_DIR)/patched $(KIT_DIR)/banned.txt
 	signoff run $(REL30_SIGNOFF_CONFIG) --only design,bench -j $(NUM_CORES) --out $(BUILD)/signoff_function_3_0
 	$(MAKE) flow-3-0 REL30_TARGET="place equiv-synth equiv-place-synth"
-	$(MAKE) compare-3-0
+	$(MAKE) compare-3-0-bad
 	python3 scripts/check_floorplan.py --def $(REL30_RESULTS)/3_place.def --config $(FLOW_CONFIG)
 	signoff run $(REL30_SIGNOFF_CONFIG) --early $(REL30_RESULTS)/3_place.def --out $(REL30_BUILD)/signoff_early
+
+# The same comparison on a 3.0 netlist with one register's data input tied low must find that register
+.PHONY: compare-3-0-bad
+compare-3-0-bad: compare-3-0
+	python3 scripts/plant_fault.py --netlist $(REL30_BUILD)/synth/$(TOP).v --case tests/cases/register_tied.json \
+	    --out $(BUILD)/compare_3_0_bad/$(TOP).v
+	status=0; $(call patch_check_run,$(REL21_SYNTH),$(BUILD)/compare_3_0_bad/$(TOP).v,$(BUILD)/compare_3_0_bad/check) || status=$$?; \
+	    test $$status = 1 || { echo "compare-3-0-bad: the tied register was not found (exit $$status)"; exit 1; }; \
+	    echo "compare-3-0-bad: the tied register differs, as it must"

@@ -198,3 +198,10 @@ check-views-bad:
 	        || { cat $(VIEW_BAD)/$$fault.log; exit 1; }; \
 	    grep -E "^FAIL|: model .* flat|^check_views: (pin|port) |bad input" $(VIEW_BAD)/$$fault.log; \
 	done
+
+# Port arcs of the 3.0 views against the 2.1 views at each corner, at the first point of each table
+# (scripts/view_arcs.py)
+.PHONY: view-arcs-3-0
+view-arcs-3-0:
+	for corner in $(VIEW_CORNERS); do echo "view-arcs: $$corner"; \
+	    python3 scripts/view_arcs.py $(VIEW_OUT_rel_2_1)/$(TOP)_$$corner.lib $(VIEW_OUT_rel_3_0)/$(TOP)_$$corner.lib || exit 1; done

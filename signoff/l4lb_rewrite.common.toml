@@ -5,7 +5,7 @@
 [timing]
 max_slew_ns = 0.150
 
-# Scan ports in functional mode, a fifth of the core period outside
+# Scan ports in functional mode, 180 ps outside in both grades
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
