@@ -63,6 +63,22 @@ l4lb_rewrite_2_1,setup_slack_ns,0.04423
 l4lb_rewrite_2_1,synth_cells,41311
 l4lb_rewrite_2_1,timed_endpoints,60824
 l4lb_rewrite_2_1,wire_length_um,449001
+l4lb_rewrite_3_0,bench_cycles,17601
+l4lb_rewrite_3_0,bench_heads_per_kcycle,1000
+l4lb_rewrite_3_0,bench_latency_cycles,12
+l4lb_rewrite_3_0,cell_area_um2,8818.04
+l4lb_rewrite_3_0,core_area_um2,58944.1
+l4lb_rewrite_3_0,die_area_um2,60025
+l4lb_rewrite_3_0,excepted_endpoints,568
+l4lb_rewrite_3_0,exceptions,12
+l4lb_rewrite_3_0,hold_slack_ns,0.009492
+l4lb_rewrite_3_0,max_delays_ns,10.833
+l4lb_rewrite_3_0,period_ns,0.833
+l4lb_rewrite_3_0,power_mw,103.742
+l4lb_rewrite_3_0,setup_slack_ns,0.056005
+l4lb_rewrite_3_0,synth_cells,40629
+l4lb_rewrite_3_0,timed_endpoints,60827
+l4lb_rewrite_3_0,wire_length_um,445311
 l4lb_rewrite_eco,bench_cycles,16243
 l4lb_rewrite_eco,bench_heads_per_kcycle,1000
 l4lb_rewrite_eco,bench_latency_cycles,12
