@@ -194,3 +194,68 @@ fixed in the documents and names what covers it.
      - low
      - "in every release".
      - :doc:`interface`
+
+Release 3.0 stage budgets
+-------------------------
+
+The stage budgets, bounds and margins of the 1.2 GHz grade (:doc:`spec`, "Stage budget" and "Bounds
+and margins") were reviewed against the requirements, the specification, the locked limits and the 3.0
+constraints, by recomputing every budget and timing the first routed 3.0 layout at SS and FF with its
+sign-off parasitics where a case needed a number. The sums were found to add up as written, and
+``constraints/func_3_0.sdc`` to set the plan's figures. The rows below are what the sums left out, each
+fixed in the documents. 3.0 has no RTL change, so no restructuring was reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The SRAM lead was counted as exactly +50 ps in the read stages and -50 ps in the address stages, but both clock branches carry the 5% derates. With 227.4 ps of register latency and a macro at 177.4 ps, S3 gains 0.95 x 227.4 - 1.05 x 177.4 = 29.8 ps, and S2 pays 70.3 ps: S3 gets 548 ps, not 568.
+     - medium
+     - The budgets count a lead L as 1.05 L - 20 ps to the read stage and 0.95 L + 20 ps to the address stage, in both grades.
+     - :doc:`spec`; sign-off slack at SS (run r32)
+   * - E2
+     - One lead of about 50 ps with no tolerance, while the first layout's leads ran from 12 to 80 ps. At the VIP way 0 low macro, clocked 23.2 ps after its capture register, S3 gets 498 ps, and the pool v0 macro's 80 ps lead leaves S4 543 ps.
+     - high
+     - The leads of each macro group are given as measured after the tree, and each read stage is budgeted at its group's smallest lead and each address stage at the largest (S10 493 ps at the DIP banks' -4.5 ps).
+     - :doc:`spec`, :doc:`layout`; sign-off slack at SS (run r32)
+   * - E3
+     - At FF the lead shrinks to about 0.6 of its SS value, while the macros' 50 ps hold (typical view) does not: a flop beside a macro misses hold by 6 ps with no wire, and a macro input needs about 20 ps of path at FF that the address budget did not hold.
+     - medium
+     - The clocking section states the FF lead and the path that a macro input needs, taken from the address stage's budget.
+     - sign-off hold at FF (run r32), no hold cell at an SRAM input
+   * - E4
+     - ``out_ready`` was budgeted to a flop (320 ps), but it ends at the egress clock gate enables, which take the edge about 125 ps early and need 51.5 ps of setup: 179.8 ps are left. A 250 ps cone fits the plan and fails by about 80 ps.
+     - medium
+     - The budget is 180 ps at 833 ps and 255 ps at 909 ps, to the gate enables.
+     - :doc:`spec`; sign-off slack of ``out_ready`` (run r32)
+   * - E5
+     - The SDC derates the macros' delays by 10%, not their setup and hold checks, so the plan's 10% on the typical-only views does not reach the 50 ps setup.
+     - low
+     - The address budgets count the macro setup as 55 ps. The SDC is unchanged, and sign-off times the checks as the views give them.
+     - :doc:`spec`
+   * - E6
+     - The synthesis margin was cut to 37 ps as a share of the period, while what it covers, the setup that the tree and repair take after placement, is wire and does not scale: 17 to 28 ps on register stages and 23 ps at the ports.
+     - low
+     - The margin is derived from that measured cost, which 37 ps covers.
+     - run r31 (T1 at placement and after the tree)
+   * - E7
+     - The crossing row's worst was ``scan_in[0]`` to ``u_apb_regs.wr_data[132]/SI``, a scan path under the ``clk`` to ``pclk`` bound with 390 ps, not the 577 ps the plan gave ``scan_in``. The sign-off settings still called the scan ports' 180 ps a fifth of the period.
+     - low
+     - The plan names that path and its budget and gives the channel's own worst (424.9 ps). The settings' comment says 180 ps.
+     - :doc:`spec`, ``signoff/l4lb_rewrite.common.toml``
+   * - E8
+     - The 150 ps data transition limit was kept as 3% of the period, while the layout guide derives it as a sixth of the period, 139 ps at 833 ps. A 145 ps edge passes the 3.0 SDC and breaks that rule.
+     - low
+     - The plan states that 3.0 keeps 150 ps and why, and the release's target holds the worst data edge to 145 ps.
+     - sign-off electrical check and worst data edge (run r32)
+   * - E9
+     - Sign-off holds port registers within 5% of the period, 41.65 ps at 833 ps against 45.45 ps, which the plan did not list, and the plan gave the stage 0 advance as 30 ps against the 20 ps of the settings.
+     - low
+     - The bar and the 3.0 advance are in the plan, with the advance and its spread kept inside the bar.
+     - sign-off clocks check (run r32)

@@ -4,16 +4,18 @@ Integration
 ``l4lb_rewrite`` is one flat hard block on ASAP7, and the switch carries eight copies of it,
 one per packet pipeline. Its outline is the 245 by 245 um square with the north-east quadrant
 above and right of (122.5, 122.5) removed. That quadrant belongs to the switch's meter block,
-and this block puts nothing there on any layer. The block is timed at 909 ps on ``clk`` and
-10 ns on ``pclk``, and it is handed over as a set of views: GDS, LEF abstract, Liberty timing
+and this block puts nothing there on any layer. The block is timed at 909 ps on ``clk`` in the
+1.1 GHz grade (releases 1.0 to 2.1) and at 833 ps in the 1.2 GHz grade (release 3.0), and at
+10 ns on ``pclk``. It is handed over as a set of views: GDS, LEF abstract, Liberty timing
 models, the netlist with scan, SPEF and the SDC of each mode.
 
 Which database to integrate
 ---------------------------
 
-Five databases are handed over, each with a view set. Integrate the 2.1 database once release 2.1
-is signed off (the README's status says whether it is), and the 2.0 database until then. Where a
-backend cannot take the copied ECN bits (below), integrate 2.0.
+Six databases are handed over, each with a view set. For the 1.1 GHz grade integrate the 2.1
+database, or the 2.0 database where a backend cannot take the copied ECN bits (below). For the
+1.2 GHz grade integrate the 3.0 database, which has the 2.1 function, once release 3.0 is signed off
+(the README's status says whether it is).
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +44,10 @@ backend cannot take the copied ECN bits (below), integrate 2.0.
      - the release 2.1 ECO on the 2.0 database (``make eco-2-1-all``)
      - the updated kit in ``build/kit``
      - ``build/views/rel_2_1``
+   * - 3.0
+     - a new layout of the 2.1 function at 833 ps on the updated kit (``make flow-3-0``)
+     - the updated kit in ``build/kit``
+     - ``build/views/rel_3_0``
 
 The ECO database is the frozen one after the kit update. The update bans the inverters and
 buffers below x2 in all three Vt (``INVx1``, ``INVxp33``, ``INVxp67`` and ``HB1xp67`` to
@@ -109,6 +115,35 @@ all layers that adds logic cells in free sites and reroutes the nets it touches
   V7, M8, V8 and M9 are those of 2.0 (``make gds-layers GDS_CHANGED=build/eco_2_1_all/l4lb_rewrite.gds``,
   which compares the GDS with 2.0's layer by layer).
 
+The 3.0 database is the 1.2 GHz grade of the 2.1 function: a new layout from synthesis on the updated
+kit, with ``clk`` at 833 ps (:doc:`layout`, "Release 3.0 layout", ``runs/r32_release_3_0.rst``). A top
+built around the 2.1 views takes the 3.0 views in their place and changes nothing else.
+
+* Nothing changed at the ports. The sign-off configuration of 3.0 holds its ports, pins, pin shapes,
+  pin order and outline to those of the 2.1 database. The supply grid, the scan chains (24 of 581 and
+  582 flops) and the port budgets in ps (ingress 320, egress 450, APB 4 ns, scan 180) are the same,
+  and the function at the ports is 2.1's, cycle for cycle.
+* ``clk`` is 833 ps. Time the top's paths into and out of the block at that period with the 3.0
+  views, whose constraints (``l4lb_rewrite_func.sdc``) carry it. ``pclk``, shift mode and the APB
+  budgets are unchanged.
+* The Liberty views are written from the 833 ps constraints. At the first point of each table their
+  setup and hold arcs differ from 2.1's by -80 to +135 ps at SS (the most at ``scan_in[6]``), -45 to
+  +63 ps at FF, and ``clk``'s minimum period arc is 83 to 88 ps shorter at SS. The clock-to-output
+  tables are written at other loads than 2.1's, so they are not compared point by point
+  (``make view-arcs-3-0``). Every port keeps its budget, which sign-off times with the block.
+* ``clk``'s registers take the edge earlier: mean 204.4 ps at SS against 222.6 ps in 2.1, with the
+  ingress skid registers 37 to 71 ps and the stage 0 registers 15 to 31 ps ahead of the mean.
+* The SRAMs take the edge 9 to 75 ps ahead of the registers at SS, but DIP banks 2 and 3 only 0.9 ps
+  ahead and 4.5 ps after.
+* Power on the workload at TT is given in the README, with the Vt mix: SLVT 1.1% of 61,579 instances
+  against 0.8% in 2.1, LVT 20.3% and RVT 78.5%.
+* 960 spare gates in 32 bundles, 12 of them beside the header builder's S10 and S11 registers, are
+  placed over the logic with their inputs tied low. They are ``dont_touch`` and must stay in the
+  netlist that the top reads.
+
+The 1.1 GHz parts are the 2.0 and 2.1 databases. 3.0 is the 1.2 GHz part, and its views do not replace
+them in a switch that runs ``clk`` at 909 ps.
+
 Kit update
 ~~~~~~~~~~
 
@@ -134,7 +169,10 @@ Building and checking the views
    make views-frozen        # build/views/frozen from the layout flow's final database
    make views-eco           # build/views/eco from build/eco/l4lb_rewrite.* and build/kit
    make views-eco-1-1       # build/views/eco_1_1 from build/eco_1_1/l4lb_rewrite.* and build/kit
-   make views               # all three
+   make views-2-0           # build/views/rel_2_0 from the 2.0 layout
+   make views-2-1           # build/views/rel_2_1 from build/eco_2_1_all/l4lb_rewrite.*
+   make views-3-0           # build/views/rel_3_0 from the 3.0 layout, with the 833 ps constraints
+   make views               # all six
    make check-views         # check each set against its database
 
 The views are taken from each database as it stands. A view target does not rebuild the layout,
@@ -380,8 +418,54 @@ the registers on purpose and are left out.
      - 120.6
      - 122.2
 
-In the 2.0 database the minimum of ``clk`` belongs to the ingress skid registers, which are clocked
-early on purpose.
+.. list-table:: Clock arrival at the registers of the 3.0 database in ps (run r32)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - 3.0 min
+     - 3.0 mean
+     - 3.0 max
+   * - ``clk``
+     - SS
+     - 13,679
+     - 147.0
+     - 204.4
+     - 222.9
+   * - ``clk``
+     - TT
+     - 13,679
+     - 111.6
+     - 156.6
+     - 173.4
+   * - ``clk``
+     - FF
+     - 13,679
+     - 91.8
+     - 129.8
+     - 146.0
+   * - ``pclk``
+     - SS
+     - 279
+     - 205.4
+     - 206.7
+     - 207.9
+   * - ``pclk``
+     - TT
+     - 279
+     - 151.2
+     - 152.3
+     - 154.8
+   * - ``pclk``
+     - FF
+     - 279
+     - 120.1
+     - 121.3
+     - 124.8
+
+In the 2.0 and 3.0 databases the minimum of ``clk`` belongs to the ingress skid registers, which are
+clocked early on purpose. 2.1 has the clock tree of 2.0.
 
 The port budgets below count from the mean arrival of their clock. The top's tree must deliver
 ``clk`` to the pin so that the parser's and deparser's registers see the same mean arrival as
@@ -430,7 +514,7 @@ must stay within 150 ps on data and 80 ps on clocks.
      -
 
 In functional mode ``scan_en`` and ``test_mode`` must be held at 0. The scan ports are timed in
-this mode too, with a fifth of the period outside, because they carry no functional data. In
+this mode too, with 180 ps outside, because they carry no functional data. In
 shift mode (``constraints/shift.sdc``) both clocks come from the tester at 10 ns in phase, and
 all inputs and outputs have 0 to 2 ns outside against ``clk``.
 

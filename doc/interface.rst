@@ -45,7 +45,8 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 909 ps (1.1 GHz). Every port except APB and scan is timed to its rising edge.
+     - Core clock, 909 ps (1.1 GHz) in releases 1.0 to 2.1 and 833 ps (1.2 GHz) in release 3.0. Every
+       port except APB and scan is timed to its rising edge.
    * - ``rst_n``
      - in
      - Core reset, active low, asynchronous to ``clk`` at the pin

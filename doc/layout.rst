@@ -33,11 +33,11 @@ Target                  Result
 ``make kit``            the updated kit views in ``build/kit``
 ``make check-kit``      the updated kit against the installed one
 ``make kit-eco``        the kit update ECO on the frozen database, in ``build/eco``
-``make views``          hand-off views of the four databases in ``build/views``
+``make views``          hand-off views of the six databases in ``build/views``
 ``make check-views``    each view set against its database
 ``make picture``        picture of the placed design
 ``make doc-picture``    ``doc/layout.png`` from the DEF that ``PICTURE_DEF`` names
-``make signoff``        the four databases from an empty build folder, then sign-off
+``make signoff``        the six databases from an empty build folder, then sign-off
 ======================  ===========================================================
 
 Each target builds what it needs before it. A stage runs again only when the
@@ -673,3 +673,61 @@ The 2.0 sign-off configuration, ``signoff/l4lb_rewrite_2_0.toml``, includes the 
 updated kit, names ``eco/design.json`` as its design and the 2.0 netlist as ``files.synth``, and its
 ``[frozen]`` start is the 1.1 database's DEF, with ports, pins, pin order and outline kept, so that the top
 sees the same abstract. Its goals for cell area and power are derived in r24.
+
+Release 3.0 layout
+------------------
+
+Release 3.0 lays the 2.1 function out again at the 1.2 GHz grade, with ``clk`` at 833 ps and every other
+target unchanged. Its RTL is the 2.1 RTL (``build/rtl_2_1``), so no register changes its meaning, and
+CI proves the 3.0 netlist equal to the 2.1 netlist register by register (``make compare-3-0``).
+``make flow-3-0`` runs the stages of the 2.0 flow in ``build/flow_3_0`` with ``flow/config_3_0.mk``,
+which includes ``flow/config_2_0.mk`` and changes what follows. Outline, macro places, pins, supply grid,
+scan structure, clock gate copies, RVT scan flops, the LVT tree, ``pclk``'s balance and the SRAM clocks
+are 2.0's. Run r31 gives the trials that led to these settings (``runs/r31_trials_3_0.rst``).
+
+Constraints
+    Synthesis and layout read ``constraints/func_3_0.sdc``, which is ``constraints/func.sdc`` with the
+    833 ps period and the crossing and reset bounds of one period. Synthesis aims 37 ps inside the period
+    (``constraints/synthesis_3_0.sdc``), the share that 40 ps was of 909 ps. The first trial, with the
+    2.0 settings alone, met setup at every stage (+49.2 ps at placement, +43.5 ps at sign-off), so no
+    stage needed SLVT, restructuring or a new floorplan.
+Early ingress clocks
+    In that trial a single buffer from the root buffer, driving the whole wire to a gate copy, came
+    later than the tree, and 3,363 hold cells were added after the tree. ``flow/gate_early.tcl`` now
+    stands each chain's buffers evenly on the line from the clock port to the gate copy, the first
+    beside the root, tries every length up to eight, and keeps the one nearest the advance
+    (``EARLY_CLOCK_SPREAD``, ``EARLY_CLOCK_FEED``). The chains start ahead of the root buffer, because
+    from its output the skid copies could not come 50 ps early. Stage 0 asks for 20 ps against 2.0's
+    30 ps: it launches into stage 1 over pass-through paths, and the ports into it kept 10 ps of hold
+    at 25 to 40 ps. The copies came 14.5 to 30.8 ps (stage 0) and 37.5 to 71.4 ps (skid) early at SS,
+    since a buffer more moves a chain's end by 15 to 30 ps.
+Hold margin after the tree
+    Hold is padded to 2 ps after the tree (``HOLD_SLACK_MARGIN``), and the routed ECO pads to 9 ps on
+    extracted parasitics as in 2.0. At 5 ps after the tree the routed database held 2,010 hold cells,
+    above the 2,000 allowed. At 2 ps it holds 1,930 and the ECO ends at the same hold slack.
+Spare cells
+    32 bundles of 30 gates and a tie cell, 116.2 um2 (1.40% of the standard-cell area). A bundle holds
+    4 INVx2, 4 XOR2x2, 3 XNOR2x2, 2 MAJx2, 2 each of AND2x2, OR2x2, AO21x2, OA21x2 and AO22x2, one each
+    of NAND2x2, NOR2x2, OA22x2, AO221x2 and OA211x2, and 2 BUFx4, all RVT. 12 bundles stand on the grid
+    points whose 15 um cells hold the most S10 and S11 registers of the header builder
+    (``SPARE_NEAR``), 1,550 of its 2,065, and the other 20 spread over the logic as before.
+
+The spares are planned for a metal-only change of about the size that release 2.1 needed, 250 to 400
+gates, in the header builder's checksum and outer header registers (``s10_ip_sum``, ``s10_l4_sum`` and
+their carries, ``s11_head``, ``s11_outer``). The 12 bundles beside them hold 48 XOR2, 36 XNOR2 and 24
+majority gates, against the 47 XOR2 that the 2.1 patch mapped to and the 28 of each that the 2.0
+bundles held in all, and every gate has drive 2 or more, where the drive-1 AND-OR gates of 2.0 took 105
+to 260 ps a stage at SS. The other bundles take a change of about 600 gates elsewhere. No patch has been
+mapped onto them yet, so their reach is a plan, not a measured figure.
+
+The SRAMs are hung as in 2.0, on the net nearest 50 ps ahead of the mean register latency. The nets
+available came nearest for the VIP and pool macros and the two western DIP banks (9 to 75 ps ahead at SS
+by the estimate after the tree), but DIP banks 2 and 3, the farthest from the root, take the edge 0.9 ps
+ahead of and 4.5 ps after the mean. Their read paths into S10 keep setup slack all the same (run r32).
+
+The 3.0 sign-off configuration, ``signoff/l4lb_rewrite_3_0.toml``, includes the same locked limits and
+common settings with the updated kit, names ``eco/design_3_0.json`` (the 2.1 bench runs on the 2.1 RTL at
+833 ps) and the 3.0 netlist as ``files.synth``, and names its own modes, since the five earlier
+configurations take theirs from ``signoff/l4lb_rewrite.modes.toml``. Its ``[frozen]`` start is the 2.1
+database's DEF, with ports, pins, pin order and outline kept. Its goals are a period of at most
+0.833 ns, 9,250 um2 of cells and 110 mW.

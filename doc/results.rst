@@ -1,8 +1,8 @@
 Results by database
 ===================
 
-This page gives the three databases of releases 1.0 and 1.1, and the README gives the 2.1
-database beside the 2.0 one. The frozen database is the design as signed off on the installed
+This page gives the three databases of releases 1.0 and 1.1 and the 2.0 database, and the README
+gives the 3.0 database beside the 2.1 one. The frozen database is the design as signed off on the installed
 kit. The ECO database is the same layout after the late kit update, which
 bans the inverters and buffers below x2 and the SLVT scan flops and raises the M1 to M4 wire
 capacitance by 12%, applied by a scripted ECO. Those two are release 1.0. The 1.1 database is the
@@ -128,6 +128,68 @@ project's own scripts measure. Figures that involve the SRAM macros (their timin
 the drop) rest on their typical-only Liberty views with a 10% derate and on the specification's
 macro power, and are estimates. The routing limit is the specification's. The layout keeps
 signals off M1 and routes them on M2 to M7, as ``doc/layout.rst`` describes.
+
+Release 2.0
+-----------
+
+The 2.0 database is a new layout of the 1.1 function on the updated kit. Its figures are those of
+run r26 (commit ab44eb6), which the release runs r27 (commit ae7e3c1) and r30 (commit fa41039) rebuilt
+byte for byte. The hold cells are counted by the project's ``hold_cells.py``.
+
+.. list-table:: Targets and results of the 2.0 database
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 2.0 database (r26)
+   * - Setup, ``clk`` at 909 ps, SS with 5% OCV
+     - slack at least 0
+     - +78.0 ps (TT +189.2, FF +242.0)
+   * - Hold, every corner
+     - slack at least 0
+     - +9.1 ps at FF, +13.0 ps at SS
+   * - Scan shift at 10 ns
+     - slack at least 0
+     - setup +4.84 ns, hold +9.1 ps at FF
+   * - Transitions
+     - 150 ps on data, 80 ps on clocks
+     - 115 ps on data at SS, 44 ps at clock pins at TT
+   * - Latency and throughput
+     - at most 13 cycles, 1,000 heads per 1,000 cycles
+     - 12 cycles in every bench run, 1,000
+   * - SLVT share of instances
+     - at most 35%
+     - 0.8% of 61,273
+   * - Scan chains
+     - 24, lengths within one
+     - 24 of 581 and 582 flops, one lockup latch
+   * - Utilization over the L
+     - 46% at placement
+     - 49.6% of 44,228 um2 after routing
+   * - Outline and pins
+     - 60,025 um2
+     - 60,025 um2, ports and pins of 1.1
+   * - Static IR drop
+     - at most 3% per rail
+     - 1.27% (8.9 mV) on the worst rail
+   * - Routing and DRC
+     - signals on M1 to M7, no class beyond a stock block's
+     - M2 to M7, no router violation, none in 125 of 625 windows
+   * - Size
+     - about 50,000 placed instances, ceiling 100,000 cells
+     - 40,398 synthesized cells, 52,962 placed cells and 8,301 taps
+   * - Hold cells, routed
+     - at most 2,000
+     - 1,942, 152 um2
+   * - Cell area and power on the workload, TT
+     - at most 8,931.5 um2, below 100.5 mW
+     - 8,756.3 um2, 96.6 mW of which 57.1 mW in the macros
+   * - Coverage and mutants
+     - 90% of lines and branches, 26 of 30 and 14 of 20
+     - 99.2% of lines, 98.3% of branches, 29 of 30 and 20 of 20
+   * - Clock tree
+     - none
+     - mean latency 237 ps at SS, skew 75.5 ps with the early ingress registers
 
 Sign-off runs
 -------------

@@ -9,8 +9,9 @@ either rewrites the destination address in place (DNAT) or inserts an outer IPv4
 IPv6/UDP header after the L2 header. The result leaves on a 1,024-bit bus with a 64-bit
 descriptor towards the deparser.
 
-The block is one flat level on ASAP7, timed at 1.1 GHz at the slow corner (SS, 0.63 V,
-100 C). It holds about 50,000 placed instances and ten SRAM macros in an L-shaped outline.
+The block is one flat level on ASAP7, timed at the slow corner (SS, 0.63 V, 100 C) in two
+grades: 1.1 GHz (909 ps) for releases 1.0 to 2.1 and 1.2 GHz (833 ps) for release 3.0. It
+holds about 50,000 placed instances and ten SRAM macros in an L-shaped outline.
 Everything that is seen at its ports and registers is specified in :doc:`interface`. This page
 gives the structure, the pipeline, the memories, the clocking and the floorplan.
 
@@ -23,7 +24,8 @@ Targets
    * - Item
      - Target
    * - Core clock ``clk``
-     - 909 ps at SS 0.63 V 100 C with 5% OCV, hold also at FF
+     - 909 ps in releases 1.0 to 2.1, 833 ps in release 3.0, at SS 0.63 V 100 C with 5% OCV,
+       hold also at FF
    * - APB clock ``pclk``
      - 10 ns, asynchronous to ``clk``
    * - Scan shift
@@ -136,6 +138,143 @@ Of the 909 ps period, the setup uncertainty takes 27 ps, the 5% late derate on a
 about 40 ps, and a flop's clock-to-output and setup together about 90 ps at SS. That leaves
 about 750 ps for logic and wire in each stage.
 
+Of the 833 ps period of release 3.0, the uncertainty takes the same 27 ps and the flops the same
+90 ps (a scan flop SDFHx1 at SS, about 70 ps clock-to-output and 20 ps setup). The derate on a
+path of about 750 ps takes about 37 ps. That leaves about 680 ps for logic and wire, 70 ps less
+than at 909 ps.
+
+A stage that starts at a macro (S3 from the VIP read, S5 from the pool read, S10 from the DIP
+read) starts from the macro's clock-to-output instead of a flop's: 218 ps typical, 240 ps with
+the 10% derate. The stage that drives a macro's address (S2 from S1 into the VIP macros, S4 from
+S3 into the pool, S9 from S8 into the DIP banks) ends at the macro's setup, 50 ps in its view and
+55 ps with the same 10%, which the SDC does not put on the macros' checks. The macros take each
+edge a lead of about 50 ps before the registers (see `Clocks and scan`_). Both clock branches
+carry the 5% derates, the late one on the capture side, so with a mean register latency of about
+205 ps at SS a lead of L ps gives the read stage 1.05 L - 20 ps and costs the address stage
+0.95 L + 20 ps: 32 ps and 68 ps at 50 ps. The leads differ by macro, so a read stage is budgeted at
+the smallest lead of its group and an address stage at the largest. In the 3.0 database, after the
+tree, they are 11 to 60 ps at the VIP macros, 9 to 75 ps at the pool macros and -4.5 to 47 ps at the
+DIP banks. The budgets by stage, in ps, at a 50 ps lead and, for the macro stages, at the leads of
+the 3.0 database, are then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Budget at 909
+     - Budget at 833
+     - Slack at placement
+     - Slack after the tree
+   * - S0
+     - ``in_*`` and the skid into the ingress register
+     - 516
+     - 444
+     - 117.5
+     - 151.5
+   * - S1
+     - VIP index, key, non-IP check, flow hash
+     - 751
+     - 679
+     - 116.6
+     - 89.5
+   * - S2
+     - S1 to the VIP macros, VIP state flops
+     - 652
+     - 579, 569 at the VIP leads
+     - 49.2
+     - 84.1
+   * - S3
+     - VIP read, compare, way select
+     - 622
+     - 550, 509 at the VIP leads
+     - 90.9
+     - 90.2
+   * - S4
+     - S3 to the pool macros
+     - 652
+     - 579, 556 at the pool leads
+     - 236.7
+     - 202.8
+   * - S5
+     - pool read, total weight
+     - 622
+     - 550, 507 at the pool leads
+     - 108.0
+     - 198.4
+   * - S6
+     - multiply, partial products
+     - 751
+     - 679
+     - 85.2
+     - 62.9
+   * - S7
+     - final add
+     - 751
+     - 679
+     - 223.7
+     - 89.6
+   * - S8
+     - comparators, priority encoder, DIP index
+     - 751
+     - 679
+     - 76.9
+     - 63.8
+   * - S9
+     - S8 to the DIP banks
+     - 652
+     - 579, 582 at the DIP leads
+     - 77.5
+     - 166.9
+   * - S10
+     - DIP read, bank select, checksum carry-save, insertion selects
+     - 622
+     - 550, 493 at the DIP leads
+     - 49.4
+     - 52.4
+   * - S11
+     - end-around add, head and outer header assembled
+     - 751
+     - 679
+     - 90.6
+     - 62.1
+   * - S12
+     - byte insertion into the egress register
+     - 751
+     - 679
+     - 92.7
+     - 75.6
+   * - Output ports
+     - egress register to ``out_*``
+     - 341
+     - 269
+     - 94.8
+     - 71.4
+   * - Crossings
+     - table-write channel between ``pclk`` and ``clk``
+     - 909 bound
+     - 833 bound
+     - 469.8
+     - 282.7
+
+A register stage gets the period less 27 ps of uncertainty, 20 ps of setup and 70 ps of
+clock-to-output, with the 5% derate on the clock-to-output and the logic. S0 starts from the
+320 ps that the ingress ports keep outside, and the output ports end at the 450 ps that egress
+keeps outside. The budgets of S2, S4 and S9 are those of their macro inputs, because the flops
+of those stages have a register stage's budget. The crossing class also holds the scan paths
+from ``scan_in`` to the first ``pclk`` flop of a chain, which the bound from ``clk`` to ``pclk``
+covers: 833 ps less the 180 ps outside, the mean latency and the flop's setup leave them about
+390 ps (466 ps at 909). Its worst in the table is such a path, and the table-write channel's own
+worst was 424.9 ps in the routed first layout.
+
+The slacks are the worst setup slack at SS in each class of the first 3.0 layout. They include
+scan flops, clock gates, OCV and uncertainty, and rest on placement parasitics and typical-only
+SRAM views, so they are estimates. At placement the clocks are ideal and the SRAM lead is not
+yet in these slacks. None of the 30,691 endpoints failed there. After the tree the clocks are
+propagated, with the SRAM lead and the early clocks of the ingress gates. A register named
+``sN_`` counts in SN, and an SRAM input in the stage whose edge the macro samples (VIP S2, pool
+S4, DIP S9). The routed figures are not part of this table.
+
 S3 is the hardest stage, because the requirements fix the VIP read, the compare across both ways
 and the way select to one cycle. The fakeram's clock-to-output is 218 ps, and 240 ps with the
 10% derate that applies to a macro with only a typical view. A wire to the comparator, an XOR,
@@ -143,6 +282,119 @@ a 152-input AND tree per way and the way mux follow, about 640 ps in all. S10 st
 DIP read (240 ps) and does bank select and a carry-save reduction of up to 17 checksum operands,
 about 610 ps. The end-around add sits in S11 for that reason. S6 and S8 fit with the least
 margin after S3.
+
+At 833 ps the wire, the XOR, the AND tree and the way mux of S3 get this much of the period,
+in ps::
+
+    833 - 27 uncertainty
+        - 20 setup of the capture flop
+        - 240 derated clock-to-output of the VIP macro
+        - 28 derate on the logic
+        + 32 credit of a 50 ps lead, both branches derated
+    = 550
+
+That is against the about 400 ps that they take in the plan (640 ps in all at 909 ps), so about
+150 ps is left. At the smallest VIP lead of the 3.0 database, 11 ps, the credit is -9 ps and S3
+gets 509 ps, so about 110 ps is left. The lead is paid for in S2. The address from S1 must reach
+the VIP macros a lead before the registers' edge and meet the macro's setup there, which leaves
+S2 less than a register stage::
+
+    833 - 27 uncertainty
+        - 74 derated clock-to-output of the S1 flop
+        - 55 derated setup of the VIP macro
+        - 30 derate on the logic
+        - 68 cost of a 50 ps lead, both branches derated
+    = 579
+
+At the largest VIP lead of the 3.0 database, 60 ps, S2 gets 569 ps. A register stage gets 679 ps.
+In the first 3.0 layout S2 and S10 keep the least slack at placement (49.2 and 49.4 ps), and S10
+after the tree (52.4 ps).
+
+Bounds and margins
+~~~~~~~~~~~~~~~~~~
+
+``constraints/func_3_0.sdc`` is ``constraints/func.sdc`` with the core period and the bounds of
+one core period set to 833 ps. Synthesis of 3.0 reads ``constraints/synthesis_3_0.sdc`` instead
+of ``constraints/synthesis.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Releases 2.0 and 2.1
+     - Release 3.0
+   * - Crossing bounds, ``pclk`` to ``clk`` and back
+     - 909 ps
+     - 833 ps
+   * - Bound from ``rst_n`` to its synchronizer
+     - 909 ps
+     - 833 ps
+   * - Synthesis margin (setup uncertainty in synthesis)
+     - 40 ps (67 ps)
+     - 37 ps (64 ps)
+   * - Setup repair margin
+     - 20 ps
+     - 20 ps
+   * - Hold repair margin after the tree
+     - 5 ps
+     - 5 ps
+   * - Hold margin of the routed hold ECO
+     - 9 ps
+     - 9 ps
+   * - Slew repair margin
+     - 10%
+     - 10%
+
+One core period bounds each wire of the table-write channel, in both directions, and the wire
+from ``rst_n`` to its synchronizer. These bounds follow the period and are ``set_max_delay 833``
+in release 3.0. The bound from ``presetn`` stays one ``pclk`` period (10 ns). The synthesis
+margin covers what the tree and repair take from setup after placement, which is wire and not a
+share of the period: 17 to 28 ps on the register stages and 23 ps at the ports in the first 3.0
+layout. 37 ps covers that, and is the same 4.4% of the period as 40 ps of 909 ps. The
+repair margins of the layout stay in picoseconds. They cover the difference between the layout's
+parasitics and extraction, and the error of extraction itself, which come from the wires and not
+from the period. The slew margin is a share of the transition limits, which stay at 150 ps on
+data and 80 ps on clocks in both grades, the limits that the sign-off settings hold. The layout
+guide derives 150 ps as a sixth of the 909 ps period, which would be 139 ps at 833 ps. Release
+3.0 keeps 150 ps, since a 150 ps edge costs its gate about 25 ps (3% of the period), and its
+worst data edge at SS is held to 145 ps by its targets.
+
+The port budgets do not scale, because they are the time taken outside the block, by the
+parser that abuts the ingress pins and by the wire across the pipeline to the deparser. Neither
+changes with this block's period, and the paths inside lose the whole 76 ps. The scan ports keep
+180 ps outside in functional mode, as in the 1.1 GHz grade. Shift mode runs both clocks at the
+tester's 10 ns, and the APB budgets of 4 ns count on ``pclk``, which stays at 100 MHz and
+asynchronous to ``clk``. Neither depends on the core period. The other port paths get these
+budgets for logic and wire, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at 909
+     - Budget at 833
+   * - ``out_ready`` to the egress clock gate enables
+     - 255
+     - 180
+   * - ``in_ready`` flop to its port
+     - 465
+     - 393
+   * - ``scan_in`` to the first flop of a chain
+     - 650
+     - 577
+   * - last flop of a chain to ``scan_out``
+     - 599
+     - 526
+
+``out_ready`` ends at the enables of the egress clock gates, which take the edge about 125 ps
+before the registers and need 52 ps of setup, so its budget is the period less 27 ps, 52 ps, the
+450 ps outside and that advance. The first 3.0 layout met it with 55 ps to spare.
+
+After the tree the ingress budget of S0 also gives up the advance of the early ingress clocks,
+about 30 ps at the S0 gate copies in release 2.0 and 20 ps in release 3.0, and 50 ps at the skid
+gate (see :doc:`layout`). Sign-off holds the registers on port paths within 5% of the period of
+the mean clock arrival, 45.45 ps at 909 ps and 41.65 ps at 833 ps, and lists the skid registers
+apart, so the S0 advance and its spread must stay inside 41.65 ps in release 3.0.
 
 Back-pressure
 ~~~~~~~~~~~~~
@@ -226,7 +478,11 @@ Clocks and scan
 registers sit behind one clock gate (a kit ICG with its test enable on ``scan_en``), enabled
 when a valid head is loaded into the stage. The SRAM clock pins hang on the register tree at
 the nets that feed the stage clock gates, so the macros see each edge about 50 ps before the
-registers do. Their read paths gain that as setup slack and their inputs as hold slack. ``pclk``
+registers do. Their read paths gain that as setup slack and their inputs as hold slack. At FF the
+lead shrinks with the tree to about 0.6 of its value at SS, 30 ps for 50, while the macros' hold of
+50 ps, from a typical view, does not, so each macro input still needs about 20 ps of path at FF
+beyond the launching flop's clock-to-output, out of the address stage's setup budget. The 3.0
+database needs no hold cell at any SRAM input. ``pclk``
 enters on the east leg and drives the APB registers only. The layout guide gives the tree's
 targets.
 
@@ -353,3 +609,13 @@ Release 2.1 is made as an ECO on the 2.0 database. The build applies the 1.1 pat
 ``eco/design_2_1.json`` describes the 2.1 design: the patched files, and the bench runs with
 ``+release=2.1``, which read the 2.1 vector files and add the ``outer_tos`` run. The two vector
 files share one run there, because the sign-off bench takes twelve runs at most.
+
+Release 3.0 is the 1.2 GHz grade of the 2.1 function, with ``clk`` at 833 ps and every other
+target unchanged. It is a new layout, made from synthesis on the updated kit, with the outline,
+pins and pin order of 2.1, so that either grade takes the same place in the switch. The RTL is
+the 2.1 RTL, cycle for cycle, from the build's copy in ``build/rtl_2_1``, and 3.0 has no patch of
+its own. ``eco/design_3_0.json`` describes the design: the 2.1 files and the 2.1 bench runs, with
+``clk`` at 833 ps. ``constraints/func_3_0.sdc`` stands beside ``constraints/func.sdc``, and
+`Bounds and margins`_ gives what differs. ``make flow-3-0`` lays the design out in
+``build/flow_3_0`` with ``flow/config_3_0.mk`` on top of the 2.0 settings. The 1.1 GHz parts stay
+releases 2.0 and 2.1.

@@ -179,6 +179,18 @@ with the clock gates taken as registers. Four proofs show it:
 * The sign-off command's ``equiv`` check proves the final 2.0 netlist equal to the synthesized one
   with each register's clock, edge, reset and set.
 
+Release 3.0 has the 2.1 RTL and the 2.1 bench runs (``eco/design_3_0.json``) with ``clk`` at 833 ps.
+The testbench is unchanged, so ``tb/run_bench.sh`` runs it at its own 909 ps with ``--release 2.1``,
+and the bench of record at 833 ps is the sign-off command's ``bench`` on
+``signoff/l4lb_rewrite_3_0.toml``, which takes the design description's first clock: latency 12 and
+1,000 heads a kilocycle in every run. Coverage and mutants run there on the same RTL (99.2% of
+lines, 98.4% of branches, 29 of 30 and 20 of 20). No register changes its meaning, so no sequential
+proof against 2.1 is needed. ``make compare-3-0`` proves the 3.0 netlist, synthesized at 833 ps,
+equal to the 2.1 netlist register by register, and ``make compare-3-0-bad`` shows that the same
+comparison finds ``u_header_builder.s10_udp`` with its data input tied low
+(``tests/cases/register_tied.json``). The four-state check after each reset takes the period of the
+design description's first clock, so it runs 3.0 at 833 ps.
+
 Run time
 --------
 
@@ -312,7 +324,10 @@ macro and supply checks, and the equivalence of the synthesized and placed netli
 It then makes the early sign-off run on the placed design and runs the floorplan and scan check,
 the scan shift, unknown-output and Vt checks, and the check of the derived kit, each with its
 failing case. For release 2.0 it runs the 2.0 layout through placement, the equivalence proofs
-above, the floorplan and scan check on the placed 2.0 design and its early sign-off run. From a
+above, the floorplan and scan check on the placed 2.0 design and its early sign-off run. For
+release 3.0 it runs the 3.0 bench at 833 ps, the 3.0 layout through placement, its equivalence with
+the RTL, the placed netlist against the synthesized one, the comparison with the 2.1 netlist and its
+failing case, the floorplan and scan check and the early sign-off run. From a
 clean clone at the release commit ae7e3c1 with no ``HOME`` it passed in 11 minutes 8 seconds on
 eight cores while the 2.0 release run shared the machine, against the 20 minutes that CI aims at.
 
