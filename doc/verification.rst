@@ -328,8 +328,8 @@ above, the floorplan and scan check on the placed 2.0 design and its early sign-
 release 3.0 it runs the 3.0 bench at 833 ps, the 3.0 layout through placement, its equivalence with
 the RTL, the placed netlist against the synthesized one, the comparison with the 2.1 netlist and its
 failing case, the floorplan and scan check and the early sign-off run. From a
-clean clone at the release commit ae7e3c1 with no ``HOME`` it passed in 11 minutes 8 seconds on
-eight cores while the 2.0 release run shared the machine, against the 20 minutes that CI aims at.
+clean clone at commit bccaab9 with no ``HOME`` it passed in 13 minutes 57 seconds on eight cores
+while the 3.0 release run shared the machine, against the 20 minutes that CI aims at.
 
 Where the specification is open
 -------------------------------

@@ -24,7 +24,8 @@ byte for byte with the release bars. r28 sizes the 2.1 patch on the spare cells 
 timing before routing (the row gives the fitting form's estimate), r29 is the 2.1 database, made
 by a functional ECO on all layers of r26, and r30 rebuilt all five databases byte for byte with the
 release bars. r31 records the trials of the 3.0 layout at 833 ps (the row gives T14's routed ECO), and
-r32 is the 3.0 database, whose slack is at 833 ps.
+r32 is the 3.0 database, whose slack is at 833 ps, and r33 rebuilt all six databases byte for byte
+with the release bars (its row gives 3.0's figures).
 
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 Run   RTL                             Stage reached        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)      Record
@@ -61,6 +62,7 @@ r29   2.1 RTL, ECO on r26             whole sign-off       +44.2     0         +
 r30   release run at fa41039          all, release bars    +44.2     0         +9.1    n/a       0      21,721          ``r30_release_2_1.rst``
 r31   trials T1 to T14 of 3.0         GDS and hold ECO     +55.9     0         +9.1    15        0      not read        ``r31_trials_3_0.rst``
 r32   3.0 at da3d288, 833 ps          whole sign-off       +56.0     0         +9.5    15        0      21,762          ``r32_release_3_0.rst``
+r33   release run at bccaab9          all, release bars    +56.0     0         +9.5    15        0      21,762          ``r33_release_3_0.rst``
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 
 The synthesis slack of r02 is by ideal clocks and wire loads by fan-out, before
