@@ -806,3 +806,116 @@ The picture shows the patch in run r35 (``make doc-picture-3-1``): the cell outl
 from (80, 20) to (107, 70) um, with the metal and vias that the patch added in green and those that
 it removed in red. The three new nets are at the bottom left (``sport_one_5``), bottom right
 (``sport_one_1``) and top (``sport_one_8``).
+
+Release 4.0 floorplan
+---------------------
+
+Release 4.0 puts the 3.1 function into the derivative switch's rectangle, 245 by 183.75 um at 833 ps
+(:doc:`spec`, "Derivative outline (release 4.0)"). This section is the plan, written before the first
+layout from the data flow of the pipeline; runs r37 and r38 give what the layouts made of it.
+
+Outline and core
+    Die 245 by 183.75 um, core 1.08 um inside it on every side: 242.84 by 181.59 um, 44,097 um2. The
+    ten macros cover 12,944 um2. With the cells of the 3.0 database at the start of placement (about
+    7,400 um2 before the tree and repair), utilization starts near 46% of the core, as the
+    specification asks, and ``scripts/check_floorplan.py`` holds it over the rectangle's core.
+
+Macros (lower-left corners in um, the halo 2 um)
+    The L's macro groups keep their shape and their pin directions, and the rectangle's north-east,
+    which the L gave to the meter block, takes the lookup logic between the pools and the DIP banks.
+
+    ========================  ================  =================  ======  ==============================
+    Macros                    x                 y                  Orient  Pins face
+    ========================  ================  =================  ======  ==============================
+    VIP way 0 lo, hi          13.08             96.67, 53.59       MY      east, the compare channel
+    VIP way 1 lo, hi          49.80             96.67, 53.59       R0      west, the compare channel
+    Pool v1, v0               87.25             133.87, 85.07      R0, MX  west, the member-select channel
+    DIP banks 0, 1, 2, 3      126.50, 163.22,   30.50              MY, R0  0 and 1 face each other, as
+                              183.94, 220.66                       MY, R0  do 2 and 3
+    ========================  ================  =================  ======  ==============================
+
+    Every fakeram has its pins on one edge, read data at its bottom, write data above, then address,
+    enables and clock at its top. So:
+
+    * The VIP group stands at the north of the west band, next to the ingress and the hash, as in the
+      L. The 20 um channel between the ways (x 29.80 to 49.80) holds the 152-bit compare of both ways
+      and the way select of S3, and the one-cycle read of S2. Each way's upper macro (key bits 127:0)
+      has its read pins at y 96.7 to 133.3, and the lower one (key bits 151:128, pool, type) at y 53.6
+      to 71.8, so the compare tree of a way spans 80 um of the channel and its AND tree closes at its
+      middle, near y 95, where the way select stands.
+    * The pools stand beside the VIP group with a 20.7 um member-select channel between (x 66.52 to
+      87.25). v1 at the top in R0 and v0 under it in MX put both read-pin groups at y 120 to 146,
+      facing each other across the 2 um gap, next to the total-weight select of S5. The multiplier and
+      the comparators of S6 to S8 take the channel and the north-east beside the pools.
+    * The DIP banks keep their place in the L, y 30.5 to 114.5 on the east half, in two facing pairs
+      with 20 um channels (x 143.22 to 163.22 and 200.66 to 220.66) and 4 um back to back. Their read
+      pins (y 30.5 to 67) face down into the header builder, which S10 reaches as in release 3.0. Their
+      address pins (y 109 to 114) face up, to the north-east, where S8 stands, so the long wire of the
+      lookup chain is the S9 address (579 ps budget, 167 ps of slack in 3.0) and not the S10 read.
+    * Between the pools' backs and bank 0 lies a 6 um gap (x 120.50 to 126.50); where it faces two macro
+      backs it gets a soft blockage, as every wire-only gap does (``flow/channels.tcl``). The north-east
+      above the DIP row (x 122 to 244, y 116.5 to 182.7, 8,100 um2) has no macro.
+
+Regions
+    West band, 12 um: ingress pins, skid and S0 registers. South-west under the VIP group and the
+    channels: hash, S1 and the head pipeline's first stages. North middle and north-east: member
+    select (S5 to S8), table-write synchronizer, APB registers. East half around the DIP banks and the
+    south band, full width: header builder (S10, S11), insertion shifter and egress registers (S12)
+    along the egress pins. The head pipeline runs along the south from the west band to the header
+    builder; the lookup chain runs along the north from the VIP group to the pools, then down into
+    the DIP banks, and the two meet at S10.
+
+Pins
+    West edge, 183.75 um: the 896 ``in_head`` and ``in_desc`` pins, ``in_valid`` and ``in_ready``, and
+    ``clk`` and ``rst_n`` within 4 um of the middle, 900 pins. On M4 (48 nm pitch, 3,783 tracks on the
+    edge) that is 4.96 pins a um, one on every fourth track, against 3.67 on the L's 245 um edge. The
+    pin placer orders them after the first global placement by the registers that take them (the
+    skid and S0 registers in the west band), so that no ingress wire crosses the band. South edge,
+    245 um: the 1,090 ``out_*`` pins on M5 (4.45 a um), ordered by the egress registers. East edge:
+    the 81 APB pins, ``pclk`` and ``presetn``, ``scan_en``, ``test_mode`` and the 48 scan pins, 133 pins on
+    M4, in its upper part (y 118 to 181), beside the north-east logic that they feed, with ``pclk`` and
+    ``presetn`` at its middle. The pins stand on the die edge, on the layers that the L used.
+
+Supply grid
+    The grid of releases 2.0 to 3.1 (``flow/pdn.tcl``): M1 and M2 rails, M5 to M7 straps, an M8 and M9
+    mesh of 2 um straps on a 10 um pitch, joined to the macros' M4 pins by the M5 straps over them.
+    Its straps follow the core's lower-left corner, which the rectangle keeps, so the M9 straps lie
+    where they lay in the L. The feed points are the derivative switch's bumps over the rectangle, each
+    rail on its own 50 um grid as in the L (VDD at 12.5 + 50 k um in x and y, VSS 25 um further in
+    both), on the M9 straps under each 16 um pad: 20 VDD and 15 VSS bumps, against the L's 21 and 16.
+    They are generated by ``scripts/power_sources.py`` from the 4.0 floorplan. Power at the workload is
+    that of 3.1, 103.7 mW at TT, of which the SRAMs are counted for drop with the specification's
+    3 mW a 256x128 macro and 2 mW each other, 26 mW in all. The L dropped 1.56% on the worst rail
+    with one bump more on each rail, and each bump here feeds about the same area (2,250 um2 of VDD
+    against 2,140 in the L), so the plan is 1.6 to 1.8% per rail, against the 3% limit.
+
+Clock
+    ``clk`` enters at the middle of the west edge (y 88 to 96) and drives one LVT tree, with the 3.0
+    settings: a copy of each clock gate in every 61.25 um tile that holds its registers (4 by 3 tiles
+    in the rectangle), skew target 30 ps, and ``pclk`` balanced to ``clk``'s mean latency. The root
+    stands 0 to 90 um from the ingress registers, against up to 122 um in the L. Early ingress chains:
+    the S0 gate copies ask for 20 ps and the skid gate copies for 50 ps, on chains spread from the
+    clock port (``flow/gate_early.tcl``), as in 3.0, so the ports' hold at FF is that of 3.0 (the
+    ports change at the mean arrival, and the chains put the capturing registers ahead of it).
+    SRAM branches: each macro is hung on the tree net whose edge comes nearest 50 ps ahead of the mean
+    register latency (``flow/sram_clock_2_0.tcl``). The VIP macros lie 20 to 90 um from the root and
+    the pools 90 to 140 um, and took 11 to 75 ps in 3.0. The DIP banks lie 130 to 240 um from the
+    root, as far as in the L, where banks 2 and 3 reached only 1 ps ahead because no net of the tree
+    comes earlier there. The plan gives the DIP banks the same search and records their leads; their
+    S10 budget at a lead of 0 is 498 ps, and S9 gains what S10 loses.
+
+Scan
+    24 chains, stitched by location after the first global placement (``flow/place_stitch_2_0.tcl``),
+    lengths within one flop, with a lockup latch where a chain passes from ``pclk`` to ``clk`` flops,
+    and the scan ports on the east edge.
+
+Spare cells
+    The 3.0 bundles: 32 bundles of 30 gates and a tie cell on a 15 um grid over the logic, 12 of them
+    at the grid points with the most S10 and S11 header registers (``SPARE_NEAR``).
+
+Trials
+    The plan is judged at placement and global route (run r37) with the setup table by stage, the
+    congestion map and the picture, and routed in detail only when global routing shows no
+    congestion cluster and at most 15 edges over capacity. The alternative kept for comparison puts
+    the DIP banks at the north-east (y 96.67 to 180.67) with the header builder under them, which
+    shortens S9 and lengthens S10.

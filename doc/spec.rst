@@ -10,8 +10,9 @@ IPv6/UDP header after the L2 header. The result leaves on a 1,024-bit bus with a
 descriptor towards the deparser.
 
 The block is one flat level on ASAP7, timed at the slow corner (SS, 0.63 V, 100 C) in two
-grades: 1.1 GHz (909 ps) for releases 1.0 to 2.1 and 1.2 GHz (833 ps) for releases 3.0 and 3.1. It
-holds about 50,000 placed instances and ten SRAM macros in an L-shaped outline.
+grades: 1.1 GHz (909 ps) for releases 1.0 to 2.1 and 1.2 GHz (833 ps) for releases 3.0, 3.1 and 4.0.
+It holds about 50,000 placed instances and ten SRAM macros in an L-shaped outline, and release 4.0
+puts the same design into the rectangle of the derivative switch (`Derivative outline (release 4.0)`_).
 Everything that is seen at its ports and registers is specified in :doc:`interface`. This page
 gives the structure, the pipeline, the memories, the clocking and the floorplan.
 
@@ -24,7 +25,7 @@ Targets
    * - Item
      - Target
    * - Core clock ``clk``
-     - 909 ps in releases 1.0 to 2.1, 833 ps in releases 3.0 and 3.1, at SS 0.63 V 100 C with 5% OCV,
+     - 909 ps in releases 1.0 to 2.1, 833 ps in releases 3.0, 3.1 and 4.0, at SS 0.63 V 100 C with 5% OCV,
        hold also at FF
    * - APB clock ``pclk``
      - 10 ns, asynchronous to ``clk``
@@ -562,6 +563,111 @@ macros through straps over them. Supply enters at the switch's flip-chip bumps, 
 for each rail, and the drop analysis feeds each rail at those points on its M9 straps. This
 block is flat, so the whole 3% of the drop limit is its own.
 
+Derivative outline (release 4.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative switch moves the meter block out of the pipeline row. Each rewrite stage keeps the
+pipeline pitch, 245 um wide, and takes a rectangle of the L's area instead of the L: 245 by
+183.75 um (45,018.75 um2). Release 4.0 is this block for that switch. Its requirements are those
+of release 3.1 (function, ports, clocks, modes, port prefixes, ``clk`` at 833 ps and every target
+above), with these differences:
+
+* The outline is the rectangle, with a die area of at most 45,020 um2. The L stays the outline of
+  releases 1.0 to 3.1.
+* Ingress pins (``in_*``, ``clk``, ``rst_n``) are on the west edge, now 183.75 um long, egress pins
+  (``out_*``) on the south edge (245 um), and APB, ``pclk``, ``presetn`` and scan on the east edge.
+  The pin places and their order are new; the ports, their names and directions are 3.1's.
+* Utilization of 46% at the start of placement is taken over the rectangle's core.
+
+:doc:`layout` gives the 4.0 floorplan ("Release 4.0 floorplan"), and the budgets below hold its
+longest expected wire in each stage against the stage's budget.
+
+Release 4.0 budgets
+~~~~~~~~~~~~~~~~~~~
+
+The budgets are those of the 833 ps grade (`Stage budget`_) at the planned SRAM lead of 50 ps:
+a register stage has 679 ps for logic and wire, a stage into a macro 579 ps and a stage out of a
+macro 550 ps. A repeated wire on M4 to M6 is planned at 0.5 ps a um at SS (a BUFx4 every 40 um,
+about 20 ps each), to be measured on the first placement. The longest wire of each stage is the
+Manhattan distance between the places that the 4.0 floorplan gives its ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget (ps)
+     - Longest expected wire
+     - um
+     - Wire (ps)
+   * - S0
+     - 444
+     - ingress pin to its skid or S0 register in the west band
+     - 20
+     - 10
+   * - S1
+     - 679
+     - S0 head fields in the west band to the hash and the VIP key below the VIP group
+     - 90
+     - 45
+   * - S2
+     - 579
+     - S1 index to the address pins of the upper VIP macros (y 175 to 181)
+     - 150
+     - 75
+   * - S3
+     - 550
+     - VIP read pins (y 54 to 133) along the channel to the way select
+     - 90
+     - 45
+   * - S4
+     - 579
+     - way select in the VIP channel to the pool address pins (x 87, y 93 and 173)
+     - 130
+     - 65
+   * - S5
+     - 550
+     - pool read pins (y 120 to 146) to the total-weight select in the member-select channel
+     - 50
+     - 25
+   * - S6, S7
+     - 679
+     - within the multiplier, north middle
+     - 40
+     - 20
+   * - S8
+     - 679
+     - pool word and product to the comparators and priority encoder
+     - 60
+     - 30
+   * - S9
+     - 579
+     - DIP index in the north middle to the address pins of bank 3 (x 221, y 110)
+     - 170
+     - 85
+   * - S10
+     - 550
+     - DIP read pins (y 31 to 67) of banks 0 and 3 to the bank select and the carry-save trees
+     - 110
+     - 55
+   * - S11
+     - 679
+     - S10 registers to the outer header and head registers of the header builder
+     - 60
+     - 30
+   * - S12
+     - 679
+     - S11 head register to the egress register 384 bit places along the south band
+     - 150
+     - 75
+   * - Output ports
+     - 269
+     - egress register to its ``out_*`` pin on the south edge
+     - 20
+     - 10
+
+Every longest wire takes under 15% of its budget. S10 is the stage to watch, as in release 3.0,
+where it had 52 ps of slack after the tree with the DIP banks in the same place.
+
 Kit update
 ----------
 
@@ -643,3 +749,10 @@ Release 3.1 is made as a metal-only ECO on the 3.0 database. The build applies t
 reads the 3.1 vector files and adds the ``source_port`` run, with ``clk`` at 833 ps. ``checksum`` and
 ``families`` share one run there, so that the bench keeps the twelve runs that sign-off takes.
 :doc:`layout` gives the patch on the spare cells.
+
+Release 4.0 is the 3.1 function for the derivative switch, in its rectangle of 245 by 183.75 um
+(`Derivative outline (release 4.0)`_) at 833 ps. It is a new layout of the 3.1 RTL
+(``build/rtl_3_1``), synthesized with the 3.0 settings, with a new floorplan, pin plan, supply
+grid feed and clock tree, and the 3.1 design description and bench (``eco/design_3_1.json``).
+``make flow-4-0`` lays it out in ``build/flow_4_0`` with ``flow/config_4_0.mk`` on top of the 3.0
+settings. Releases 1.0 to 3.1 are unchanged and keep the L.
