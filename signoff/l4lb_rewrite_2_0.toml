@@ -1,4 +1,4 @@
-include = ["signoff/l4lb_rewrite.limits.toml", "signoff/l4lb_rewrite.common.toml", "signoff/l4lb_rewrite.modes.toml"]
+include = ["signoff/l4lb_rewrite.limits.toml", "signoff/l4lb_rewrite.common.toml", "signoff/l4lb_rewrite.bumps_l.toml", "signoff/l4lb_rewrite.modes.toml"]
 name = "l4lb_rewrite_2_0"
 
 # Release 2.0: the 1.1 function, laid out anew on the updated kit

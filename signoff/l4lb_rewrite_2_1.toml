@@ -1,4 +1,4 @@
-include = ["signoff/l4lb_rewrite.limits.toml", "signoff/l4lb_rewrite.common.toml", "signoff/l4lb_rewrite.modes.toml"]
+include = ["signoff/l4lb_rewrite.limits.toml", "signoff/l4lb_rewrite.common.toml", "signoff/l4lb_rewrite.bumps_l.toml", "signoff/l4lb_rewrite.modes.toml"]
 name = "l4lb_rewrite_2_1"
 
 # Release 2.1: the inner DSCP and ECN in the outer header, as a functional ECO on all layers of the 2.0

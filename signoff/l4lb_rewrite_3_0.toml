@@ -1,4 +1,4 @@
-include = ["signoff/l4lb_rewrite.limits.toml", "signoff/l4lb_rewrite.common.toml"]
+include = ["signoff/l4lb_rewrite.limits.toml", "signoff/l4lb_rewrite.common.toml", "signoff/l4lb_rewrite.bumps_l.toml"]
 name = "l4lb_rewrite_3_0"
 
 # Release 3.0: the 2.1 function at 1.2 GHz, a new layout on the updated kit with the pins of release 2.1. The

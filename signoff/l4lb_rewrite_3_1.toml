@@ -1,4 +1,4 @@
-include = ["signoff/l4lb_rewrite.limits.toml", "signoff/l4lb_rewrite.common.toml"]
+include = ["signoff/l4lb_rewrite.limits.toml", "signoff/l4lb_rewrite.common.toml", "signoff/l4lb_rewrite.bumps_l.toml"]
 name = "l4lb_rewrite_3_1"
 
 # Release 3.1: the outer UDP source port in the dynamic range, made on the 3.0 database's spare cells and metal
