@@ -268,8 +268,11 @@ The specification of release 3.1 (:doc:`interface`, "Outer UDP source port", and
 model: flow hashes 0x0000, 0x0001, 0x03FF, 0x3FFF, 0x4000, 0x8000, 0xC000 and 0xFFFF, both
 encapsulations, each L2 length and both inner families. Every case came out as the text says, and only
 the high byte of the source port differs from 2.1. The rows below are what the text got wrong or left
-open, each fixed in the documents. The RFC 7510 wording was taken from memory and is not confirmed
-from the RFC's text.
+open, each fixed in the documents. The RFC 7510 wording of G1 and G2 was taken from memory. Release
+4.0 checked it against the texts of RFC 7510 that can be read here: they confirm the title, the date
+(April 2015) and that section 3 draws the UDP source port as "Source Port = Entropy", but none shows
+that section's wording on the port range. :doc:`interface` now cites only what was confirmed, and no
+longer names RFC 7510 for the 14-bit form.
 
 .. list-table::
    :header-rows: 1

@@ -439,9 +439,11 @@ should not use (RFC 8085, UDP Usage Guidelines, section 5.1) and which some fire
 receivers drop or take for a service. From release 3.1 the source port is
 ``0xC000 | (h & 0x3FFF)``: the two high bits are 1, so the port lies in the dynamic range 49152 to
 65535, and the low 14 bits of the hash stay as entropy for ECMP. This is the form that RFC 8085,
-section 5.1.1, gives for UDP tunnels, that RFC 8086 (GRE-in-UDP Encapsulation), section 3.2.1,
-requires of a GRE-in-UDP source port, and that RFC 7510 (Encapsulating MPLS in UDP), section 3,
-describes for an encapsulator that must keep the port in that range. The outer header of this block
+section 5.1.1, gives for UDP tunnels, and that RFC 8086 (GRE-in-UDP Encapsulation), section 3.2.1,
+requires of a GRE-in-UDP source port. RFC 7510 (Encapsulating MPLS in UDP), section 3, likewise
+carries the encapsulator's entropy in the UDP source port, whose field its header diagram names
+"Source Port = Entropy"; what that section says of the port range is not cited, because no text of it
+could be confirmed. The outer header of this block
 is plain IP-in-UDP, with the inner packet right after the UDP header, so it is neither GRE-in-UDP
 nor MPLS-in-UDP and claims conformance to neither.
 
