@@ -30,6 +30,7 @@ foreach west $macros {
 puts "channels: $soft wire-only gaps blocked, logic channels left open"
 
 # Keep cells out of the channel between the DIP row and the notch
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "L"} return
 # M1 to M4 can't cross the banks, so the wires between the inner corner and the east leg take this channel.
 set channel_ly [tcl::mathfunc::max {*}[lmap inst $macros { expr {[string match *dip_bank* [$inst getName]] ? [[$inst getBBox] yMax] : 0} }]]
 set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $::env(NOTCH_X)] $channel_ly [[$block getCoreArea] xMax] [ord::microns_to_dbu $::env(NOTCH_Y)]]

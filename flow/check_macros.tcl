@@ -9,8 +9,12 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
 if {[llength $macros] != 10} { error "macros: found [llength $macros] macros, expected 10" }
-set notch_lx [ord::microns_to_dbu $::env(NOTCH_X)]
-set notch_ly [ord::microns_to_dbu $::env(NOTCH_Y)]
+set notch_lx [$core xMax]
+set notch_ly [$core yMax]
+if {![info exists ::env(OUTLINE)] || $::env(OUTLINE) eq "L"} {
+    set notch_lx [ord::microns_to_dbu $::env(NOTCH_X)]
+    set notch_ly [ord::microns_to_dbu $::env(NOTCH_Y)]
+}
 foreach inst $macros {
     set box [$inst getBBox]
     set name [$inst getName]

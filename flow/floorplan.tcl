@@ -1,6 +1,11 @@
 # Floorplan: L outline and scan flops
 
 set block [ord::get_db_block]
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "L"} {
+    puts "floorplan: $::env(OUTLINE) outline, no notch"
+    source $::env(PROJECT_DIR)/flow/scan_swap.tcl
+    return
+}
 set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
 set notch_lx [ord::microns_to_dbu $::env(NOTCH_X)]

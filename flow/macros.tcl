@@ -5,8 +5,6 @@ set core [$block getCoreArea]
 set core_lx [ord::dbu_to_microns [$core xMin]]
 set core_ux [ord::dbu_to_microns [$core xMax]]
 set core_uy [ord::dbu_to_microns [$core yMax]]
-set notch_x $::env(NOTCH_X)
-set notch_y $::env(NOTCH_Y)
 
 # Find a macro by its master and a part of its instance name
 proc find_macro {master pattern} {
@@ -38,6 +36,15 @@ set pool_width 33.25
 set pool_height 46.8
 set stack_gap 1.08
 set halo 2.0
+
+# An outline other than the L takes its places from its own plan
+if {[info exists ::env(MACRO_PLAN)] && $::env(MACRO_PLAN) ne ""} {
+    source $::env(MACRO_PLAN)
+    source $::env(PROJECT_DIR)/flow/check_macros.tcl
+    return
+}
+set notch_x $::env(NOTCH_X)
+set notch_y $::env(NOTCH_Y)
 
 # VIP group at the north of the west leg: way 0 faces east, way 1 faces west, compare logic in between.
 # The VIP channel gives 4 um to the channel on its east, where the 512 data pins of each pool fan out.

@@ -33,8 +33,12 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     lappend keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
-set notch_x [ord::microns_to_dbu $::env(NOTCH_X)]
-set notch_y [ord::microns_to_dbu $::env(NOTCH_Y)]
+set notch_x [expr {[$core xMax] + 1}]
+set notch_y [expr {[$core yMax] + 1}]
+if {![info exists ::env(OUTLINE)] || $::env(OUTLINE) eq "L"} {
+    set notch_x [ord::microns_to_dbu $::env(NOTCH_X)]
+    set notch_y [ord::microns_to_dbu $::env(NOTCH_Y)]
+}
 proc free_point {x y keep_out notch_x notch_y} {
     if {$x >= $notch_x && $y >= $notch_y} { return 0 }
     foreach box $keep_out {

@@ -9,7 +9,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of each rail in um")
 parser.add_argument("--pad", type=float, default=16.0, help="side of a bump pad in um")
 parser.add_argument("--step", type=float, default=2.0, help="spacing of the feed points along a strap in um")
-parser.add_argument("--notch", type=float, nargs=2, default=(120.0, 120.0), help="lower-left corner of the notch in um")
+parser.add_argument("--notch", type=float, nargs=2, help="lower-left corner of the L's notch in um; a rectangle has none")
 args = parser.parse_args()
 
 text = open(args.def_file).read()
@@ -44,7 +44,7 @@ for net in ("VDD", "VSS"):
         for row in range(10):
             x = (column + offsets[net]) * args.pitch
             y = (row + offsets[net]) * args.pitch
-            if x >= args.notch[0] and y >= args.notch[1]:
+            if args.notch and x >= args.notch[0] and y >= args.notch[1]:
                 continue
             under = [s for s in straps.get(net, []) if abs(s[0] - x) + s[3] / 2 <= half and s[1] < y + half and s[2] > y - half]
             if not under:

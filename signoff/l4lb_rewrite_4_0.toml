@@ -1,0 +1,74 @@
+include = ["signoff/l4lb_rewrite.limits.toml", "signoff/l4lb_rewrite.common.toml", "signoff/l4lb_rewrite.bumps_4_0.toml"]
+name = "l4lb_rewrite_4_0"
+
+# Release 4.0: the 3.1 function at 1.2 GHz in the derivative switch's rectangle of 245 by 183.75 um, a new layout
+# with its own floorplan, pins, supply feed and clock tree. The bench is the 3.1 bench (build/tb_3_1) on the 3.1 RTL
+# at 833 ps.
+design = "eco/design_3_1.json"
+
+# The layout's build folder; -D layout=build/... judges a trial's database
+[vars]
+layout = "build/flow_4_0"
+
+[files]
+synth = "$layout/synth/l4lb_rewrite.v"
+def = "$layout/orfs/results/asap7/l4lb_rewrite/base/6_final.def"
+gds = "$layout/orfs/results/asap7/l4lb_rewrite/base/6_final.gds"
+
+# The updated kit, as for releases 2.0 to 3.1
+[platform]
+lef = ["build/kit/lef/asap7_tech_1x_201209.lef", "build/kit/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/kit/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+[[corner]]
+name = "SS"
+lib = ["build/kit/lib/*_SS_nldm_*.lib"]
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+lib = ["build/kit/lib/*_TT_nldm_*.lib"]
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+lib = ["build/kit/lib/*_FF_nldm_*.lib"]
+rcx = "build/kit/rcx_patterns.rules"
+
+# The modes of release 3.0
+[[mode]]
+name = "func"
+sdc = ["constraints/func_3_0.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[timing.offset]]
+name = ["u_ingress_stage.skid_*"]
+reason = "the ingress skid registers capture only the in_head and in_desc ports, and their clock gate copies take the edge about 50 ps early at SS on chains from the clock port (flow/gate_early.tcl), so that ports changing at the mean clock arrival keep their hold slack without padding; the timing views carry the offset"
+
+# The ports of the 3.1 database; its pins and outline are the L's, and the rectangle's are new
+[frozen]
+start = "build/eco_3_1/l4lb_rewrite.def"
+keep = ["ports"]
+reason = "release 4.0 puts the 3.1 function into the derivative switch's rectangle, so it keeps the 3.1 ports, names and directions, while the outline, the pins and their order are new by design"
+
+# The 1.2 GHz grade
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
+# The rectangle, 245 by 183.75 um (45,018.75 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 45020
+
+# 3.1's 8,818.0 um2 and about 5% for the longer wires of the new floorplan
+[[goal]]
+figure = "cell_area_um2"
+max = 9250
+
+# 3.1's 103.74 mW and the rest for a longer clock tree and repair
+[[goal]]
+figure = "power_mw"
+max = 110
