@@ -323,3 +323,130 @@ longer names RFC 7510 for the 14-bit form.
      - low
      - The integration notes ask for ECMP on the flow label or the ports, not both folded together.
      - :doc:`integration`
+
+Release 4.0 floorplan
+---------------------
+
+The release 4.0 plan (:doc:`layout`, "Release 4.0 floorplan", and :doc:`spec`, "Derivative outline
+(release 4.0)" and "Release 4.0 budgets") was reviewed before the first layout by working concrete cases
+through it from the requirements and the plan alone: macro and pin area against the rectangle, pins per
+um on each edge, each stage's longest wire against its budget at SS with the delay of repeated wire
+worked from the installed SS Liberty and wire RC, the drop per rail from the bump grid, the clock leads
+from the macro clock pins' distances to the root, and hold at FF at the ingress. No case was a blocker.
+The plan was changed as the Fix column says before the first layout; the last column names the run or
+check that covers each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Die 245 x 183.75 um (45,018.75 um2), core 44,097 um2, macros 12,943.6 um2; every macro and its 2 um halo inside the core.
+     - none
+     - None needed.
+     - ``check_floorplan.py`` on the 4.0 placement (r37, r38)
+   * - H2
+     - The macro origins in the plan lie off the row and M4 track grids, which would put the pools' pins off their tracks.
+     - low
+     - None in the plan: ``place_macro`` snaps each origin to the grid (the L's banks stand at y 30.528 for 30.5). The gaps are restated from the placed database.
+     - ``check_macros.tcl`` listing in the floorplan log; detailed route with no pin-access error
+   * - H3
+     - 46% utilization holds only under OpenROAD's count, in which macros count: (7,400 + 12,944) / 44,097 = 46.1%. Standard cells alone fill 26.8% of the core outside the macros and halos.
+     - none
+     - The plan states the count, and ``check_floorplan.py`` uses the same one as for the L.
+     - ``check_floorplan.py`` at placement
+   * - H4
+     - West edge 900 pins, 4.96 a um (a quarter of the M4 tracks); south 4.49 a um on M5; east 2.1 a um.
+     - none
+     - None needed.
+     - ``place_pins`` with every pin placed; the pin check of ``check_floorplan.py``
+   * - H5
+     - The VIP group closes M1 to M4 beside the 12 um ingress band over 131 um, where about 650 ingress nets leave their registers. About 590 vertical tracks lead south against 650 needed, and the S1 wire from the top of the band is about 160 um, not 90.
+     - high
+     - The band is 18.54 um: the VIP group and the pools move 6.54 um east and the DIP banks 4.54 um, every channel keeps its width, and the pool-to-bank gap is 4 um. The S1 row is 160 um.
+     - r37 congestion map at the west band and the S1 row of the stage table
+   * - H6
+     - The plan's 0.5 ps a um for a repeated wire at SS is low: a BUFx4 every 40 um takes 47.6 ps (1.19 ps a um, 1.54 in RVT), and the best LVT repeater 0.72 ps a um. At 1.0 ps a um five stages spend 20 to 29% of their budget on wire, not under 15%.
+     - high
+     - The budgets table uses 1.0 ps a um and says which stages' wires are longer than in the L.
+     - r37 stage table at placement
+   * - H7
+     - Every other longest wire, checked against the macro pin positions, holds (S0, S2 to S5, S8 to S10, the output ports).
+     - none
+     - None needed.
+     - r37 stage table
+   * - H8
+     - The S12 insertion selects fan out from the header builder to all 1,024 egress bits over 243 um, about 175 um and 525 ps at SS, a row the budgets table lacked.
+     - low
+     - The row is added; the selects are registered one-hot per 128-bit slice as in every release.
+     - S12 in the stage table; the transition checks
+   * - H9
+     - The clock distances were short: from the macro clock pins the VIP macros lie 33 to 138 um from the root, the pools 94 to 176 and the DIP banks 165 to 243, 14 um farther than in the L. Scaled from 3.0, the DIP leads come to about +38, +25, 0 and -14 ps (down to -30 with a shorter tree), so S10 has 465 to 482 ps and the 50 ps lead is out of reach at banks 2 and 3.
+     - high
+     - The plan gives the corrected distances, budgets S10 at the far banks' lead and S9 at the near ones', and expects the DIP lead aim to be missed at banks 2 and 3 for this reason.
+     - SRAM leads after the tree; S9 and S10 in the stage table and at sign-off
+   * - H10
+     - With a negative lead the DIP banks' write and enable inputs need hold cells at FF, about 140 to 280.
+     - low
+     - Counted in the hold-cell budget of 2,000.
+     - hold-cell count (``make hold-cells``) and sign-off hold at FF
+   * - H11
+     - Ingress hold at FF with a 20 ps advance at the S0 gate copies comes to about +6 ps, under the +8 ps aim, by hand.
+     - low
+     - Kept at 3.0's 20 ps, which held +9.5 ps at FF in 3.0 with the flow's hold repair; the aim is judged on the routed database.
+     - sign-off hold at FF; hold cells from input ports
+   * - H12
+     - The skid gate copies are 50 ps early, beyond the 41.65 ps window for port registers, unless sign-off lists them apart.
+     - none
+     - ``[[timing.offset]]`` lists the skid registers apart, as in 3.0, whose port skew passed at 28.2 ps.
+     - sign-off ``port_skew``
+   * - H13
+     - 20 VDD and 15 VSS bumps over the rectangle; the VSS pads at x 237.5 reach 0.5 um past the die.
+     - none
+     - The feed points lie on the straps inside the core (``power_sources.py``).
+     - ``signoff/l4lb_rewrite.bumps_4_0.toml``
+   * - H14
+     - No VSS bump row lies above y 137.5, so the top 46 um are fed from one side, against at most 37.5 um in the L: about 2.3 to 2.7% on that strip by hand, not 1.6 to 1.8%.
+     - high
+     - The drop is taken from sign-off on the first routed database; above 2.5% the M8 straps over the top strip are doubled.
+     - sign-off ``ir`` on the 4.0 database (r38)
+   * - H15
+     - 245 um is no multiple of the 50 um bump pitch, so if the switch has one bump grid the eight pipelines see it at different offsets, some with 16 VDD or 12 VSS bumps.
+     - medium
+     - None in the layout: as for the L, each stage's bumps are taken on its own grid from its corner. The other offsets are not analysed and stay an open point for integration.
+     - open point in :doc:`results` and :doc:`integration`
+   * - H16
+     - The installed wire RC gives M8 and M9 no resistance, which could leave the mesh out of the drop.
+     - none
+     - Sign-off's drop analysis takes its own resistance for M8 and M9, as for 3.1.
+     - sign-off ``ir`` log
+   * - H17
+     - A chain stitched by location that ends in the west band reaches ``scan_out`` on the east edge over about 335 um, against 526 ps.
+     - low
+     - Judged on the functional setup of the scan ports at sign-off.
+     - sign-off setup on ``scan_out``
+   * - H18
+     - The plan placed no ``out_ready`` pin; at an end of the south edge its wire to the egress gates would miss the 180 ps.
+     - medium
+     - ``out_ready`` and ``out_valid`` stand within 8 um of the south edge's middle, ``in_valid`` and ``in_ready`` within 12 um of the west edge's (``flow/pins.tcl``).
+     - sign-off setup on ``out_ready``
+   * - H19
+     - The table-write path from the east edge to the VIP way 0 write pins is about 215 um, inside the 833 ps crossing bound.
+     - none
+     - None needed.
+     - crossing class in the stage table
+   * - H20
+     - The pool-to-bank gap faces two macro backs over 29 um only; no planned net needs it.
+     - none
+     - None needed; the soft blockage stays.
+     - placement density map
+   * - H21
+     - 512 pool read pins enter the member-select channel on consecutive M4 tracks, and under the DIP row about 1,150 horizontal tracks meet up to 1,760 crossings if the head crosses in several stages.
+     - low
+     - Judged at global route by region, held to the plan's gate of 15 edges over capacity.
+     - r37 global-route overflow and congestion map

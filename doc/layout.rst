@@ -812,13 +812,17 @@ Release 4.0 floorplan
 
 Release 4.0 puts the 3.1 function into the derivative switch's rectangle, 245 by 183.75 um at 833 ps
 (:doc:`spec`, "Derivative outline (release 4.0)"). This section is the plan, written before the first
-layout from the data flow of the pipeline; runs r37 and r38 give what the layouts made of it.
+layout from the data flow of the pipeline, and changed where the review of the plan found it wrong
+(:doc:`design_review`, "Release 4.0 floorplan", H1 to H21); runs r37 and r38 give what the layouts made
+of it.
 
 Outline and core
     Die 245 by 183.75 um, core 1.08 um inside it on every side: 242.84 by 181.59 um, 44,097 um2. The
     ten macros cover 12,944 um2. With the cells of the 3.0 database at the start of placement (about
     7,400 um2 before the tree and repair), utilization starts near 46% of the core, as the
-    specification asks, and ``scripts/check_floorplan.py`` holds it over the rectangle's core.
+    specification asks, counted as OpenROAD counts it, with the macros (H3): the standard cells alone
+    fill about 27% of the core outside the macros and halos. ``scripts/check_floorplan.py`` holds it over
+    the rectangle's core.
 
 Macros (lower-left corners in um, the halo 2 um)
     The L's macro groups keep their shape and their pin directions, and the rectangle's north-east,
@@ -827,18 +831,20 @@ Macros (lower-left corners in um, the halo 2 um)
     ========================  ================  =================  ======  ==============================
     Macros                    x                 y                  Orient  Pins face
     ========================  ================  =================  ======  ==============================
-    VIP way 0 lo, hi          13.08             96.67, 53.59       MY      east, the compare channel
-    VIP way 1 lo, hi          49.80             96.67, 53.59       R0      west, the compare channel
-    Pool v1, v0               87.25             133.87, 85.07      R0, MX  west, the member-select channel
-    DIP banks 0, 1, 2, 3      126.50, 163.22,   30.50              MY, R0  0 and 1 face each other, as
-                              183.94, 220.66                       MY, R0  do 2 and 3
+    VIP way 0 lo, hi          19.62             96.67, 53.59       MY      east, the compare channel
+    VIP way 1 lo, hi          56.34             96.67, 53.59       R0      west, the compare channel
+    Pool v1, v0               93.79             133.87, 85.07      R0, MX  west, the member-select channel
+    DIP banks 0, 1, 2, 3      131.04, 167.76,   30.50              MY, R0  0 and 1 face each other, as
+                              188.48, 225.20                       MY, R0  do 2 and 3
     ========================  ================  =================  ======  ==============================
 
-    Every fakeram has its pins on one edge, read data at its bottom, write data above, then address,
-    enables and clock at its top. So:
+    ``place_macro`` snaps each origin to the track grid. Every fakeram has its pins on one edge, read
+    data at its bottom, write data above, then address, enables and clock at its top. So:
 
     * The VIP group stands at the north of the west band, next to the ingress and the hash, as in the
-      L. The 20 um channel between the ways (x 29.80 to 49.80) holds the 152-bit compare of both ways
+      L, but 6.54 um further east: the band is 18.54 um wide, since the group closes M1 to M4 beside it
+      over 131 um, where about 650 ingress nets leave their registers (H5). The 20 um channel between
+      the ways (x 36.34 to 56.34) holds the 152-bit compare of both ways
       and the way select of S3, and the one-cycle read of S2. Each way's upper macro (key bits 127:0)
       has its read pins at y 96.7 to 133.3, and the lower one (key bits 151:128, pool, type) at y 53.6
       to 71.8, so the compare tree of a way spans 80 um of the channel and its AND tree closes at its
@@ -846,15 +852,17 @@ Macros (lower-left corners in um, the halo 2 um)
     * The pools stand beside the VIP group with a 20.7 um member-select channel between (x 66.52 to
       87.25). v1 at the top in R0 and v0 under it in MX put both read-pin groups at y 120 to 146,
       facing each other across the 2 um gap, next to the total-weight select of S5. The multiplier and
-      the comparators of S6 to S8 take the channel and the north-east beside the pools.
+      the comparators of S6 to S8 take the north-east beside the pools, and the channel's rows at the
+      read pins are left to the read data (H21).
     * The DIP banks keep their place in the L, y 30.5 to 114.5 on the east half, in two facing pairs
-      with 20 um channels (x 143.22 to 163.22 and 200.66 to 220.66) and 4 um back to back. Their read
+      with 20 um channels (x 147.76 to 167.76 and 205.20 to 225.20) and 4 um back to back, bank 3's halo
+      on the core's east edge. Their read
       pins (y 30.5 to 67) face down into the header builder, which S10 reaches as in release 3.0. Their
       address pins (y 109 to 114) face up, to the north-east, where S8 stands, so the long wire of the
       lookup chain is the S9 address (579 ps budget, 167 ps of slack in 3.0) and not the S10 read.
-    * Between the pools' backs and bank 0 lies a 6 um gap (x 120.50 to 126.50); where it faces two macro
+    * Between the pools' backs and bank 0 lies a 4 um gap (x 127.04 to 131.04); where it faces two macro
       backs it gets a soft blockage, as every wire-only gap does (``flow/channels.tcl``). The north-east
-      above the DIP row (x 122 to 244, y 116.5 to 182.7, 8,100 um2) has no macro.
+      above the DIP row (x 129 to 244, y 116.5 to 182.7, 7,600 um2) has no macro.
 
 Regions
     West band, 12 um: ingress pins, skid and S0 registers. South-west under the VIP group and the
@@ -870,8 +878,11 @@ Pins
     ``clk`` and ``rst_n`` within 4 um of the middle, 900 pins. On M4 (48 nm pitch, 3,783 tracks on the
     edge) that is 4.96 pins a um, one on every fourth track, against 3.67 on the L's 245 um edge. The
     pin placer orders them after the first global placement by the registers that take them (the
-    skid and S0 registers in the west band), so that no ingress wire crosses the band. South edge,
-    245 um: the 1,090 ``out_*`` pins on M5 (4.45 a um), ordered by the egress registers. East edge:
+    skid and S0 registers in the west band), so that no ingress wire crosses the band; ``in_valid`` and
+    ``in_ready`` stand within 12 um of the middle. South edge, 245 um: the 1,090 ``out_*`` pins on M5
+    (4.45 a um), ordered by the egress registers, with ``out_ready`` and ``out_valid`` within 8 um of the
+    middle, since ``out_ready`` reaches the egress clock gates along the whole edge in 180 ps (H18). East
+    edge:
     the 81 APB pins, ``pclk`` and ``presetn``, ``scan_en``, ``test_mode`` and the 48 scan pins, 133 pins on
     M4, in its upper part (y 118 to 181), beside the north-east logic that they feed, with ``pclk`` and
     ``presetn`` at its middle. The pins stand on the die edge, on the layers that the L used.
@@ -887,7 +898,12 @@ Supply grid
     that of 3.1, 103.7 mW at TT, of which the SRAMs are counted for drop with the specification's
     3 mW a 256x128 macro and 2 mW each other, 26 mW in all. The L dropped 1.56% on the worst rail
     with one bump more on each rail, and each bump here feeds about the same area (2,250 um2 of VDD
-    against 2,140 in the L), so the plan is 1.6 to 1.8% per rail, against the 3% limit.
+    against 2,140 in the L). No VSS row lies above y 137.5, though, so the top 46 um are fed from one
+    side, against at most 37.5 um in the L, and that strip may drop 2.3 to 2.7% by hand (H14). The plan
+    takes the drop from sign-off on the first routed database and doubles the M8 straps over the top
+    strip if it passes 2.5%. Each stage's bumps are taken on a grid of their own from its corner, as for
+    the L; the offsets at which the other pipelines of the switch would see a common grid are not
+    analysed (H15).
 
 Clock
     ``clk`` enters at the middle of the west edge (y 88 to 96) and drives one LVT tree, with the 3.0
@@ -898,11 +914,12 @@ Clock
     clock port (``flow/gate_early.tcl``), as in 3.0, so the ports' hold at FF is that of 3.0 (the
     ports change at the mean arrival, and the chains put the capturing registers ahead of it).
     SRAM branches: each macro is hung on the tree net whose edge comes nearest 50 ps ahead of the mean
-    register latency (``flow/sram_clock_2_0.tcl``). The VIP macros lie 20 to 90 um from the root and
-    the pools 90 to 140 um, and took 11 to 75 ps in 3.0. The DIP banks lie 130 to 240 um from the
-    root, as far as in the L, where banks 2 and 3 reached only 1 ps ahead because no net of the tree
-    comes earlier there. The plan gives the DIP banks the same search and records their leads; their
-    S10 budget at a lead of 0 is 498 ps, and S9 gains what S10 loses.
+    register latency (``flow/sram_clock_2_0.tcl``). Measured from their clock pins, the VIP macros lie
+    33 to 138 um from the root, the pools 94 to 176 um and the DIP banks 165 to 243 um, 14 um farther
+    than in the L, where banks 2 and 3 reached only 1 ps ahead because no net of the tree comes earlier
+    there. Scaled from 3.0 the DIP leads come to about +38, +25, 0 and -14 ps (H9): the 50 ps lead is
+    out of reach at banks 2 and 3, S10 is budgeted at 465 to 482 ps and S9 at the near banks' lead, and
+    the write and enable inputs of a late bank take hold cells at FF (H10).
 
 Scan
     24 chains, stitched by location after the first global placement (``flow/place_stitch_2_0.tcl``),

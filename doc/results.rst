@@ -1,8 +1,9 @@
 Results by database
 ===================
 
-This page gives the three databases of releases 1.0 and 1.1 and the 2.0 and 3.0 databases, and the
-README gives the 3.1 database beside the 2.1 one. The frozen database is the design as signed off on the installed
+This page gives every target and result of the three databases of releases 1.0 and 1.1 and of the
+2.0, 3.0, 2.1 and 3.1 databases, the status of each release and its open points, and what each
+release holds. The README sets the main figures of 2.1 and 3.1 beside the targets of release 4.0. The frozen database is the design as signed off on the installed
 kit. The ECO database is the same layout after the late kit update, which
 bans the inverters and buffers below x2 and the SLVT scan flops and raises the M1 to M4 wire
 capacitance by 12%, applied by a scripted ECO. Those two are release 1.0. The 1.1 database is the
@@ -254,6 +255,201 @@ below but the function of the outer UDP source port.
      - none
      - mean latency 233 ps at SS, skew 72.7 ps with the early ingress registers
 
+Releases 3.1 and 2.1
+--------------------
+
+The 3.1 and 2.1 databases are the parts to integrate for the 1.2 GHz and the 1.1 GHz grade. The
+3.1 figures are those of run r35 (signed off at commit 4fd08e3), which the release run r36 at
+commit b02871f rebuilt byte for byte. The 2.1 figures are those of run r29 (commit 4eb8d48), which
+the release run r30 at commit fa41039 rebuilt byte for byte. Every figure is sign-off's except the
+SLVT share, the scan chains, the utilization and the hold cells, which the project's own scripts
+measure.
+
+.. list-table:: Targets and results of the 3.1 and 2.1 databases
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 3.1 database (r35), 1.2 GHz
+     - 2.1 database (r29), 1.1 GHz
+   * - Setup at SS, 5% OCV
+     - slack at least 0 (3.1: +16.7 ps, aim within 5 ps of 3.0's +56.0)
+     - +56.0 ps at 833 ps (TT +153.3, FF +194.6)
+     - +44.2 ps at 909 ps (TT +188.5, FF +241.5)
+   * - Hold, every corner
+     - slack at least 0 (3.1: +5 ps at FF, aim +9.5 ps)
+     - +9.5 ps at FF, +20.6 ps at SS
+     - +9.1 ps at FF, +13.2 ps at SS
+   * - Scan shift at 10 ns
+     - slack at least 0
+     - setup +4.79 ns, hold +9.5 ps at FF
+     - setup +4.84 ns, hold +9.1 ps at FF
+   * - Transitions
+     - 150 ps on data, 80 ps on clocks (3.1: data 145 ps)
+     - 113 ps on data at SS, 39 ps at clock pins at TT
+     - 131 ps on data at SS, 44 ps at clock pins at TT
+   * - Latency
+     - at most 13 cycles
+     - 12 cycles in every bench run
+     - 12 cycles in every bench run
+   * - Throughput
+     - 1,000 heads per 1,000 cycles not taken by table writes
+     - 1,000
+     - 1,000
+   * - SLVT share
+     - at most 35% of instances
+     - 1.1% of 61,579
+     - 0.8% of 61,491
+   * - Scan chains
+     - 24, lengths within one
+     - 24 of 581 and 582 flops, one lockup latch
+     - 24 of 581 and 582 flops, one lockup latch
+   * - Utilization
+     - 46% over the L at placement
+     - 49.8% of 44,228 um2 after routing
+     - 49.7% of 44,228 um2 after routing
+   * - Outline
+     - the L's bounding box, 60,025 um2
+     - 60,025 um2, ports and pins of 3.0
+     - 60,025 um2, ports and pins of 2.0
+   * - Static IR drop
+     - at most 3% per rail
+     - 1.56% (10.9 mV) on the worst rail
+     - 1.27% (8.9 mV) on the worst rail
+   * - Routing layers
+     - signals on M1 to M7, M8 and M9 for supply
+     - M2 to M7, no router violation
+     - M2 to M7, no router violation
+   * - DRC
+     - no class beyond a stock block's
+     - none in 125 of 625 windows, and no new marker of the flow's deck around the patch
+     - none in 125 of 625 windows
+   * - Size
+     - about 50,000 placed instances, ceiling 100,000 cells
+     - 40,630 synthesized cells, 53,268 placed cells and 8,301 taps
+     - 41,311 synthesized cells, 53,180 placed cells and 8,301 taps
+   * - Banned cells
+     - none of the kit update's left
+     - none
+     - none
+   * - Change against the start database
+     - 3.1: metal only, at most 50 nets rerouted. 2.1: at most 612 cells moved.
+     - no cell added, removed, moved or resized, 5 nets rerouted, masks V1 to M4 alone
+     - 4 cells moved (at most 612)
+   * - Hold cells, routed
+     - at most 2,000
+     - 1,930 (3.0's), 156 um2
+     - 1,942, 152 um2
+   * - Cell area
+     - 3.1: at most 8,818.5 um2. 2.1: at most 8,931.5 um2.
+     - 8,818.0 um2
+     - 8,777.1 um2
+   * - Power on the workload, TT
+     - 3.1: at most 110 mW. 2.1: below 100.5 mW.
+     - 103.7 mW, of which 59.8 mW in the macros
+     - 97.0 mW, of which 57.1 mW in the macros
+   * - Coverage
+     - 90% of lines and branches
+     - 99.2% of lines, 98.4% of branches
+     - 99.2% of lines, 98.4% of branches
+   * - Mutants
+     - 26 of 30 and 14 of 20 caught
+     - 29 of 30 and 20 of 20
+     - 29 of 30 and 20 of 20
+   * - Clock tree
+     - none
+     - 3.0's, mean latency 233 ps at SS, skew 72.7 ps with the early ingress registers
+     - that of 2.0, mean latency 238 ps at SS, skew 76.2 ps
+
+Status
+------
+
+Releases 1.0, 1.1, 2.0 and 2.1 are signed off at 1.1 GHz, and releases 3.0 and 3.1 at 1.2 GHz.
+Release 3.1 replaces 3.0. It puts the outer UDP source port of both encapsulations in the dynamic
+range, ``0xC000 | (h & 0x3FFF)``, and it was made as the block's first metal-only ECO, on the 3.0
+database's spare cells and masks V1 to M4 alone. Its database ended SIGNOFF PASS in run r35
+(``runs/r35_release_3_1.rst``) with every 3.0 figure kept: setup +56.0 ps at SS at 833 ps, hold
++9.5 ps at FF, 1,930 hold cells, no cell added, removed, moved or resized, 5 nets rerouted, and the
+cells, places, clock tree, pins and every layer from V4 up held to 3.0 by sign-off's frozen check.
+
+The release run r36 rebuilt all seven databases from an empty build folder at commit b02871f,
+beside the locked copy, and held each to the committed manifest byte for byte. It ended SIGNOFF
+PASS under the release bars for each, with lock and record passed, and the project's own scripts,
+the view checks and the 3.1 checks of the patch passed (``runs/r36_release_3_1.rst``).
+
+For the 1.2 GHz grade integrate the 3.1 database. For the 1.1 GHz grade integrate the 2.1 database
+where every backend decapsulates by RFC 6040, and the 2.0 database otherwise. Both send the full
+16-bit source port. ``doc/integration.rst`` lists the views, how to integrate them and what each
+release changes.
+
+Release 4.0 puts the 3.1 function into the derivative switch's rectangle of 245 by 183.75 um at
+1.2 GHz. Its layout is in progress and it is not signed off. ``doc/layout.rst`` gives its floorplan
+("Release 4.0 floorplan").
+
+The 3.1 patch
+-------------
+
+The 3.1 change holds bits 7 and 6 of outer bytes 20 (IPv4) and 40 (IPv6) at 1. In the 3.0 netlist
+byte 20 comes from an AO32 gate whose two flow hash inputs, held at 1, give the 3.1 function, and
+byte 40 comes straight from the hash, so the patch needs a constant and no logic. Three spare
+inverters, whose inputs were already tied low, drive nine pins (``runs/r34_patch_3_1.rst``). The
+stubs that led to those pins are cut below M4, with what lies above left hanging from its net, and
+the new nets are routed on M2 and M3 with every other net's wiring kept. Routed up to M4, one new
+net broke a parallel-run rule of the flow's deck that the router is not given. The sampled sign-off
+DRC did not see it, the project's run of the deck around the patch did, and on M2 and M3 the patch
+adds no marker.
+
+Release 3.0 is the 2.1 function laid out anew at 833 ps (``runs/r31_trials_3_0.rst``,
+``runs/r32_release_3_0.rst``). Release 2.1 copies the inner packet's DSCP and ECN byte into the
+outer header, by an all-layer ECO on the 2.0 database, since no form of it closed on the spare
+cells (``runs/r28_spare_patch_2_1.rst``, ``runs/r29_release_2_1.rst``).
+
+Open points
+-----------
+
+* Release 4.0 is being laid out and is not signed off.
+* The 3.1 patch used three spare inverters and no spare logic gate, so the 3.0 spares' reach for a
+  change of 250 to 400 gates is still planned, not measured.
+* Hash bit 15's net keeps a piece on M4 to M6 that led to a register's old input and now leads
+  nowhere, since cutting it would have changed V4 to M6. It adds a little capacitance to that net.
+* Sign-off's frozen check counts a V1 via on M1 too, so ``[frozen] layers`` names V4 to M9 and not
+  M1, although the M1 mask does not differ (``make gds-layers-3-1``).
+* The outer header is plain IP-in-UDP and claims conformance to neither RFC 8086 nor RFC 7510. The
+  block has no setting for a fixed source port, which RFC 8086 asks of a GRE-in-UDP encapsulator.
+  The RFC 7510 wording is cited from memory of its section 3, not confirmed against its text.
+* DIP banks 2 and 3 of the 3.0 and 3.1 databases take the clock about at the registers' mean latency
+  (0.9 ps ahead and 4.5 ps after, by the estimate after the tree) instead of about 50 ps ahead, since
+  no net of the tree reaches the far end of the die earlier. S10 keeps its setup slack.
+* The 3.0 and 3.1 databases' 1,930 hold cells are 70 below their limit of 2,000, and the count moved
+  by up to 140 cells between 3.0 trials that changed the early clocks by a few picoseconds.
+* The metal-only change of release 2.1 was not achieved. Its spare cells carry no change, and the
+  masks of 2.1 differ from 2.0's from the active layer to M7.
+* Setup at SS fell from +78.0 ps in 2.0 to +44.2 ps in 2.1, on the outer IPv4 checksum's new
+  cones, within the 1.1 release's +39.4 ps.
+* The ECN bits are copied by the normal mode of RFC 6040. The block has no setting for the
+  compatibility mode that RFC 6040 asks of an ingress towards backends that do not pass ECN on.
+* One mutant survives in each release's bench. It holds ``s1_lookup`` at 1 in the term of the
+  way 1 valid bit and acts through a VIP word that was not read, so only four-state simulation
+  sees it. No mutant of the draws on 3.1 fell in the source port logic, which the ``source_port``
+  run's failure on the 2.1 RTL covers instead.
+* The 1.1 patch copies 62 nets, and the 2.1 patch 12, that the database may already carry. They
+  depend on more than 20 registers and ports, and the exact comparison is not run on them.
+* The worst data edge of the ECO and 1.1 databases at SS is 145 ps against the 150 ps limit, and
+  their hold slack at FF is +4.5 and +5.1 ps, against +8.5 ps in the frozen database. The 2.0,
+  2.1, 3.0 and 3.1 databases have 115, 131, 113 and 113 ps and +9.1 to +9.5 ps.
+* The 2.0 and 2.1 databases' 1,942 hold cells are 58 below their limit of 2,000.
+* The placed 2.0 and 3.0 and patched 2.1 and 3.1 netlists, whose registers hang on copies of their
+  clock gates, are proved equal to their synthesized netlists with the registers free, not register
+  by register. Sign-off's ``equiv`` proves each final netlist register by register.
+* DRC is checked in the 125 of 625 windows that each sign-off run draws, not over the whole block
+  (on 3.0 in a second draw too, which may overlap the first). Around the 3.1 patch the flow's deck
+  runs on three windows and is compared with 3.0's markers there.
+* Figures that involve the SRAM macros (timing, power and so the drop) are estimates. They rest
+  on typical-only Liberty views with a 10% derate and on the specification's macro power.
+* Release 1.0 does not update the ICMPv6 checksum after an IPv6 DNAT. Release 1.1 does. Releases
+  up to 2.0 send outer traffic class 0, and releases up to 3.0 send the full flow hash as the outer
+  UDP source port.
+
 Sign-off runs
 -------------
 
@@ -311,8 +507,137 @@ design above the plan's estimate of about 50,000 instances and well within the l
 Release contents
 ----------------
 
-Release 1.0 (commit 2feccbe) holds the frozen RTL and its testbench, the constraints, layout
-scripts and settings that build the frozen database, the script that derives the updated kit and
-the ECO stage that applies it, both sign-off configurations, and the documents. Release 1.1
-(commit aa04480) keeps all of it. ``rtl/``, the 1.0 bench runs and the 1.0 stages are unchanged,
-so both 1.0 databases are still rebuilt from them.
+The repository keeps no tags, so each release is named by its commit.
+
+Release 1.0 is commit 2feccbe, with its release run r19 (``runs/r19_release.rst``). It holds the
+frozen RTL and its testbench, the constraints, layout scripts and settings that build the frozen
+database, the script that derives the updated kit and the ECO stage that applies it, both sign-off
+configurations, and the documents. Every later release keeps all of it. ``rtl/``, the 1.0 bench
+runs and the 1.0 stages are unchanged on the current main, so you rebuild both 1.0 databases from
+it. The testbench was held to a locked copy from 2f19030 until release 2.1 gave it a 2.1 setting,
+and the 1.0 and 1.1 settings still pass. The release run r21 at c7af852 rebuilt both 1.0 databases
+byte for byte, and ``runs/manifest.tsv`` now holds every released database's hashes.
+
+Release 1.1 is commit aa04480, with the release runs r21 and r23 (``runs/r21_release.rst``,
+``runs/r23_release.rst``). It adds to release 1.0 the ICMPv6 checksum patch
+(``eco/icmpv6_checksum.patch``), the 1.1 bench settings and cases, the functional ECO stage that
+applies the patch to the ECO database, the third view set and the 1.1 sign-off configuration.
+
+Release 2.0 is commit ae7e3c1, with the release run r27 (``runs/r27_release_2_0.rst``). Its RTL is
+the 1.1 RTL (``rtl/`` with ``eco/icmpv6_checksum.patch`` applied in ``build/rtl_1_1``) unchanged,
+because the clock change lies in the layout alone. It adds the 2.0 layout settings and scripts
+(``flow/config_2_0.mk``, ``flow/rel20.mk`` and the scripts they name), the spare cells, the fourth
+view set and the 2.0 sign-off configuration, whose frozen check starts from the 1.1 database.
+
+Release 2.1 is commit fa41039, with the release run r30 (``runs/r30_release_2_1.rst``). It adds to
+2.0 the patch ``eco/outer_traffic_class.patch``, applied after the 1.1 patch in ``build/rtl_2_1``,
+its bench setting and cases, the ECO stage that applies it to the 2.0 database
+(``flow/func_eco_2_1.mk``), the sizing of the spare-cell patch that was not taken
+(``flow/spare_eco.mk``), the fifth view set, the 2.1 sign-off configuration, whose frozen check
+starts from the 2.0 database, and the manifest of the five databases.
+
+Release 3.0 is commit bccaab9, with the release run r33 (``runs/r33_release_3_0.rst``). It adds the
+833 ps constraints (``constraints/func_3_0.sdc``, ``constraints/synthesis_3_0.sdc``), the 3.0 layout
+settings (``flow/config_3_0.mk``, ``flow/rel30.mk``) with the early clock chains and the re-planned
+spares, the setup table by stage, the sixth view set, the 3.0 sign-off configuration, whose frozen
+check starts from the 2.1 database, with the modes of the earlier five moved to
+``signoff/l4lb_rewrite.modes.toml``, and the manifest of the six databases.
+
+Release 3.1 is commit b02871f, with the release run r36 (``runs/r36_release_3_1.rst``). It adds the
+RTL patch ``eco/udp_source_port.patch`` and its list of changed registers, the 3.1 bench patch
+``eco/udp_source_port_tb.patch`` with the model's 3.1 setting and vector files, the patch on the
+3.0 database (``eco/udp_source_port.eco``, ``scripts/pin_patch.py``), the stub cut and the ECO
+routing of the new nets (``scripts/def_stub.py``, ``flow/eco_route.tcl``), the build of the 3.1
+database and its checks (``flow/rel31.mk``), the seventh view set, the 3.1 sign-off configuration,
+whose frozen check starts from the 3.0 database, and the manifest of the seven databases.
+
+Build targets
+-------------
+
+``make signoff`` rebuilds the seven databases from an empty build folder, holds each to the
+manifest ``runs/manifest.tsv``, checks their views and signs each off with the sign-off command
+and the project's own scripts. ``make signoff-2-0``, ``make signoff-2-1``, ``make signoff-3-0``
+and ``make signoff-3-1`` run one release's part alone, with the database that its frozen check
+starts from. The parts can also be built alone:
+
+.. list-table:: Build targets
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make finish``
+     - the frozen database, from synthesis to GDS, in ``build/flow``
+   * - ``make kit``
+     - the updated kit in ``build/kit``, derived from the installed one
+   * - ``make check-kit``
+     - the updated kit against the installed one
+   * - ``make kit-eco``
+     - the ECO database in ``build/eco``, with its record
+   * - ``make equiv-1-1``
+     - the 1.1 netlist proved equal to the patched RTL
+   * - ``make patch-1-1``
+     - the 1.1 patch, held against the 1.1 netlist
+   * - ``make eco-1-1``
+     - the 1.1 database in ``build/eco_1_1``, with its record
+   * - ``make base-2-0``
+     - the baseline of release 2.0 in ``build/base_2_0``
+   * - ``make flow-2-0``
+     - the 2.0 database, from synthesis to GDS, in ``build/flow_2_0``
+   * - ``make rtl-2-1``
+     - the 2.1 RTL in ``build/rtl_2_1``
+   * - ``make changed-2-1``
+     - the registers whose next state 2.1 changes against the 2.0 netlist
+   * - ``make patch-2-1-all``
+     - the 2.1 patch, proved equal to the 2.1 netlist
+   * - ``make eco-2-1-all``
+     - the 2.1 database in ``build/eco_2_1_all``, with its record
+   * - ``make spare-patch-2-1``
+     - the 2.1 patch on the spare cells, not taken (r28)
+   * - ``make flow-3-0``
+     - the 3.0 database, from synthesis to GDS, in ``build/flow_3_0``
+   * - ``make compare-3-0``
+     - the 3.0 netlist against the 2.1 netlist register by register
+   * - ``make rtl-3-1``
+     - the 3.1 RTL in ``build/rtl_3_1``
+   * - ``make tb-3-1``
+     - the 3.1 bench in ``build/tb_3_1``
+   * - ``make changed-3-1``
+     - the registers whose next state 3.1 changes against the 3.0 netlist
+   * - ``make patch-3-1``
+     - the 3.1 patch on the 3.0 database
+   * - ``make compare-3-1``
+     - the proof of the 3.1 patch
+   * - ``make estimate-3-1``
+     - the timing of the paths through the patch before routing
+   * - ``make eco-3-1``
+     - the 3.1 database in ``build/eco_3_1``
+   * - ``make gds-layers-3-1``
+     - the mask layers of 3.1 that differ from 3.0, against the prediction
+   * - ``make patch-drc-3-1``
+     - the flow's DRC deck around the patch, against 3.0
+   * - ``make views``
+     - the hand-off views of the seven databases in ``build/views``
+   * - ``make check-views``
+     - each view set against its database
+   * - ``make manifest-check``
+     - the databases against ``runs/manifest.tsv``
+   * - ``make manifest``
+     - ``runs/manifest.tsv``, written from the databases
+
+``build`` may be a link to a folder elsewhere, and nothing under it is committed. The folders of
+the repository are listed in ``doc/integration.rst``.
+
+Layout pictures
+---------------
+
+.. image:: layout_3_0.png
+   :width: 480
+   :alt: 3.0 database of l4lb_rewrite, cells shaded by unit
+
+The picture is the 3.0 database of run r32 (commit da3d288), whose cells and places the 3.1
+database keeps. It shows the L outline, the ten SRAM macros, the pins on their edges, the standard
+cells shaded by the unit they belong to and the spare cell bundles as grey squares. ``make
+doc-picture`` draws it (``PICTURE_DEF`` and ``PICTURE_PNG`` name the database and the file).
+``doc/layout_3_1.png`` shows the 3.1 patch of run r35 (``make doc-picture-3-1``), the metal it added
+and removed over the 3.0 cells. ``doc/layout_2_1.png`` is the 2.1 database, ``doc/layout_2_0.png``
+the 2.0 database and ``doc/layout.png`` the 1.1 database.

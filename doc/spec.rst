@@ -587,9 +587,11 @@ Release 4.0 budgets
 
 The budgets are those of the 833 ps grade (`Stage budget`_) at the planned SRAM lead of 50 ps:
 a register stage has 679 ps for logic and wire, a stage into a macro 579 ps and a stage out of a
-macro 550 ps. A repeated wire on M4 to M6 is planned at 0.5 ps a um at SS (a BUFx4 every 40 um,
-about 20 ps each), to be measured on the first placement. The longest wire of each stage is the
-Manhattan distance between the places that the 4.0 floorplan gives its ends.
+macro 550 ps, and S10 465 to 482 ps at the far DIP banks' expected lead of -30 to -14 ps. A repeated wire
+on M4 to M6 is planned at 1.0 ps a um at SS: a BUFx4 LVT every 40 um takes 47.6 ps (1.19 ps a um, 1.54
+in RVT), and the best LVT repeater, a BUFx12f every 60 to 80 um, 0.72 ps a um, by the installed SS
+Liberty and wire RC. The longest wire of each stage is the Manhattan distance between the places that
+the 4.0 floorplan gives its ends; the first placement measures the stages.
 
 .. list-table::
    :header-rows: 1
@@ -603,70 +605,77 @@ Manhattan distance between the places that the 4.0 floorplan gives its ends.
      - 444
      - ingress pin to its skid or S0 register in the west band
      - 20
-     - 10
+     - 20
    * - S1
      - 679
-     - S0 head fields in the west band to the hash and the VIP key below the VIP group
-     - 90
-     - 45
+     - S0 head fields at the top of the west band to the hash and the VIP key below the VIP group
+     - 160
+     - 160
    * - S2
      - 579
      - S1 index to the address pins of the upper VIP macros (y 175 to 181)
      - 150
-     - 75
+     - 150
    * - S3
      - 550
      - VIP read pins (y 54 to 133) along the channel to the way select
      - 90
-     - 45
+     - 90
    * - S4
      - 579
-     - way select in the VIP channel to the pool address pins (x 87, y 93 and 173)
+     - way select in the VIP channel to the pool address pins (x 94, y 93 and 173)
      - 130
-     - 65
+     - 130
    * - S5
      - 550
      - pool read pins (y 120 to 146) to the total-weight select in the member-select channel
      - 50
-     - 25
+     - 50
    * - S6, S7
      - 679
      - within the multiplier, north middle
      - 40
-     - 20
+     - 40
    * - S8
      - 679
      - pool word and product to the comparators and priority encoder
      - 60
-     - 30
+     - 60
    * - S9
      - 579
-     - DIP index in the north middle to the address pins of bank 3 (x 221, y 110)
+     - DIP index in the north middle to the address pins of bank 3 (x 225, y 110)
      - 170
-     - 85
+     - 170
    * - S10
-     - 550
+     - 465 to 482
      - DIP read pins (y 31 to 67) of banks 0 and 3 to the bank select and the carry-save trees
      - 110
-     - 55
+     - 110
    * - S11
      - 679
      - S10 registers to the outer header and head registers of the header builder
      - 60
-     - 30
+     - 60
    * - S12
      - 679
      - S11 head register to the egress register 384 bit places along the south band
      - 150
-     - 75
+     - 150
+   * - S12 selects
+     - 679
+     - S11 one-hot insertion selects in the header builder to the egress muxes at the far end of the south edge
+     - 175
+     - 175
    * - Output ports
      - 269
      - egress register to its ``out_*`` pin on the south edge
      - 20
-     - 10
+     - 20
 
-Every longest wire takes under 15% of its budget. S10 is the stage to watch, as in release 3.0,
-where it had 52 ps of slack after the tree with the DIP banks in the same place.
+No stage fails on its wire alone, but five spend 20 to 29% of their budget on it (S2, S4, S9, S10 and
+S12). Against the L, S1 (160 um against about 90) and S9 (the DIP banks 4.5 um further east) are longer,
+and S10 loses 11 to 28 ps to the later DIP clocks. S10 is the stage to watch, as in release 3.0, where
+it had 52 ps of slack after the tree; the review puts it at 25 to 42 ps here.
 
 Kit update
 ----------

@@ -1,8 +1,10 @@
 # Macro places of release 4.0, in the rectangle (doc/layout.rst, "Release 4.0 floorplan")
 # Sourced by flow/macros.tcl, which gives put_macro, the macro sizes and the core's edges.
 
-# VIP group at the north of the west band, as in the L: way 0 faces east, way 1 west, compare between
-set ingress_band 12.0
+# VIP group at the north of the west band, as in the L: way 0 faces east, way 1 west, compare between.
+# The band is 18.54 um wide, against the L's 12, because the VIP group closes M1 to M4 beside it over
+# 131 um, where about 650 ingress nets leave their registers (doc/design_review.rst, H5).
+set ingress_band 18.54
 set vip_channel 20.0
 set way0_x [expr {$core_lx + $ingress_band}]
 set way1_x [expr {$way0_x + $ram128_width + $vip_channel}]
@@ -27,7 +29,7 @@ put_macro fakeram7_64x256 u_pool_v0 $pool_x $pool_v0_y MX
 set dip_channel 20.0
 set dip_back_gap 4.0
 set dip_y [expr {[info exists ::env(DIP_ROW_Y)] ? $::env(DIP_ROW_Y) : 30.5}]
-set bank0_x [expr {$pool_x + $pool_width + 6.0}]
+set bank0_x [expr {$pool_x + $pool_width + 4.0}]
 set bank1_x [expr {$bank0_x + $ram128_width + $dip_channel}]
 set bank2_x [expr {$bank1_x + $ram128_width + $dip_back_gap}]
 set bank3_x [expr {$bank2_x + $ram128_width + $dip_channel}]

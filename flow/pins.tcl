@@ -17,11 +17,18 @@ if {$rectangle} {
 # Clock and reset of the core at the middle of the west edge
 set_io_pin_constraint -pin_names {clk rst_n} -region left:[expr {$middle - 4}]-[expr {$middle + 4}]
 
-# Ingress on the west edge
-set_io_pin_constraint -pin_names [get_ports {in_valid in_ready in_head[*] in_desc[*]}] -region left:*
-
-# Egress on the south edge
-set_io_pin_constraint -pin_names [get_ports {out_valid out_ready out_data[*] out_desc[*]}] -region bottom:*
+# Ingress on the west edge, egress on the south edge. In the rectangle the handshake pins stand at the
+# middle of their edges, since out_ready drives the egress clock gates along the whole south edge in 180 ps.
+if {$rectangle} {
+    set south_middle [expr {$::env(DIE_WIDTH) / 2.0}]
+    set_io_pin_constraint -pin_names {in_valid in_ready} -region left:[expr {$middle - 12}]-[expr {$middle + 12}]
+    set_io_pin_constraint -pin_names [get_ports {in_head[*] in_desc[*]}] -region left:*
+    set_io_pin_constraint -pin_names {out_valid out_ready} -region bottom:[expr {$south_middle - 8}]-[expr {$south_middle + 8}]
+    set_io_pin_constraint -pin_names [get_ports {out_data[*] out_desc[*]}] -region bottom:*
+} else {
+    set_io_pin_constraint -pin_names [get_ports {in_valid in_ready in_head[*] in_desc[*]}] -region left:*
+    set_io_pin_constraint -pin_names [get_ports {out_valid out_ready out_data[*] out_desc[*]}] -region bottom:*
+}
 
 # APB clock and reset, APB and scan on the east edge: the leg below the notch, or the part that the
 # outline's settings give
