@@ -3,9 +3,9 @@ Results by database
 
 This page gives every target and result of the three databases of releases 1.0 and 1.1 and of the
 2.0, 3.0, 2.1 and 3.1 databases, the status of each release and its open points, and what each
-release holds. The README sets the main figures of 2.1 and 3.1 beside the targets of release 4.0. The frozen database is the design as signed off on the installed
-kit. The ECO database is the same layout after the late kit update, which
-bans the inverters and buffers below x2 and the SLVT scan flops and raises the M1 to M4 wire
+release holds. The README sets the main figures of 2.1 and 3.1 beside the targets of release 4.0.
+The frozen database is the design as signed off on the installed kit. The ECO database is the same
+layout after the late kit update, which bans the inverters and buffers below x2 and the SLVT scan flops and raises the M1 to M4 wire
 capacitance by 12%, applied by a scripted ECO. Those two are release 1.0. The 1.1 database is the
 ECO database with one functional change, the ICMPv6 checksum update after an IPv6 DNAT, applied
 by a functional ECO. ``doc/integration.rst`` says which to integrate and how.
@@ -407,7 +407,10 @@ cells (``runs/r28_spare_patch_2_1.rst``, ``runs/r29_release_2_1.rst``).
 Open points
 -----------
 
-* Release 4.0 is being laid out and is not signed off.
+* Release 4.0 is being laid out and is not signed off. Its width of 245 um is no multiple of the
+  50 um bump pitch, so if the switch has one bump grid the eight pipelines see it at different
+  offsets, some with 16 VDD or 12 VSS bumps. Each stage's bumps are taken on its own grid from its
+  corner, as for the L, and the other offsets are not analysed (``doc/design_review.rst``, H15).
 * The 3.1 patch used three spare inverters and no spare logic gate, so the 3.0 spares' reach for a
   change of 250 to 400 gates is still planned, not measured.
 * Hash bit 15's net keeps a piece on M4 to M6 that led to a register's old input and now leads
@@ -416,7 +419,9 @@ Open points
   M1, although the M1 mask does not differ (``make gds-layers-3-1``).
 * The outer header is plain IP-in-UDP and claims conformance to neither RFC 8086 nor RFC 7510. The
   block has no setting for a fixed source port, which RFC 8086 asks of a GRE-in-UDP encapsulator.
-  The RFC 7510 wording is cited from memory of its section 3, not confirmed against its text.
+  The RFC 7510 wording was first cited from memory of its section 3. Its readable texts confirm
+  only that section 3 carries the entropy in the UDP source port, so ``doc/interface.rst`` cites
+  that alone and not the section's wording on the port range.
 * DIP banks 2 and 3 of the 3.0 and 3.1 databases take the clock about at the registers' mean latency
   (0.9 ps ahead and 4.5 ps after, by the estimate after the tree) instead of about 50 ps ahead, since
   no net of the tree reaches the far end of the die earlier. S10 keeps its setup slack.
@@ -512,9 +517,8 @@ The repository keeps no tags, so each release is named by its commit.
 Release 1.0 is commit 2feccbe, with its release run r19 (``runs/r19_release.rst``). It holds the
 frozen RTL and its testbench, the constraints, layout scripts and settings that build the frozen
 database, the script that derives the updated kit and the ECO stage that applies it, both sign-off
-configurations, and the documents. Every later release keeps all of it. ``rtl/``, the 1.0 bench
-runs and the 1.0 stages are unchanged on the current main, so you rebuild both 1.0 databases from
-it. The testbench was held to a locked copy from 2f19030 until release 2.1 gave it a 2.1 setting,
+configurations, and the documents. Release 1.1 keeps all of it. ``rtl/``, the 1.0 bench runs and
+the 1.0 stages are unchanged on the current main, so you rebuild both 1.0 databases from it. The testbench was held to a locked copy from 2f19030 until release 2.1 gave it a 2.1 setting,
 and the 1.0 and 1.1 settings still pass. The release run r21 at c7af852 rebuilt both 1.0 databases
 byte for byte, and ``runs/manifest.tsv`` now holds every released database's hashes.
 
@@ -636,8 +640,8 @@ Layout pictures
 
 The picture is the 3.0 database of run r32 (commit da3d288), whose cells and places the 3.1
 database keeps. It shows the L outline, the ten SRAM macros, the pins on their edges, the standard
-cells shaded by the unit they belong to and the spare cell bundles as grey squares. ``make
-doc-picture`` draws it (``PICTURE_DEF`` and ``PICTURE_PNG`` name the database and the file).
-``doc/layout_3_1.png`` shows the 3.1 patch of run r35 (``make doc-picture-3-1``), the metal it added
-and removed over the 3.0 cells. ``doc/layout_2_1.png`` is the 2.1 database, ``doc/layout_2_0.png``
-the 2.0 database and ``doc/layout.png`` the 1.1 database.
+cells shaded by the unit they belong to and the spare cell bundles as grey squares.
+``make doc-picture`` draws it (``PICTURE_DEF`` and ``PICTURE_PNG`` name the database and the
+file). ``doc/layout_3_1.png`` shows the 3.1 patch of run r35 (``make doc-picture-3-1``), the metal
+it added and removed over the 3.0 cells. ``doc/layout_2_1.png`` is the 2.1 database,
+``doc/layout_2_0.png`` the 2.0 database and ``doc/layout.png`` the 1.1 database.
