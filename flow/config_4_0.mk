@@ -9,11 +9,16 @@ export DIE_HEIGHT = 183.75
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(DIE_WIDTH) - $(CORE_MARGIN)" | bc) $(shell echo "$(DIE_HEIGHT) - $(CORE_MARGIN)" | bc)
 
-# Macro places (doc/layout.rst, "Release 4.0 floorplan")
+# Macro places (doc/layout.rst, "Release 4.0 floorplan"). Of the four arrangements tried at global route (run
+# r37), only the pools facing east, back to back with the VIP group, and the DIP row at the north edge kept the
+# gcell edges over capacity under 3.0's 15 (8): with the pools facing west, the member-select and table-write
+# wires crossed the pools on M6 alone, and with the DIP row low the head crossed under it.
 export MACRO_PLAN = $(PROJECT_DIR)/flow/macro_plan_4_0.tcl
+export POOL_FACE = east
+export DIP_ROW = north
 
 # Pins: new places, ordered by the pin placer after the first global placement. APB, scan and pclk take
-# the east edge above the DIP row.
+# the upper east edge, beside DIP bank 3, where the north-east logic that they feed stands.
 export PRE_IO_PLACEMENT_TCL =
 export PIN_EAST_FROM = 118
 export PIN_EAST_TO = 181
