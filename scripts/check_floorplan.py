@@ -26,9 +26,15 @@ def check(ok, what, detail=""):
         failures.append(what)
 
 
-def config_values(path):
-    values = {}
+def config_values(path, values=None):
+    values = {} if values is None else values
     for line in open(path):
+        included = re.match(r"^\s*-?include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if included:
+            config_values(os.path.join(os.path.dirname(path), included.group(1)), values)
+            continue
+        if re.match(r"^\s*-?include\b", line):
+            sys.exit(f"check_floorplan: cannot follow '{line.strip()}' in {path}")
         found = re.match(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if found:
             values[found.group(1)] = found.group(2)
@@ -36,6 +42,10 @@ def config_values(path):
 
 
 config = config_values(args.config)
+outline = config.get("OUTLINE", "L")
+if outline not in ("L", "rectangle"):
+    sys.exit(f"check_floorplan: no checks for OUTLINE = {outline}")
+rectangle = outline == "rectangle"
 flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 lef_dir = os.path.join(flow_home, "platforms", "asap7", "lef")
 die_side = float(config["DIE_SIDE"])
@@ -46,6 +56,11 @@ target = float(config["TARGET_UTILIZATION"])
 chain_count = int(config["SCAN_CHAINS"])
 lockup = config["LOCKUP_LATCH"]
 lockup_kind = lockup.split("_")[0]
+if rectangle:
+    die_width = float(config["DIE_WIDTH"])
+    die_height = float(config["DIE_HEIGHT"])
+    pin_east_from = float(config["PIN_EAST_FROM"])
+    pin_east_to = float(config["PIN_EAST_TO"])
 
 # Read cell sizes, classes and pin directions from the kit's LEF
 masters = {}
@@ -141,9 +156,7 @@ for found in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(\d+)\s+(\d+)\s+\S+\s+DO\s+(\d+)
 
 blockages = section("BLOCKAGES")
 
-# Utilization over the L
-core_side = die_side - 2 * margin
-l_area = core_side * core_side - (die[2] - margin - notch_x) * (die[3] - margin - notch_y)
+# Standard-cell and macro area, filler cells left out
 cell_area = 0.0
 macro_area = 0.0
 for name, comp in components.items():
@@ -154,47 +167,75 @@ for name, comp in components.items():
         macro_area += width * height
     else:
         cell_area += width * height
-utilization = 100.0 * (cell_area + macro_area) / l_area
-detail = f"{utilization:.1f}% of {l_area:.0f} um2, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, target {target:.0f}%"
-if args.routed:
-    print(f"INFO utilization over the L after routing, filler cells left out ({detail})")
-else:
-    check(abs(utilization - target) <= 6.0, "utilization over the L within 6 points of the target", detail)
 
-# Empty notch on every layer
-unplaced = [name for name, comp in components.items() if not comp["placed"]]
-check(not unplaced, "every component is placed", f"{len(unplaced)} unplaced")
-inside = [name for name, comp in components.items() if comp["placed"] and in_notch(*comp["box"])]
-check(not inside, "no cell or macro in the notch", ", ".join(inside[:5]))
-check(not [r for r in rows if in_notch(*r)], "no placement row in the notch")
-notch_pins = [name for name, pin in pins.items() if pin["at"] and pin["at"][0] >= notch_x and pin["at"][1] >= notch_y]
-check(not notch_pins, "no pin on the notch edges", ", ".join(notch_pins[:5]))
-notch_supply = 0
-for layer, width, points in special:
-    xs = [float(p[0]) / units for p in points if p[0] != "*"]
-    ys = [float(p[1]) / units for p in points if p[1] != "*"]
-    # A special wire has no end extension, so it widens across its run only
-    across_x = width / 2 if len(set(xs)) == 1 else 0.0
-    across_y = width / 2 if len(set(ys)) == 1 else 0.0
-    if xs and ys and in_notch(min(xs) - across_x, min(ys) - across_y, max(xs) + across_x, max(ys) + across_y):
-        notch_supply += 1
-check(notch_supply == 0, "no supply shape in the notch", f"{notch_supply} shapes")
-notch_wires = 0
-for layer, points in wires:
-    xs = [float(p[0]) / units for p in points if p[0] != "*"]
-    ys = [float(p[1]) / units for p in points if p[1] != "*"]
-    if xs and ys and in_notch(min(xs), min(ys), max(xs), max(ys)):
-        notch_wires += 1
-check(notch_wires == 0, "no signal wire in the notch", f"{notch_wires} wires")
-routing_blocked = set(re.findall(r"-\s*LAYER\s+(\S+)", blockages))
-expected_layers = {f"M{n}" for n in range(1, 10)}
-# The flow's final DEF drops routing blockages, so a routed DEF is held to its wires in the notch alone.
-if args.routed:
-    print("INFO routing blockages are not written to the final DEF; the notch is checked for wires and supply shapes")
+if rectangle:
+    # Check the die against the settings
+    die_points = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.search(r"DIEAREA(.*?);", text, re.S).group(1))
+    die_xs = sorted({float(x) / units for x, _ in die_points})
+    die_ys = sorted({float(y) / units for _, y in die_points})
+    spans = len(die_xs) == 2 and len(die_ys) == 2 and all(
+        abs(have - want) < 1e-3 for have, want in zip(die_xs + die_ys, (0.0, die_width, 0.0, die_height)))
+    check(len(die_points) in (2, 4) and spans,
+          f"die is the {die_width:g} by {die_height:g} um rectangle",
+          " ".join(f"({float(x) / units:g}, {float(y) / units:g})" for x, y in die_points))
+
+    # Utilization over the rectangle's core
+    core = (margin, margin, die_width - margin, die_height - margin)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    detail = f"{utilization:.1f}% of {core_area:.0f} um2, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, target {target:.0f}%"
+    if args.routed:
+        print(f"INFO utilization over the core after routing, filler cells left out ({detail})")
+    else:
+        check(abs(utilization - target) <= 6.0, "utilization over the core within 6 points of the target", detail)
+
+    unplaced = [name for name, comp in components.items() if not comp["placed"]]
+    check(not unplaced, "every component is placed", f"{len(unplaced)} unplaced")
 else:
-    check(expected_layers <= routing_blocked, "routing blockages on M1 to M9 over the notch",
-          "missing " + " ".join(sorted(expected_layers - routing_blocked)) if not expected_layers <= routing_blocked else "")
-check(re.search(r"-\s*PLACEMENT\s*(?!\+\s*SOFT)", blockages) is not None, "hard placement blockage over the notch")
+    # Utilization over the L
+    core_side = die_side - 2 * margin
+    l_area = core_side * core_side - (die[2] - margin - notch_x) * (die[3] - margin - notch_y)
+    utilization = 100.0 * (cell_area + macro_area) / l_area
+    detail = f"{utilization:.1f}% of {l_area:.0f} um2, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, target {target:.0f}%"
+    if args.routed:
+        print(f"INFO utilization over the L after routing, filler cells left out ({detail})")
+    else:
+        check(abs(utilization - target) <= 6.0, "utilization over the L within 6 points of the target", detail)
+
+    # Empty notch on every layer
+    unplaced = [name for name, comp in components.items() if not comp["placed"]]
+    check(not unplaced, "every component is placed", f"{len(unplaced)} unplaced")
+    inside = [name for name, comp in components.items() if comp["placed"] and in_notch(*comp["box"])]
+    check(not inside, "no cell or macro in the notch", ", ".join(inside[:5]))
+    check(not [r for r in rows if in_notch(*r)], "no placement row in the notch")
+    notch_pins = [name for name, pin in pins.items() if pin["at"] and pin["at"][0] >= notch_x and pin["at"][1] >= notch_y]
+    check(not notch_pins, "no pin on the notch edges", ", ".join(notch_pins[:5]))
+    notch_supply = 0
+    for layer, width, points in special:
+        xs = [float(p[0]) / units for p in points if p[0] != "*"]
+        ys = [float(p[1]) / units for p in points if p[1] != "*"]
+        # A special wire has no end extension, so it widens across its run only
+        across_x = width / 2 if len(set(xs)) == 1 else 0.0
+        across_y = width / 2 if len(set(ys)) == 1 else 0.0
+        if xs and ys and in_notch(min(xs) - across_x, min(ys) - across_y, max(xs) + across_x, max(ys) + across_y):
+            notch_supply += 1
+    check(notch_supply == 0, "no supply shape in the notch", f"{notch_supply} shapes")
+    notch_wires = 0
+    for layer, points in wires:
+        xs = [float(p[0]) / units for p in points if p[0] != "*"]
+        ys = [float(p[1]) / units for p in points if p[1] != "*"]
+        if xs and ys and in_notch(min(xs), min(ys), max(xs), max(ys)):
+            notch_wires += 1
+    check(notch_wires == 0, "no signal wire in the notch", f"{notch_wires} wires")
+    routing_blocked = set(re.findall(r"-\s*LAYER\s+(\S+)", blockages))
+    expected_layers = {f"M{n}" for n in range(1, 10)}
+    # The flow's final DEF drops routing blockages, so a routed DEF is held to its wires in the notch alone.
+    if args.routed:
+        print("INFO routing blockages are not written to the final DEF; the notch is checked for wires and supply shapes")
+    else:
+        check(expected_layers <= routing_blocked, "routing blockages on M1 to M9 over the notch",
+              "missing " + " ".join(sorted(expected_layers - routing_blocked)) if not expected_layers <= routing_blocked else "")
+    check(re.search(r"-\s*PLACEMENT\s*(?!\+\s*SOFT)", blockages) is not None, "hard placement blockage over the notch")
 
 # Keep-outs around macros: no standard cell overlaps a macro
 macros = {n: c for n, c in components.items() if masters.get(c["master"], {}).get("class", "").startswith("BLOCK")}
@@ -217,7 +258,20 @@ expected = {
     "u_dip_bank0": ("fakeram_256x128", "FN", "dip"), "u_dip_bank1": ("fakeram_256x128", "N", "dip"),
     "u_dip_bank2": ("fakeram_256x128", "FN", "dip"), "u_dip_bank3": ("fakeram_256x128", "N", "dip"),
 }
+if rectangle and config.get("POOL_FACE", "west") == "east":
+    # Pools back to back with the VIP group, pins east: v1 in FN, v0 turned about (S)
+    expected["u_pool_v0"] = ("fakeram7_64x256", "S", "pool")
+    expected["u_pool_v1"] = ("fakeram7_64x256", "FN", "pool")
 check(len(macros) == len(expected), "ten macros", f"{len(macros)} found")
+if rectangle:
+    # VIP ways in the west half, pools east of them, DIP banks in the east half
+    vip_east = max((c["box"][2] for n, c in macros.items() if "u_vip_way" in n and c["placed"]), default=die_width / 2)
+    rectangle_region = {
+        "vip": lambda box: box[2] <= die_width / 2,
+        "pool": lambda box: box[0] >= vip_east and box[2] <= die_width / 2,
+        "dip": lambda box: box[0] >= die_width / 2,
+    }
+placed_boxes = {}
 for pattern, (master, orient, region) in expected.items():
     found = [(n, c) for n, c in macros.items() if pattern in n and c["master"] == master]
     if len(found) != 1:
@@ -225,7 +279,10 @@ for pattern, (master, orient, region) in expected.items():
         continue
     name, comp = found[0]
     lx, ly, ux, uy = comp["box"]
-    if region == "vip":
+    placed_boxes[pattern] = comp["box"]
+    if rectangle:
+        placed_well = rectangle_region[region](comp["box"])
+    elif region == "vip":
         placed_well = ux <= notch_x and uy >= notch_y
     elif region == "pool":
         placed_well = ux <= notch_x and abs(ux - notch_x) < 10 and ly < notch_y + 60
@@ -234,19 +291,61 @@ for pattern, (master, orient, region) in expected.items():
     check(comp["orient"] == orient and placed_well, f"{pattern} in the {region} region, pins facing its logic",
           f"{comp['orient']} at ({lx:.1f}, {ly:.1f})")
 
+if rectangle:
+    # Pair the macros across their channels: FN west of N, pool v1 over v0
+    pairs = [("u_vip_way0_lo", "u_vip_way1_lo", "west"), ("u_vip_way0_hi", "u_vip_way1_hi", "west"),
+             ("u_dip_bank0", "u_dip_bank1", "west"), ("u_dip_bank2", "u_dip_bank3", "west"),
+             ("u_pool_v0", "u_pool_v1", "south")]
+    apart = []
+    for first, second, where in pairs:
+        if first not in placed_boxes or second not in placed_boxes:
+            apart.append(f"{first} and {second}")
+        elif where == "west" and placed_boxes[first][2] > placed_boxes[second][0] + 1e-3:
+            apart.append(f"{first} and {second}")
+        elif where == "south" and placed_boxes[first][3] > placed_boxes[second][1] + 1e-3:
+            apart.append(f"{first} and {second}")
+    check(not apart, "macro pairs face each other across their channels", ", ".join(apart))
+
+    # Macros inside the core and clear of each other
+    outside = [n for n, c in macros.items() if not c["placed"] or not (
+        c["box"][0] >= core[0] - 1e-3 and c["box"][1] >= core[1] - 1e-3 and
+        c["box"][2] <= core[2] + 1e-3 and c["box"][3] <= core[3] + 1e-3)]
+    check(not outside, "every macro inside the core", ", ".join(outside[:5]))
+    macro_names = sorted(n for n, c in macros.items() if c["placed"])
+    crossing = []
+    for index, first in enumerate(macro_names):
+        for second in macro_names[index + 1:]:
+            alx, aly, aux, auy = macros[first]["box"]
+            blx, bly, bux, buy = macros[second]["box"]
+            if alx < bux and blx < aux and aly < buy and bly < auy:
+                crossing.append(f"{first} and {second}")
+    check(not crossing, "no macro overlaps another", ", ".join(crossing[:3]))
+
 # Pin sides
+edges = (0.0, 0.0, die_width, die_height) if rectangle else die
+
+
 def side(at):
     x, y = at
-    gaps = {"west": abs(x - die[0]), "east": abs(x - die[2]), "south": abs(y - die[1]), "north": abs(y - die[3])}
+    gaps = {"west": abs(x - edges[0]), "east": abs(x - edges[2]), "south": abs(y - edges[1]), "north": abs(y - edges[3])}
     nearest = min(gaps, key=gaps.get)
     return nearest if gaps[nearest] < 1.0 else "inside"
 
 
+if rectangle:
+    mid_west = die_height / 2
+    east_span = lambda at: pin_east_from <= at[1] <= pin_east_to
+    pin_rule = (f"pins on their edges: ingress west, egress south, APB and scan on the east edge from "
+                f"{pin_east_from:g} to {pin_east_to:g} um, clk and rst_n mid-west")
+else:
+    mid_west = die[3] / 2
+    east_span = lambda at: at[1] < notch_y
+    pin_rule = "pins on their sides: ingress west, egress south, APB and scan on the east leg, clk and rst_n mid-west"
 rules = [
-    (r"^(clk|rst_n)$", "west", lambda at: abs(at[1] - die[3] / 2) <= 6.0),
+    (r"^(clk|rst_n)$", "west", lambda at: abs(at[1] - mid_west) <= 6.0),
     (r"^in_", "west", None),
     (r"^out_", "south", None),
-    (r"^(apb_|scan_|test_mode$|pclk$|presetn$)", "east", lambda at: at[1] < notch_y),
+    (r"^(apb_|scan_|test_mode$|pclk$|presetn$)", "east", east_span),
 ]
 wrong = []
 missing = 0
@@ -265,8 +364,7 @@ for name, pin in pins.items():
     else:
         wrong.append(name)
 check(missing == 0, "every signal pin is placed", f"{missing} unplaced")
-check(not wrong, "pins on their sides: ingress west, egress south, APB and scan on the east leg, clk and rst_n mid-west",
-      ", ".join(wrong[:6]))
+check(not wrong, pin_rule, ", ".join(wrong[:6]))
 
 # Scan chains: trace each from scan_in to scan_out
 net_of = {}
