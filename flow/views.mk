@@ -1,9 +1,10 @@
 # Hand-off views
 
-# Seven databases go to integration: the frozen layout, the ECO database made from it under the updated kit,
+# Eight databases go to integration: the frozen layout, the ECO database made from it under the updated kit,
 # the release 1.1 database made from that one by the functional ECO, the release 2.0 layout, the release 2.1
-# database made from it by the functional ECO, the release 3.0 layout, the 1.2 GHz grade, and the release 3.1
-# database made from it by the metal-only ECO.
+# database made from it by the functional ECO, the release 3.0 layout, the 1.2 GHz grade, the release 3.1
+# database made from it by the metal-only ECO, and the release 4.0 layout of the 3.1 function in the derivative
+# switch's rectangle.
 # Each set holds GDS, abstract, netlist, and for each corner a timing model and parasitics, and the SDC of each mode.
 # The views are taken from each database as it stands. They never rebuild it, because a changed flow input would
 # otherwise turn a view request into a new layout.
@@ -27,9 +28,15 @@ VIEW_DB_rel_3_0 = $(REL30_RESULTS)/6_final
 VIEW_OUT_rel_3_0 = $(VIEWS_ROOT)/rel_3_0
 VIEW_DB_rel_3_1 = build/eco_3_1/$(TOP)
 VIEW_OUT_rel_3_1 = $(VIEWS_ROOT)/rel_3_1
+VIEW_DB_rel_4_0 = $(REL40_RESULTS)/6_final
+VIEW_OUT_rel_4_0 = $(VIEWS_ROOT)/rel_4_0
 
-# Functional constraints of each database: the 1.1 GHz ones but for releases 3.0 and 3.1
-view_func_sdc = $(if $(filter rel_3_0 rel_3_1,$(1)),$(REL30_SDC),$(FUNC_SDC))
+# Layout settings of each database, for its outline: those of the frozen layout but for release 4.0
+VIEW_CONFIG_rel_4_0 = $(REL40_CONFIG)
+view_config = $(or $(VIEW_CONFIG_$(1)),$(FLOW_CONFIG))
+
+# Functional constraints of each database: the 1.1 GHz ones but for releases 3.0, 3.1 and 4.0
+view_func_sdc = $(if $(filter rel_3_0 rel_3_1 rel_4_0,$(1)),$(REL30_SDC),$(FUNC_SDC))
 
 # Cell libraries of one corner, in every Vt; the SRAMs have a typical view only
 VIEW_LIB_CORNER_ss := SS
@@ -45,6 +52,7 @@ VIEW_LIBS_rel_2_0 = $(VIEW_LIBS_eco)
 VIEW_LIBS_rel_2_1 = $(VIEW_LIBS_eco)
 VIEW_LIBS_rel_3_0 = $(VIEW_LIBS_eco)
 VIEW_LIBS_rel_3_1 = $(VIEW_LIBS_eco)
+VIEW_LIBS_rel_4_0 = $(VIEW_LIBS_eco)
 
 # Technology and cell LEFs and extraction rules, as sign-off takes them for each database
 VIEW_CELL_LEFS := $(foreach vt,L R SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -56,6 +64,7 @@ VIEW_TECH_LEF_rel_2_0 = $(VIEW_TECH_LEF_eco)
 VIEW_TECH_LEF_rel_2_1 = $(VIEW_TECH_LEF_eco)
 VIEW_TECH_LEF_rel_3_0 = $(VIEW_TECH_LEF_eco)
 VIEW_TECH_LEF_rel_3_1 = $(VIEW_TECH_LEF_eco)
+VIEW_TECH_LEF_rel_4_0 = $(VIEW_TECH_LEF_eco)
 VIEW_LEFS_frozen = $(addprefix $(PLATFORM_DIR)/lef/,$(VIEW_CELL_LEFS))
 VIEW_LEFS_eco = $(addprefix $(KIT_DIR)/lef/,$(VIEW_CELL_LEFS))
 VIEW_LEFS_eco_1_1 = $(VIEW_LEFS_eco)
@@ -63,6 +72,7 @@ VIEW_LEFS_rel_2_0 = $(VIEW_LEFS_eco)
 VIEW_LEFS_rel_2_1 = $(VIEW_LEFS_eco)
 VIEW_LEFS_rel_3_0 = $(VIEW_LEFS_eco)
 VIEW_LEFS_rel_3_1 = $(VIEW_LEFS_eco)
+VIEW_LEFS_rel_4_0 = $(VIEW_LEFS_eco)
 VIEW_RULES_frozen = $(PLATFORM_DIR)/rcx_patterns.rules
 VIEW_RULES_eco = $(KIT_DIR)/rcx_patterns.rules
 VIEW_RULES_eco_1_1 = $(VIEW_RULES_eco)
@@ -70,8 +80,9 @@ VIEW_RULES_rel_2_0 = $(VIEW_RULES_eco)
 VIEW_RULES_rel_2_1 = $(VIEW_RULES_eco)
 VIEW_RULES_rel_3_0 = $(VIEW_RULES_eco)
 VIEW_RULES_rel_3_1 = $(VIEW_RULES_eco)
+VIEW_RULES_rel_4_0 = $(VIEW_RULES_eco)
 
-# Layers that the abstract must block over the L
+# Layers that the abstract must block over the outline
 VIEW_BLOCKED_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8 M9
 
 # One layout session: $(1) database, $(2) task, $(3) corner, $(4) constraints, $(5) output, $(6) log
@@ -106,7 +117,7 @@ define views_run
 	$(call view_session,$(1),model,ss,$(VIEW_OUT_$(1))/work/func_no_driver.sdc,$(VIEW_OUT_$(1)),$(VIEW_OUT_$(1))/work/model_ss.log)
 	$(call view_session,$(1),model,tt,$(VIEW_OUT_$(1))/work/func_no_driver.sdc,$(VIEW_OUT_$(1)),$(VIEW_OUT_$(1))/work/model_tt.log)
 	$(call view_session,$(1),model,ff,$(VIEW_OUT_$(1))/work/func_no_driver.sdc,$(VIEW_OUT_$(1)),$(VIEW_OUT_$(1))/work/model_ff.log)
-	python3 scripts/abstract_notch.py --lef $(VIEW_OUT_$(1))/work/$(TOP)_raw.lef --config $(FLOW_CONFIG) --out $(VIEW_OUT_$(1))/$(TOP).lef
+	python3 scripts/abstract_notch.py --lef $(VIEW_OUT_$(1))/work/$(TOP)_raw.lef --config $(call view_config,$(1)) --out $(VIEW_OUT_$(1))/$(TOP).lef
 
 	@echo "views: $(1) constraints by mode"
 	$(call view_session,$(1),mode,ss,$(call view_func_sdc,$(1)),$(VIEW_OUT_$(1))/$(TOP)_func.sdc,$(VIEW_OUT_$(1))/work/mode_func.log)
@@ -118,8 +129,8 @@ define views_run
 	@ls -l $(VIEW_OUT_$(1))
 endef
 
-.PHONY: views views-frozen views-eco views-eco-1-1 views-2-0 views-2-1 views-3-0 views-3-1
-views: views-frozen views-eco views-eco-1-1 views-2-0 views-2-1 views-3-0 views-3-1
+.PHONY: views views-frozen views-eco views-eco-1-1 views-2-0 views-2-1 views-3-0 views-3-1 views-4-0
+views: views-frozen views-eco views-eco-1-1 views-2-0 views-2-1 views-3-0 views-3-1 views-4-0
 
 views-frozen:
 	$(call views_run,frozen)
@@ -142,6 +153,9 @@ views-3-0:
 views-3-1:
 	$(call views_run,rel_3_1)
 
+views-4-0:
+	$(call views_run,rel_4_0)
+
 # Check of a view set against its database: flat timing of the ports at each corner, then the comparison
 # $(1): database, $(2): output folder
 define check_views_run
@@ -153,12 +167,14 @@ define check_views_run
 	$(call view_session,$(1),flat,tt,$(2)/func_no_driver.sdc,$(2)/flat_tt.rpt,$(2)/flat_tt.log)
 	$(call view_session,$(1),flat,ff,$(2)/func_no_driver.sdc,$(2)/flat_ff.rpt,$(2)/flat_ff.log)
 	python3 scripts/check_views.py --top $(TOP) --views $(VIEW_OUT_$(1)) --def $(VIEW_DB_$(1)).def --rtl rtl/$(TOP).sv \
-	    --config $(FLOW_CONFIG) --sdc $(2)/func_no_driver.sdc --layers $(VIEW_BLOCKED_LAYERS) \
+	    --config $(call view_config,$(1)) --sdc $(2)/func_no_driver.sdc --layers $(VIEW_BLOCKED_LAYERS) \
 	    $(foreach corner,$(VIEW_CORNERS),--corner $(corner)=$(2)/flat_$(corner).rpt)
 endef
 
-.PHONY: check-views check-views-frozen check-views-eco check-views-eco-1-1 check-views-2-0 check-views-2-1 check-views-3-0 check-views-3-1 check-views-bad
-check-views: check-views-frozen check-views-eco check-views-eco-1-1 check-views-2-0 check-views-2-1 check-views-3-0 check-views-3-1
+.PHONY: check-views check-views-frozen check-views-eco check-views-eco-1-1 check-views-2-0 check-views-2-1 check-views-3-0 check-views-3-1 \
+    check-views-4-0 check-views-bad
+check-views: check-views-frozen check-views-eco check-views-eco-1-1 check-views-2-0 check-views-2-1 check-views-3-0 check-views-3-1 \
+    check-views-4-0
 
 check-views-frozen:
 	$(call check_views_run,frozen,$(VIEW_OUT_frozen)/check)
@@ -180,6 +196,9 @@ check-views-3-0:
 
 check-views-3-1:
 	$(call check_views_run,rel_3_1,$(VIEW_OUT_rel_3_1)/check)
+
+check-views-4-0:
+	$(call check_views_run,rel_4_0,$(VIEW_OUT_rel_4_0)/check)
 
 # Planted faults: each bad set is the good frozen set with one file broken, and the check must fail on each.
 # The faults are a pin moved in the abstract, a late clock-to-output arc 100 ps longer, the abstract as the
@@ -229,3 +248,10 @@ view-arcs-3-1:
 	python3 scripts/lef_compare.py $(VIEW_OUT_rel_3_0)/$(TOP).lef $(VIEW_OUT_rel_3_1)/work/moved_pin.lef --expect-fail
 	for corner in $(VIEW_CORNERS); do echo "view-arcs: $$corner"; \
 	    python3 scripts/view_arcs.py $(VIEW_OUT_rel_3_0)/$(TOP)_$$corner.lib $(VIEW_OUT_rel_3_1)/$(TOP)_$$corner.lib || exit 1; done
+
+# Port arcs of the 4.0 views against the 3.1 views at each corner. The abstracts are not compared, because the
+# rectangle places every pin anew.
+.PHONY: view-arcs-4-0
+view-arcs-4-0:
+	for corner in $(VIEW_CORNERS); do echo "view-arcs: $$corner"; \
+	    python3 scripts/view_arcs.py $(VIEW_OUT_rel_3_1)/$(TOP)_$$corner.lib $(VIEW_OUT_rel_4_0)/$(TOP)_$$corner.lib || exit 1; done

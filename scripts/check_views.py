@@ -21,9 +21,9 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--views", required=True, help="folder of one view set")
 parser.add_argument("--def", dest="def_file", required=True, help="the database's DEF")
 parser.add_argument("--rtl", required=True, help="RTL file of the top module")
-parser.add_argument("--config", required=True, help="flow settings with NOTCH_X and NOTCH_Y")
+parser.add_argument("--config", required=True, help="layout settings, read with the files they include")
 parser.add_argument("--sdc", required=True, help="constraints of the flat timing run")
-parser.add_argument("--layers", nargs="+", required=True, help="layers the abstract must block over the L")
+parser.add_argument("--layers", nargs="+", required=True, help="layers the abstract must block over the outline")
 parser.add_argument("--corner", action="append", required=True, metavar="NAME=REPORT",
                     help="corner and the port report of its flat timing run")
 parser.add_argument("--optimistic-ps", type=float, default=OPTIMISTIC_PS)
@@ -536,15 +536,36 @@ def compare_corner(corner, lib_path, report_path, signal_pins, constraints):
           if compared and not misses else f"{len(misses)} of {compared} arcs beyond {bounds}, or missing")
 
 
-# Read the notch corner
-settings = {}
-for line in open(args.config):
-    found = re.match(r"^\s*(?:export\s+)?(NOTCH_[XY])\s*[:?]?=\s*(\S+)", line)
-    if found:
-        settings[found.group(1)] = nm(found.group(2))
-if set(settings) != {"NOTCH_X", "NOTCH_Y"}:
-    check(False, "notch corner", f"no NOTCH_X and NOTCH_Y in {args.config}")
+# Read the outline, later settings winning
+def read_settings(path, settings):
+    for line in open(path):
+        included = re.match(r"^\s*-?include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if included:
+            read_settings(os.path.join(os.path.dirname(path), included.group(1)), settings)
+            continue
+        if re.match(r"^\s*-?include\b", line):
+            raise ValueError(f"cannot follow '{line.strip()}' in {path}")
+        found = re.match(r"^\s*(?:export\s+)?(OUTLINE|NOTCH_[XY]|DIE_WIDTH|DIE_HEIGHT)\s*[:?]?=\s*(\S+)", line)
+        if found:
+            settings[found.group(1)] = found.group(2)
+    return settings
+
+
+try:
+    settings = read_settings(args.config, {})
+except (OSError, ValueError) as error:
+    check(False, "outline settings", str(error))
     finish()
+outline = settings.get("OUTLINE", "L")
+if outline not in ("L", "rectangle"):
+    check(False, "outline settings", f"no check for OUTLINE = {outline}")
+    finish()
+corner_names = ("NOTCH_X", "NOTCH_Y") if outline == "L" else ("DIE_WIDTH", "DIE_HEIGHT")
+if not set(corner_names) <= set(settings):
+    check(False, "notch corner" if outline == "L" else "rectangle size",
+          f"no {' and '.join(corner_names)} in {args.config} or the files it includes")
+    finish()
+settings.update({name: nm(settings[name]) for name in corner_names})
 
 lef_path = os.path.join(args.views, f"{args.top}.lef")
 say(f"reading {args.def_file}")
@@ -581,10 +602,6 @@ if lef:
           f"SIZE {lef['size'][0] / 1000:g} by {lef['size'][1] / 1000:g} um, DEF die area "
           f"{die_size[0] / 1000:g} by {die_size[1] / 1000:g} um")
 
-    # Each blocked layer must cover the L exactly: nothing in the notch, nothing of the L left open
-    notch = (settings["NOTCH_X"], settings["NOTCH_Y"], die_size[0], die_size[1])
-    leg = [(0, 0, die_size[0], notch[1]), (0, notch[1], notch[0], die_size[1])]
-
     def overlap(first, second):
         return (max(first[0], second[0]), max(first[1], second[1]), min(first[2], second[2]), min(first[3], second[3]))
 
@@ -605,19 +622,38 @@ if lef:
             total += covered * (right - left)
         return total
 
-    leg_area = area(leg)
-    into_notch = []
-    open_layers = []
-    for layer, boxes in lef["obs"].items():
-        if any(area([overlap(box, notch)]) for box in boxes):
-            into_notch.append(layer)
-        if area([overlap(box, part) for box in boxes for part in leg]) != leg_area:
-            open_layers.append(layer)
     unblocked = [layer for layer in args.layers if layer not in lef["obs"]]
-    check(not into_notch and not open_layers and not unblocked, "lef notch",
-          f"{len(lef['obs'])} layers blocked over the L, none enters the notch above "
-          f"({notch[0] / 1000:g}, {notch[1] / 1000:g})" if not (into_notch or open_layers or unblocked)
-          else f"into the notch on {into_notch[:4]}, L not covered on {open_layers[:4]}, not blocked {unblocked[:4]}")
+
+    # Each blocked layer must cover the L exactly: nothing in the notch, nothing of the L left open
+    if outline == "L":
+        notch = (settings["NOTCH_X"], settings["NOTCH_Y"], die_size[0], die_size[1])
+        leg = [(0, 0, die_size[0], notch[1]), (0, notch[1], notch[0], die_size[1])]
+        leg_area = area(leg)
+        into_notch = []
+        open_layers = []
+        for layer, boxes in lef["obs"].items():
+            if any(area([overlap(box, notch)]) for box in boxes):
+                into_notch.append(layer)
+            if area([overlap(box, part) for box in boxes for part in leg]) != leg_area:
+                open_layers.append(layer)
+        check(not into_notch and not open_layers and not unblocked, "lef notch",
+              f"{len(lef['obs'])} layers blocked over the L, none enters the notch above "
+              f"({notch[0] / 1000:g}, {notch[1] / 1000:g})" if not (into_notch or open_layers or unblocked)
+              else f"into the notch on {into_notch[:4]}, L not covered on {open_layers[:4]}, not blocked {unblocked[:4]}")
+
+    # Each blocked layer must cover the whole rectangle, and SIZE must be the rectangle of the settings
+    else:
+        rectangle = (0, 0, settings["DIE_WIDTH"], settings["DIE_HEIGHT"])
+        check(lef["size"] == rectangle[2:], "lef rectangle size",
+              f"SIZE {lef['size'][0] / 1000:g} by {lef['size'][1] / 1000:g} um, settings "
+              f"{rectangle[2] / 1000:g} by {rectangle[3] / 1000:g} um")
+        rectangle_area = area([rectangle])
+        open_layers = [layer for layer, boxes in lef["obs"].items()
+                       if area([overlap(box, rectangle) for box in boxes]) != rectangle_area]
+        check(not open_layers and not unblocked, "lef rectangle",
+              f"{len(lef['obs'])} layers blocked over the whole {rectangle[2] / 1000:g} by {rectangle[3] / 1000:g} um "
+              f"rectangle" if not (open_layers or unblocked)
+              else f"rectangle not covered on {open_layers[:4]}, not blocked {unblocked[:4]}")
 
 # Compare the netlist's ports with the RTL's
 netlist_path = os.path.join(args.views, f"{args.top}.v")
