@@ -14,6 +14,7 @@ args = parser.parse_args()
 
 text = open(args.def_file).read()
 units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = [float(value) / units for value in re.search(r"DIEAREA\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)", text).groups()]
 special = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.S | re.M).group(0)
 
 # Collect each rail's vertical M9 straps as (x, bottom, top, width)
@@ -45,6 +46,9 @@ for net in ("VDD", "VSS"):
             x = (column + offsets[net]) * args.pitch
             y = (row + offsets[net]) * args.pitch
             if args.notch and x >= args.notch[0] and y >= args.notch[1]:
+                continue
+            # A bump whose centre lies beyond the die belongs to the switch above or beside the block
+            if not (die[0] <= x <= die[2] and die[1] <= y <= die[3]):
                 continue
             under = [s for s in straps.get(net, []) if abs(s[0] - x) + s[3] / 2 <= half and s[1] < y + half and s[2] > y - half]
             if not under:
