@@ -60,8 +60,8 @@ all: place
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(STAMPS)
 	@test -n "$(strip $($(shell echo $* | tr a-z A-Z)_INPUTS))"
-	@sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* inputs changed"; fi
+	@new=$@.$$$$.new; sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $$new && \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: $* inputs changed"; fi
 
 $(STAMPS)/floorplan.sha: $(RESULTS)/1_synth.odb
 $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb
@@ -212,19 +212,32 @@ REL20_SIGNOFF_CONFIG := signoff/$(TOP)_2_0.toml
 REL21_SIGNOFF_CONFIG := signoff/$(TOP)_2_1.toml
 REL30_SIGNOFF_CONFIG := signoff/$(TOP)_3_0.toml
 REL31_SIGNOFF_CONFIG := signoff/$(TOP)_3_1.toml
+REL40_SIGNOFF_CONFIG := signoff/$(TOP)_4_0.toml
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 # The project's own checks on a final database: $(1) database without suffix, $(2) design description,
 # $(3) output folder under build/own
 own_checks = $(MAKE) -k $(SIGNOFF_SCRIPTS) SCAN_NETLIST=$(1).v VT_DEF=$(1).def FLOORPLAN_DEF=$(1).def \
-    FLOORPLAN_FLAGS=--routed X_NETLIST=$(1).v X_DESIGN=$(2) CHECK_DIR=build/own/$(3)
+    FLOORPLAN_FLAGS=--routed X_NETLIST=$(1).v X_DESIGN=$(2) CHECK_DIR=build/own/$(3) $(4)
 
-.PHONY: signoff-2-0 signoff-2-1 signoff-3-0 signoff-3-1
+# The release 4.0 part: its views, sign-off, own checks (the floorplan check on the rectangle's settings), hold
+# cells and the port arcs of its views against 3.1's
+REL40_OWN = FLOW_CONFIG=$(REL40_CONFIG)
+define signoff_4_0
+	$(MAKE) views-4-0 check-views-4-0 || status=1; \
+	signoff run $(REL40_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_4_0 || status=1; \
+	$(call own_checks,$(REL40_RESULTS)/6_final,eco/design_3_1.json,rel_4_0,$(REL40_OWN)) || status=1; \
+	$(MAKE) hold-cells-4-0 || status=1; \
+	python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan_4_0.def --config $(REL40_CONFIG) --expect-fail || status=1; \
+	$(MAKE) view-arcs-4-0 || status=1;
+endef
+
+.PHONY: signoff-2-0 signoff-2-1 signoff-3-0 signoff-3-1 signoff-4-0
 signoff:
 	rm -rf $(BUILD) $(ECO_DIR) $(REL11_DIR) $(REL11_RTL_DIR) $(REL20_BUILD) $(REL21_RTL_DIR) $(REL21_BUILD) \
 	    $(REL21_ALL_PATCH_DIR) $(REL21_ALL_DIR) $(REL30_BUILD) $(REL31_RTL_DIR) $(REL31_BUILD) $(REL31_PATCH_DIR) \
-	    $(REL31_DIR) $(REL31_TB_DIR)
+	    $(REL31_DIR) $(REL31_TB_DIR) $(REL40_BUILD)
 	$(MAKE) finish
 	$(MAKE) kit-eco
 	$(MAKE) eco-1-1
@@ -232,6 +245,7 @@ signoff:
 	$(MAKE) eco-2-1-all
 	$(MAKE) flow-3-0
 	$(MAKE) eco-3-1 tb-3-1
+	$(MAKE) flow-4-0
 	status=0; \
 	$(MAKE) manifest-check || status=1; \
 	$(MAKE) views check-views || status=1; \
@@ -250,6 +264,19 @@ signoff:
 	$(call own_checks,$(REL30_RESULTS)/6_final,eco/design_3_0.json,rel_3_0) || status=1; \
 	$(call own_checks,$(REL31_DIR)/$(TOP),eco/design_3_1.json,rel_3_1) || status=1; \
 	$(MAKE) hold-cells-3-1 gds-layers-3-1 gds-layers-3-1-bad patch-drc-3-1 patch-drc-3-1-bad view-arcs-3-1 || status=1; \
+	$(call signoff_4_0) \
+	exit $$status
+
+# Release 4.0 alone: its frozen check starts from the 3.1 database, which is rebuilt first, and its view arcs are
+# compared with 3.1's
+signoff-4-0:
+	rm -rf $(REL31_RTL_DIR) $(REL31_BUILD) $(REL31_PATCH_DIR) $(REL31_DIR) $(REL31_TB_DIR) $(REL40_BUILD)
+	$(MAKE) flow-3-0
+	$(MAKE) eco-3-1 tb-3-1
+	$(MAKE) flow-4-0
+	status=0; \
+	$(MAKE) views-3-1 || status=1; \
+	$(call signoff_4_0) \
 	exit $$status
 
 signoff-2-0:
@@ -368,4 +395,18 @@ ci-2-1: $(KIT_DIR)/banned.txt
 	grep -v "^#" eco/outer_traffic_class.registers | diff - $(REL21_PATCH_DIR)/changed.txt
 	$(MAKE) --no-print-directory patch-2-1-all
 
-ci: signoff-function signoff-function-1-1 ci-2-0 ci-2-1 ci-3-0 ci-3-1 place check-floorplan check-bad-floorplan check-flow-faults equiv early scan-sim scan-sim-bad x-check x-check-bad vt-share vt-share-bad check-kit check-kit-bad
+# Release 4.0's part runs beside the rest, at its own seven threads, once the kit and the 3.1 RTL that both take are
+# made; its log is shown at the end
+CI_MAIN := signoff-function signoff-function-1-1 ci-2-0 ci-2-1 ci-3-0 ci-3-1 place check-floorplan check-bad-floorplan check-flow-faults equiv early scan-sim scan-sim-bad x-check x-check-bad vt-share vt-share-bad check-kit check-kit-bad
+.PHONY: ci-main
+ci-main: $(CI_MAIN)
+
+ci:
+	$(MAKE) --no-print-directory $(KIT_DIR)/banned.txt $(REL31_RTL_DIR)/patched
+	mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory ci-4-0 > $(BUILD)/ci_4_0.log 2>&1 & part=$$!; \
+	    status=0; start=$$(date +%s); \
+	    $(MAKE) --no-print-directory ci-main || status=1; \
+	    wait $$part || { echo "ci: ci-4-0 failed"; status=1; }; \
+	    echo "ci: release 4.0 part"; tail -n 40 $(BUILD)/ci_4_0.log; \
+	    echo "ci: $$(( $$(date +%s) - start )) s after the shared inputs"; exit $$status

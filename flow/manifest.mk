@@ -9,6 +9,7 @@ MANIFEST_DATABASES += 2.0:build/flow_2_0/orfs/results/asap7/$(TOP)/base/6_final.
 MANIFEST_DATABASES += 2.1:build/eco_2_1_all/$(TOP).def:build/eco_2_1_all/$(TOP).v:build/eco_2_1_all/$(TOP).gds
 MANIFEST_DATABASES += 3.0:build/flow_3_0/orfs/results/asap7/$(TOP)/base/6_final.def:build/flow_3_0/orfs/results/asap7/$(TOP)/base/6_final.v:build/flow_3_0/orfs/results/asap7/$(TOP)/base/6_final.gds
 MANIFEST_DATABASES += 3.1:build/eco_3_1/$(TOP).def:build/eco_3_1/$(TOP).v:build/eco_3_1/$(TOP).gds
+MANIFEST_DATABASES += 4.0:build/flow_4_0/orfs/results/asap7/$(TOP)/base/6_final.def:build/flow_4_0/orfs/results/asap7/$(TOP)/base/6_final.v:build/flow_4_0/orfs/results/asap7/$(TOP)/base/6_final.gds
 
 manifest_flags = --manifest $(1) $(addprefix --database ,$(2))
 

@@ -35,7 +35,9 @@ proc clock_gate_of {pin} {
 }
 
 # List the endpoints
-set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 200000 -endpoint_path_count 1 -slack_max 12]
+# At the fast corner unless HOLD_SLACK_SCENE names another
+set scene [expr {[info exists ::env(HOLD_SLACK_SCENE)] ? $::env(HOLD_SLACK_SCENE) : "fast"}]
+set paths [find_timing_paths -path_delay min -scenes $scene -group_path_count 200000 -endpoint_path_count 1 -slack_max 12]
 set out [open $::env(HOLD_SLACK_OUT) w]
 foreach path $paths {
     set start [get_property $path startpoint]

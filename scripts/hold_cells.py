@@ -134,6 +134,7 @@ def main():
     parser.add_argument("--power", help="the sign-off power check's instances.tsv")
     parser.add_argument("--prefix", default="hold", help="name prefix of the cells that hold repair inserts")
     parser.add_argument("--out", required=True, help="report file")
+    parser.add_argument("--max", type=int, help="fail when there are more hold cells than this")
     args = parser.parse_args()
 
     say(f"reading {args.netlist}")
@@ -281,6 +282,10 @@ def main():
             for name in members[kind]:
                 handle.write(f"{kind}\t{name}\t{design.master(name)}\n")
     say(f"wrote {args.out} and {sample}")
+    if args.max is not None:
+        if len(holds) > args.max:
+            raise SystemExit(f"hold_cells: FAIL {len(holds)} hold cells, more than {args.max}")
+        say(f"PASS {len(holds)} hold cells, at most {args.max}")
 
 
 if __name__ == "__main__":
