@@ -22,3 +22,10 @@ export DIP_ROW = north
 export PRE_IO_PLACEMENT_TCL =
 export PIN_EAST_FROM = 118
 export PIN_EAST_TO = 181
+
+# Repair
+# Hold is left to the routed ECO, which pads on extracted parasitics to 9 ps, and the repair after the tree
+# takes only the paths more than 10 ps short. In the rectangle the ingress and the pass-through stages behind it
+# took 2,306 hold cells with 3.0's margin of 2 ps after the tree, because the estimate there pads paths that
+# extraction finds met; at -10 ps the database holds 1,498, at the same hold slack after the ECO (run r37).
+export HOLD_SLACK_MARGIN = -10
