@@ -170,9 +170,11 @@ equiv-place-synth: $(RESULTS)/3_place.odb
 	$(call netlist_equiv_run,$(SYNTH_DIR)/$(TOP).v,$(RESULTS)/3_place.v,$(EQUIV_DIR)/place_synth)
 
 # Floorplan and scan targets held against the placed design
+# FLOORPLAN_CONFIG names another database's settings; FLOW_CONFIG would also change this flow's stages
 FLOORPLAN_DEF ?= $(RESULTS)/3_place.def
+FLOORPLAN_CONFIG ?= $(FLOW_CONFIG)
 check-floorplan: $(RESULTS)/3_place.odb
-	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config $(FLOW_CONFIG) $(FLOORPLAN_FLAGS)
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config $(FLOORPLAN_CONFIG) $(FLOORPLAN_FLAGS)
 
 check-bad-floorplan:
 	python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --config $(FLOW_CONFIG) --expect-fail
@@ -223,7 +225,7 @@ own_checks = $(MAKE) -k $(SIGNOFF_SCRIPTS) SCAN_NETLIST=$(1).v VT_DEF=$(1).def F
 
 # The release 4.0 part: its views, sign-off, own checks (the floorplan check on the rectangle's settings), hold
 # cells and the port arcs of its views against 3.1's
-REL40_OWN = FLOW_CONFIG=$(REL40_CONFIG)
+REL40_OWN = FLOORPLAN_CONFIG=$(REL40_CONFIG)
 define signoff_4_0
 	$(MAKE) views-4-0 check-views-4-0 || status=1; \
 	signoff run $(REL40_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_4_0 || status=1; \
