@@ -450,3 +450,8 @@ check that covers each row.
      - low
      - Judged at global route by region, held to the plan's gate of 15 edges over capacity.
      - r37 global-route overflow and congestion map
+
+The layout then departed from the reviewed plan where global routing showed it wrong: with the pools facing
+west and the DIP row low, 45 gcell edges were over capacity in two clusters (H21 had expected both), so
+the pools face east and the DIP row stands at the north edge (:doc:`layout`, "Release 4.0 layout", run
+r37). The drop came to 1.30% and 1.46% (H14), and the DIP banks' leads to +6 to -45 ps (H9, r38).

@@ -4,16 +4,18 @@ Integration
 ``l4lb_rewrite`` is one flat hard block on ASAP7, and the switch carries eight copies of it,
 one per packet pipeline. Its outline is the 245 by 245 um square with the north-east quadrant
 above and right of (122.5, 122.5) removed. That quadrant belongs to the switch's meter block,
-and this block puts nothing there on any layer. The block is timed at 909 ps on ``clk`` in the
-1.1 GHz grade (releases 1.0 to 2.1) and at 833 ps in the 1.2 GHz grade (releases 3.0 and 3.1), and at
-10 ns on ``pclk``. It is handed over as a set of views: GDS, LEF abstract, Liberty timing
+and this block puts nothing there on any layer. Release 4.0 is the same design for the derivative
+switch, which moves the meter block out of the pipeline row: its outline is the rectangle of 245 by
+183.75 um (below). The block is timed at 909 ps on ``clk`` in the 1.1 GHz grade (releases 1.0 to 2.1)
+and at 833 ps in the 1.2 GHz grade (releases 3.0, 3.1 and 4.0), and at 10 ns on ``pclk``. It is handed over as a set of views: GDS, LEF abstract, Liberty timing
 models, the netlist with scan, SPEF and the SDC of each mode.
 
 Which database to integrate
 ---------------------------
 
-Seven databases are handed over, each with a view set. For the 1.2 GHz grade integrate the 3.1
-database, which replaces 3.0 (below). For the 1.1 GHz grade integrate the 2.1 database, or the 2.0
+Eight databases are handed over, each with a view set. The derivative switch, with its rectangle,
+takes the 4.0 database at 1.2 GHz (below). In the switch with the L, for the 1.2 GHz grade integrate
+the 3.1 database, which replaces 3.0 (below). For the 1.1 GHz grade integrate the 2.1 database, or the 2.0
 database where a backend cannot take the copied ECN bits (below). No 1.1 GHz release carries the 3.1
 source port, so a switch that needs the port in the dynamic range runs ``clk`` at 833 ps. The
 README's status says which releases are signed off.
@@ -53,6 +55,10 @@ README's status says which releases are signed off.
      - the release 3.1 metal-only ECO on the 3.0 database (``make eco-3-1``)
      - the updated kit in ``build/kit``
      - ``build/views/rel_3_1``
+   * - 4.0
+     - a new layout of the 3.1 function at 833 ps in the rectangle (``make flow-4-0``)
+     - the updated kit in ``build/kit``
+     - ``build/views/rel_4_0``
 
 The ECO database is the frozen one after the kit update. The update bans the inverters and
 buffers below x2 in all three Vt (``INVx1``, ``INVxp33``, ``INVxp67`` and ``HB1xp67`` to
@@ -174,6 +180,39 @@ views takes the 3.1 views in their place and changes nothing else.
 
 The 1.1 GHz parts are the 2.0 and 2.1 databases, which keep the full 16-bit source port. 3.1 is the
 1.2 GHz part, and its views do not replace them in a switch that runs ``clk`` at 909 ps.
+
+The 4.0 database is the derivative switch's: the 3.1 function at 833 ps in a rectangle of 245 by 183.75 um
+(45,018.75 um2), a new layout with its own floorplan, pins, supply feed and clock tree (:doc:`layout`,
+"Release 4.0 layout", ``runs/r38_release_4_0.rst``). It does not fit the L's place, and the L's databases
+do not fit the derivative's.
+
+* The ports are 3.1's, with the same names, widths and directions; the sign-off configuration of 4.0 holds
+  them to 3.1's database. The function at the ports is 3.1's, cycle for cycle, and the port budgets in ps
+  are the same (ingress 320, egress 450, APB 4 ns, scan 180).
+* Pins, on the die edge: ``in_head`` on M4 along 8.7 to 67.3 um of the west edge and ``in_desc`` along the
+  whole of it (0.8 to 182.9 um), ``clk`` at 88.3 um, ``rst_n`` at 87.9 um, ``in_valid`` and ``in_ready``
+  at 80.9 and 83.6 um; ``out_data`` and ``out_desc`` on M5 along x 25.2 to 176.5 um of the south edge, with
+  ``out_valid`` and ``out_ready`` at 114.5 and 114.6 um; the APB pins, ``pclk`` and ``presetn`` (145.5 um),
+  ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` on M4 along 118.1 to 178.1 um of the east edge.
+  The pin order follows the registers that take the pins; the abstract (``l4lb_rewrite.lef``) gives every
+  pin, and the parser and deparser of the derivative place their own pins against it.
+* The abstract blocks every layer over the whole rectangle. The supply grid is the L's (M1 and M2 rails,
+  M5 to M7 straps, a mesh of 2 um M8 and M9 straps on a 10 um pitch from the core's lower-left corner).
+  The drop is analysed with 20 VDD and 15 VSS bumps, each rail on its own 50 um grid from the block's
+  corner (``signoff/l4lb_rewrite.bumps_4_0.toml``). If the derivative's bump grid is common to the eight
+  pipelines, at 245 um apart they see it at other offsets, some with 16 VDD or 12 VSS bumps over the
+  block; those offsets are not analysed here.
+* ``clk``'s registers take the edge at 217.7 ps on average at SS (3.1: 204.4 ps), and ``pclk``'s at 193.1
+  ps. The ingress skid and stage 0 registers are clocked ahead of the mean, as in 3.1, and the SRAMs from
+  45 ps after to 67 ps ahead of it; DIP banks 1 to 3 take the edge after the registers.
+* The Liberty views differ from 3.1's (``make view-arcs-4-0``, first table point): setup arcs by -337 to
+  +131 ps at SS, -215 to +91 at TT and -143 to +67 at FF; hold arcs by -67 to +105 ps at SS, -45 to +69 at
+  TT and -36 to +48 at FF; ``clk``'s minimum period arc by -134 to +11 ps at SS. The largest hold arcs are on
+  scan and APB inputs, whose budgets are in ns; every port keeps its budget, which sign-off times with the
+  block. Time the derivative's top with the 4.0 views, not with 3.1's.
+* 960 spare gates in 32 bundles, 12 of them beside the header builder's S10 and S11 registers, are placed
+  over the logic with their inputs tied low, as in 3.0. They are ``dont_touch`` and must stay in the
+  netlist that the top reads.
 
 Kit update
 ~~~~~~~~~~

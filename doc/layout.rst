@@ -936,3 +936,58 @@ Trials
     congestion cluster and at most 15 edges over capacity. The alternative kept for comparison puts
     the DIP banks at the north-east (y 96.67 to 180.67) with the header builder under them, which
     shortens S9 and lengthens S10.
+
+Release 4.0 layout
+------------------
+
+``make flow-4-0`` lays the 3.1 netlist out in ``build/flow_4_0`` with ``flow/config_4_0.mk``, which includes
+the 3.0 settings and changes the outline, the macro and pin plans and the hold repair. It runs at seven
+threads, so that it can run beside a flow of eight, and repeats byte for byte at that count. Run r37 gives
+the trials, run r38 the database and its sign-off.
+
+Macro places, changed from the plan
+    The plan (above, T1 in r37) ended global routing with 45 gcell edges over capacity in two clusters:
+    along the pools' west pin edge, where the member-select and table-write wires crossed the pools on M6,
+    the only horizontal layer over them, and under the DIP row, where the head pipeline crossed under the
+    banks to the header builder. The layout turns the pools to face east (v1 in MY, v0 in R180, x 77.06,
+    back to back with VIP way 1 across a 4 um gap that gets a soft blockage) and stands the DIP row at the
+    core's north edge (y 96.528, ``DIP_ROW = north``), which left 8 edges over capacity in trial T4 and 2 in
+    the database, each one track over, at the pools' east pin edge. The lookup chain then runs along the
+    north band (VIP group, pools, member select in the 20 um between the pools' pins and bank 0, the DIP
+    banks' address pins at their tops), and the header builder, the shifter and the egress registers along
+    the south band, under the banks. The VIP group stands as planned.
+
+Pins
+    The pin placer ordered the pins by their registers. ``in_head`` took 8.7 to 67.3 um of the west edge,
+    ``in_desc`` the whole edge, ``clk`` and ``rst_n`` 88 um, ``in_valid`` and ``in_ready`` 81 and 84 um. The
+    egress pins stand from x 25 to 176.5 um on M5, with ``out_valid`` and ``out_ready`` at 114.5 um, and the
+    APB, scan, ``pclk`` and ``presetn`` pins on M4 from y 118 to 178 um of the east edge, beside DIP bank 3.
+
+Clock
+    The tree is 3.0's. At SS the registers of ``clk`` take the edge at 217.7 ps on average on the routed
+    database (162.3 to 232.0 ps), against 204.4 ps in 3.1 (the views' clock arrival), and ``pclk``'s at
+    193.1 ps. The early chains brought the stage 0 gate copies 9.1 to 12.2 ps ahead (asked 20) and the
+    skid copies 37.2 to 60.5 ps (asked 50). The SRAMs came 59.0 and 19.1 ps ahead of the mean at the
+    pools, 31.6 to 67.0 ps at the VIP macros, and 6.4 ps ahead at DIP bank 0 and 14.2, 36.7 and 45.0 ps
+    after it at banks 1, 2 and 3: with the DIP row at the north-east corner the banks lie 200 to 310 um
+    from the root, and no net of the tree comes earlier there (design review H9). The DIP banks' lead of
+    about 50 ps is not met; S10 keeps its setup all the same (r38).
+
+Hold repair
+    With 3.0's margin of 2 ps after the tree the database held 2,306 hold cells, over the limit of 2,000:
+    the estimate after the tree pads paths that extraction finds met, and the routed ECO pads again on
+    extracted parasitics. The repair after the tree now takes only the paths more than 10 ps short
+    (``HOLD_SLACK_MARGIN = -10``), and the routed ECO pads the rest to 9 ps on extracted parasitics, as in
+    3.0: 1,498 hold cells (run r37, T5 to T19).
+
+Supply feed
+    ``signoff/l4lb_rewrite.bumps_4_0.toml`` holds the rectangle's 20 VDD and 15 VSS bumps on the M9 straps
+    (``make power-sources-4-0``), and the L's configurations take theirs from
+    ``signoff/l4lb_rewrite.bumps_l.toml``.
+
+Floorplan and views
+    ``scripts/check_floorplan.py`` takes the outline from the settings. On the rectangle it checks the die,
+    utilization over the core at placement (49.0% counted as for the L, whose 3.0 placement read 48.8%),
+    the macros inside the core with their orientations, the pins on their edges and the scan chains
+    (27 checks), and ``tests/cases/bad_floorplan_4_0.def`` fails 32 of them. The abstract of the views
+    blocks every layer over the whole rectangle (``make views-4-0 check-views-4-0``).

@@ -383,8 +383,16 @@ where every backend decapsulates by RFC 6040, and the 2.0 database otherwise. Bo
 release changes.
 
 Release 4.0 puts the 3.1 function into the derivative switch's rectangle of 245 by 183.75 um at
-1.2 GHz. Its layout is in progress and it is not signed off. ``doc/layout.rst`` gives its floorplan
-("Release 4.0 floorplan").
+1.2 GHz, a new layout with its own floorplan, pins, supply feed and clock tree (``doc/layout.rst``,
+"Release 4.0 floorplan" and "Release 4.0 layout"). Its database ended SIGNOFF PASS in run r38
+(``runs/r38_release_4_0.rst``): setup +43.4 ps at SS, hold +9.0 ps at FF (+12.5 ps at SS), worst data
+transition 101.5 ps at SS, drop 1.30% and 1.46%, 8,782.9 um2 of cells, 103.4 mW, 1,498 hold cells,
+SLVT 1.2% of 60,869 instances, utilization 49.0% of the rectangle's core at placement, the 3.1 ports
+kept, and the bench's 12 cycles and 1,000 heads a kilocycle. The derivative switch takes the 4.0
+database; the L's switch keeps 3.1 at 1.2 GHz and 2.1 or 2.0 at 1.1 GHz. Run r37 gives the trials: four
+floorplans at global route, of which only the pools facing east and the DIP row at the north edge went
+under 3.0's 15 gcell edges over capacity, and the hold repair, which with 3.0's margin left 2,306 hold
+cells, over the limit of 2,000.
 
 The 3.1 patch
 -------------
@@ -407,7 +415,12 @@ cells (``runs/r28_spare_patch_2_1.rst``, ``runs/r29_release_2_1.rst``).
 Open points
 -----------
 
-* Release 4.0 is being laid out and is not signed off. Its width of 245 um is no multiple of the
+* Release 4.0's setup at SS is +43.4 ps, 12.6 ps under 3.1's +56.0 ps: the routed ECO now pads most of
+  the hold, and the first 4.0 database, with 3.0's hold margin and 2,306 hold cells, read +57.1 ps (r38).
+* Release 4.0's DIP banks take the clock 6.4 ps ahead of (bank 0) and 14.2 to 45.0 ps after (banks 1 to 3)
+  the registers' mean at SS, not 50 ps ahead: at the north-east corner no net of the tree comes earlier.
+  S10 keeps 39.8 ps after the tree (r38).
+* Release 4.0's width of 245 um is no multiple of the
   50 um bump pitch, so if the switch has one bump grid the eight pipelines see it at different
   offsets, some with 16 VDD or 12 VSS bumps. Each stage's bumps are taken on its own grid from its
   corner, as for the L, and the other offsets are not analysed (``doc/design_review.rst``, H15).

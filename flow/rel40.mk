@@ -62,3 +62,8 @@ hold-cells-4-0:
 	        --out $(REL40_HOLD_DIR)/bad.txt --max $$((count - 1)) > $(REL40_HOLD_DIR)/bad.log 2>&1; then \
 	        echo "hold-cells-4-0: a limit of $$((count - 1)) passed $$count hold cells"; exit 1; fi; \
 	    grep FAIL $(REL40_HOLD_DIR)/bad.log
+
+# Picture of the 4.0 database for the documents, cells shaded by unit
+.PHONY: doc-picture-4-0
+doc-picture-4-0:
+	$(MAKE) --no-print-directory doc-picture PICTURE_DEF=$(REL40_RESULTS)/6_final.def PICTURE_PNG=doc/layout_4_0.png

@@ -28,7 +28,9 @@ r32 is the 3.0 database, whose slack is at 833 ps, and r33 rebuilt all six datab
 with the release bars (its row gives 3.0's figures). r34 sizes the 3.1 patch on the 3.0 spare cells
 and estimates its timing before routing (with placement estimates for every wire, so its slack lies
 below sign-off's), r35 is the 3.1 database, made by a metal-only ECO on r32's database, and r36
-rebuilt all seven databases byte for byte with the release bars (its row gives 3.1's figures).
+rebuilt all seven databases byte for byte with the release bars (its row gives 3.1's figures). r37
+records the trials of the 4.0 layout in the derivative switch's rectangle (four floorplans at global route,
+then the hold repair to the routed ECO; the row gives T18's ECO check), and r38 is the 4.0 database.
 
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 Run   RTL                             Stage reached        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)      Record
@@ -69,6 +71,8 @@ r33   release run at bccaab9          all, release bars    +56.0     0         +
 r34   3.1 RTL, spares of r32          placement estimate   +44.1     n/a       +7.0    n/a       n/a    not kept        ``r34_patch_3_1.rst``
 r35   3.1 RTL, metal-only ECO on r32  whole sign-off       +56.0     0         +9.5    n/a       0      21,762          ``r35_release_3_1.rst``
 r36   release run at b02871f          all, release bars    +56.0     0         +9.5    n/a       0      21,762          ``r36_release_3_1.rst``
+r37   3.1 RTL, rectangle (T4, T18)    routed ECO           +45.2     0         +9.0    2         0      21,727          ``r37_trials_4_0.rst``
+r38   3.1 RTL, rectangle              whole sign-off       +43.4     0         +9.0    2         0      21,727          ``r38_release_4_0.rst``
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 
 The synthesis slack of r02 is by ideal clocks and wire loads by fan-out, before

@@ -95,6 +95,22 @@ l4lb_rewrite_3_1,setup_slack_ns,0.056005
 l4lb_rewrite_3_1,synth_cells,40630
 l4lb_rewrite_3_1,timed_endpoints,60823
 l4lb_rewrite_3_1,wire_length_um,445331
+l4lb_rewrite_4_0,bench_cycles,17601
+l4lb_rewrite_4_0,bench_heads_per_kcycle,1000
+l4lb_rewrite_4_0,bench_latency_cycles,12
+l4lb_rewrite_4_0,cell_area_um2,8782.92
+l4lb_rewrite_4_0,core_area_um2,44060.5
+l4lb_rewrite_4_0,die_area_um2,45018.8
+l4lb_rewrite_4_0,excepted_endpoints,564
+l4lb_rewrite_4_0,exceptions,12
+l4lb_rewrite_4_0,hold_slack_ns,0.009016
+l4lb_rewrite_4_0,max_delays_ns,10.833
+l4lb_rewrite_4_0,period_ns,0.833
+l4lb_rewrite_4_0,power_mw,103.356
+l4lb_rewrite_4_0,setup_slack_ns,0.043416
+l4lb_rewrite_4_0,synth_cells,40630
+l4lb_rewrite_4_0,timed_endpoints,60821
+l4lb_rewrite_4_0,wire_length_um,436971
 l4lb_rewrite_eco,bench_cycles,16243
 l4lb_rewrite_eco,bench_heads_per_kcycle,1000
 l4lb_rewrite_eco,bench_latency_cycles,12

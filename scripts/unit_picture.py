@@ -339,8 +339,9 @@ for number, (name, _, _) in enumerate(PIN_GROUPS):
 macro_shapes.insert(swatch.moved(column, y))
 label("SRAM macro", text_size, column + round(7 * scale / dbu), y, background=legend_background)
 y -= line
-notch_shapes.insert(swatch.moved(column, y))
-label("free notch", text_size, column + round(7 * scale / dbu), y, background=legend_background)
+if not notch.is_empty():
+    notch_shapes.insert(swatch.moved(column, y))
+    label("free notch", text_size, column + round(7 * scale / dbu), y, background=legend_background)
 y -= round(1.5 * line)
 bar = round(20 / dbu)
 label_shapes.insert(db.Box(column, y - 150, column + bar, y + 150))
