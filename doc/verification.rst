@@ -237,6 +237,15 @@ each with a failing case:
 * The sign-off command's ``equiv`` check proves the final 3.1 netlist equal to the 3.1 netlist
   register by register, with each register's clock, edge, reset and set.
 
+Release 4.0 is the 3.1 function in the derivative switch's rectangle, so it takes the 3.1 design
+description and bench (``eco/design_3_1.json``, ``build/tb_3_1``) unchanged. Its netlist is the 3.1 RTL
+synthesized with the 3.0 settings, byte for byte the 3.1 netlist (``make synth-4-0-same``), and the
+sign-off command's ``equiv`` check proves the final 4.0 netlist equal to it register by register. The
+project's scripts run on the 4.0 database as on the others, the floorplan and scan check with the
+rectangle's settings (``tests/cases/bad_floorplan_4_0.def`` is its failing case), and
+``make hold-cells-4-0`` holds the hold cells to the limit of 2,000 and sees a limit one below the count
+fail.
+
 Run time
 --------
 
@@ -377,7 +386,11 @@ failing case, the floorplan and scan check and the early sign-off run. For relea
 3.1 bench at 833 ps, the changed registers against their list, the 3.0 layout to the end and the
 3.1 patch on it against the 3.1 netlist, each with its failing case. From a clean clone at commit
 4fd08e3 with no ``HOME`` it passed in 18 minutes 44 seconds on eight cores while a sign-off run of
-3.1 shared the machine, against the 20 minutes that CI aims at.
+3.1 shared the machine, against the 20 minutes that CI aims at. Release 4.0's part (``make ci-4-0``)
+runs beside the rest at its own seven threads, once the kit and the 3.1 RTL that both take are made:
+the 4.0 layout through placement, its equivalence with the RTL and of the placed netlist with the
+synthesized one, the floorplan and scan check on the rectangle and its failing case, and the early
+sign-off run.
 
 Where the specification is open
 -------------------------------
