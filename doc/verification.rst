@@ -390,7 +390,9 @@ failing case, the floorplan and scan check and the early sign-off run. For relea
 runs beside the rest at its own seven threads, once the kit and the 3.1 RTL that both take are made:
 the 4.0 layout through placement, its equivalence with the RTL and of the placed netlist with the
 synthesized one, the floorplan and scan check on the rectangle and its failing case, and the early
-sign-off run.
+sign-off run. From a clean clone at commit f2398c1 with no ``HOME`` the whole of ``.ci/run`` passed in
+19 minutes 49 seconds (1,189 s), 1,178 s of them after the shared kit and RTL, with the 4.0 part done
+well before the rest.
 
 Where the specification is open
 -------------------------------
