@@ -677,6 +677,11 @@ S12). Against the L, S1 (160 um against about 90) and S9 (the DIP banks 4.5 um f
 and S10 loses 11 to 28 ps to the later DIP clocks. S10 is the stage to watch, as in release 3.0, where
 it had 52 ps of slack after the tree; the review puts it at 25 to 42 ps here.
 
+The layout then moved the DIP row to the north edge and turned the pools to face east (:doc:`layout`,
+"Release 4.0 layout"), which shortens S9 and lengthens the S10 read to the header builder under the
+banks. After the tree every stage kept setup slack, the least at S10 and S12 (39.8 ps each), and
+sign-off read +43.4 ps at SS (run r38).
+
 Kit update
 ----------
 
