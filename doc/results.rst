@@ -372,6 +372,11 @@ database's spare cells and masks V1 to M4 alone. Its database ended SIGNOFF PASS
 +9.5 ps at FF, 1,930 hold cells, no cell added, removed, moved or resized, 5 nets rerouted, and the
 cells, places, clock tree, pins and every layer from V4 up held to 3.0 by sign-off's frozen check.
 
+The release run r39 rebuilt all eight databases from an empty build folder at commit 5d1996b, beside the
+locked copy, held each to the manifest byte for byte, and ended SIGNOFF PASS under the release bars for
+each, with lock and record passed and the project's own scripts, the view checks, the 3.1 checks of the
+patch and the 4.0 checks passed, in 135 minutes (``runs/r39_release_4_0.rst``).
+
 The release run r36 rebuilt all seven databases from an empty build folder at commit b02871f,
 beside the locked copy, and held each to the committed manifest byte for byte. It ended SIGNOFF
 PASS under the release bars for each, with lock and record passed, and the project's own scripts,

@@ -30,7 +30,8 @@ and estimates its timing before routing (with placement estimates for every wire
 below sign-off's), r35 is the 3.1 database, made by a metal-only ECO on r32's database, and r36
 rebuilt all seven databases byte for byte with the release bars (its row gives 3.1's figures). r37
 records the trials of the 4.0 layout in the derivative switch's rectangle (four floorplans at global route,
-then the hold repair to the routed ECO; the row gives T18's ECO check), and r38 is the 4.0 database.
+then the hold repair to the routed ECO; the row gives T18's ECO check), r38 is the 4.0 database, and r39
+rebuilt all eight databases byte for byte with the release bars (its row gives 4.0's figures).
 
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 Run   RTL                             Stage reached        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)      Record
@@ -73,6 +74,7 @@ r35   3.1 RTL, metal-only ECO on r32  whole sign-off       +56.0     0         +
 r36   release run at b02871f          all, release bars    +56.0     0         +9.5    n/a       0      21,762          ``r36_release_3_1.rst``
 r37   3.1 RTL, rectangle (T4, T18)    routed ECO           +45.2     0         +9.0    2         0      21,727          ``r37_trials_4_0.rst``
 r38   3.1 RTL, rectangle              whole sign-off       +43.4     0         +9.0    2         0      21,727          ``r38_release_4_0.rst``
+r39   release run at 5d1996b          all, release bars    +43.4     0         +9.0    2         0      21,727          ``r39_release_4_0.rst``
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 
 The synthesis slack of r02 is by ideal clocks and wire loads by fan-out, before
