@@ -17,15 +17,14 @@ T1 is the reviewed plan (:doc:`../doc/layout`, "Release 4.0 floorplan"): the poo
 member-select channel, the DIP row low on the east half as in the L. T2 moves the DIP row to the north edge,
 T3 turns the pools to face east, back to back with the VIP group, and T4 does both.
 
-========  =============================  ==========  ==========  ======  =========  ==========  ================
-Trial     Macros                         Placement   After tree  GRT     Edges over Wire at GRT Tightest area
-                                         WNS (ps)    WNS (ps)    WNS     capacity   (um)        (um)
-========  =============================  ==========  ==========  ======  =========  ==========  ================
-T1        pools west, DIP row low        -14.7       +43.9       +36.5   45         546,834     (90, 132) pools
-T2        pools west, DIP row north      +41.4       +21.0       +48.2   23         543,906     (89, 133) pools
-T3        pools east, DIP row low        +44.3       +37.5       +44.7   40         539,592     (112, 145) pools
-T4        pools east, DIP row north      +42.6       +34.2       +35.6   8          525,661     (112, 145) pools
-========  =============================  ==========  ==========  ======  =========  ==========  ================
+=====  =========================  ==================  ===================  ============  ===================  ================  ==================
+Trial  Macros                     Placement WNS (ps)  After tree WNS (ps)  GRT WNS (ps)  Edges over capacity  Wire at GRT (um)  Tightest area (um)
+=====  =========================  ==================  ===================  ============  ===================  ================  ==================
+T1     pools west, DIP row low    -14.7               +43.9                +36.5         45                   546,834           (90, 132), pools
+T2     pools west, DIP row north  +41.4               +21.0                +48.2         23                   543,906           (89, 133), pools
+T3     pools east, DIP row low    +44.3               +37.5                +44.7         40                   539,592           (112, 145), pools
+T4     pools east, DIP row north  +42.6               +34.2                +35.6         8                    525,661           (112, 145), pools
+=====  =========================  ==================  ===================  ============  ===================  ================  ==================
 
 Setup met at every stage after the tree in every trial; T1's miss at placement (S2, ``s1_index`` to the VIP
 state flops) was repaired with the tree. The gate for detailed routing was at most 15 gcell edges over
@@ -76,6 +75,10 @@ T11         T10 and margin 0 after the tree                             2,155   
 T12         T10 and margin 5 after the tree                             2,494     +8.9       +42.9
 T13         T11 and 6 ps in the routed ECO                              1,902     +6.0       +46.3
 T15         T10 and margin -5 after the tree                            1,734     +8.9       +49.8
+T16         T10 and margin -10 after the tree                           1,602     +8.8       +42.9
+T17         margin -5 after the tree, 3.0's early clocks                1,585     +8.4       +41.4
+T18         margin -10 after the tree, 3.0's early clocks               1,498     +9.0       +45.2
+T19         margin -3 after the tree, 3.0's early clocks                1,735     +9.1       +44.7
 ==========  ==========================================================  ========  =========  ==========
 
 Hold and setup are the routed ECO's own figures on extracted parasitics (``eco_check``). Stronger chain
@@ -85,5 +88,10 @@ its port paths (T9), so the ports need about 35 ps at the skid; 30 asked gave 33
 cells before stage 0 and the skid (T10). The repair after the tree pads on placement parasitics, and the
 routed ECO then pads again on extracted ones: at a margin of 5 ps the tree's repair placed 2,217 cells, at 0
 ps 1,509 and at -5 ps 800, while the ECO, which sees the real slack, added 393, 721 and 925 cells or sizes.
-Leaving the last ps to the ECO (T15) gave the fewest cells with the ECO's hold margin of 9 ps kept, where
-lowering that margin (T13) cost the hold aim.
+Leaving the last ps to the ECO gave fewer cells with the ECO's hold margin of 9 ps kept, where lowering
+that margin (T13) cost the hold aim. With the repair after the tree taking only the paths more than 10 ps
+short, it placed 98 cells and the routed ECO the rest, and 3.0's early clocks (skid 50 ps) then did better
+than the skid at 30 ps (T18 against T16). T18 was taken (``HOLD_SLACK_MARGIN = -10`` in
+``flow/config_4_0.mk``): 1,498 hold cells, +9.0 ps at FF. Its setup at SS, +45.2 ps by the ECO's estimate and
++43.4 ps at sign-off (r38), is 12 to 14 ps under the first database's, since the ECO's cells stand beside
+paths that the repair after the tree had left alone.

@@ -35,24 +35,24 @@ Before and after
 The 3.1 column is the 3.1 database of r35, whose figures r36 repeated; the first 4.0 column is the same
 floorplan with 3.0's hold margin (r37, "The first 4.0 database").
 
-==========================================  ====================  ====================  ====================
-Figure                                      3.1 (r35)             4.0, 3.0's margin     4.0 (r38)
-==========================================  ====================  ====================  ====================
-Outline                                     L, 45,018.75 um2      rectangle, 45,018.75  rectangle, 45,018.75
-Setup at SS, TT, FF (ps)                    +56.0, +153.3, +194.6 +57.1                 +43.4, +136.6, +185.8
-Hold at FF, SS, TT (ps)                     +9.5, +20.6, +14.0    +9.2                  +9.0, +12.5, +11.8
-Worst data transition at SS (ps)            113.1                 not read              101.5
-Power on the workload at TT (mW)            103.74                103.48                103.36
-Static IR drop, VDD and VSS                 1.56% worst rail      passed                1.30%, 1.46%
-Cell area (um2)                             8,818.0               8,830.8               8,782.9
-Utilization at placement (own script)       48.8% of the L        49.0%                 49.0%
-Hold cells, routed                          1,930, 156 um2        2,306, 180 um2        1,498, 124 um2
-Wire length (um)                            445,311               437,670               436,971
-Global route: edges over capacity           15 (3.0's layout)     not read              2
-Vt mix (LVT, RVT, SLVT)                     20.3%, 78.5%, 1.1%    not read              18.8%, 79.9%, 1.2%
-Clock latency, mean at SS (views)           204.4 ps              not read              217.7 ps
-Spare gates                                 960 in 32 bundles     960 in 32 bundles     960 in 32 bundles
-==========================================  ====================  ====================  ====================
+=====================================  =====================  ====================  =====================
+Figure                                 3.1 (r35)              4.0, 3.0's margin     4.0 (r38)
+=====================================  =====================  ====================  =====================
+Outline                                L, 45,018.75 um2       rectangle, 45,018.75  rectangle, 45,018.75
+Setup at SS, TT, FF (ps)               +56.0, +153.3, +194.6  +57.1 at SS           +43.4, +136.6, +185.8
+Hold at FF, SS, TT (ps)                +9.5, +20.6, +14.0     +9.2                  +9.0, +12.5, +11.8
+Worst data transition at SS (ps)       113.1                  not read              101.5
+Power on the workload at TT (mW)       103.74                 103.48                103.36
+Static IR drop, VDD and VSS            1.56% worst rail       passed                1.30%, 1.46%
+Cell area (um2)                        8,818.0                8,830.8               8,782.9
+Utilization at placement (own script)  48.8% of the L         49.0%                 49.0%
+Hold cells, routed                     1,930, 156 um2         2,306, 180 um2        1,498, 124 um2
+Wire length (um)                       445,311                437,670               436,971
+Global route: edges over capacity      15 (3.0's layout)      not read              2
+Vt mix (LVT, RVT, SLVT)                20.3%, 78.5%, 1.1%     not read              18.8%, 79.9%, 1.2%
+Clock latency, mean at SS (views)      204.4 ps               not read              217.7 ps
+Spare gates                            960 in 32 bundles      960 in 32 bundles     960 in 32 bundles
+=====================================  =====================  ====================  =====================
 
 Setup by stage after the tree (ps, worst endpoint, placement parasitics; ``make flow-4-0
 REL40_TARGET=stage-report STAGES_DB=4_cts.odb``), against 3.0's worst stages of r32 (S2 49.3, S6 42.0,
