@@ -45,5 +45,10 @@ passed as in r36, and the 4.0 checks, each with its failing case::
 CI (``.ci/run``) passed from a clean clone at commit f2398c1 with no ``HOME`` in 19 minutes 49 seconds,
 with release 4.0's part beside the rest. The commits between f2398c1 and 5d1996b change documents only.
 
+``make signoff-4-0``, the 4.0 part alone, was then run in the working checkout at commit c6983aa: it rebuilt
+the 3.0 and 3.1 databases that its frozen check and view comparison start from and the 4.0 database, wrote
+and checked the 3.1 and 4.0 views, and ended SIGNOFF PASS (30 passed, without the release bars) with the
+project's scripts and the 4.0 checks passed, in 19 minutes (1,125 s).
+
 Not run: a DRC draw over all windows of each die (each sign-off run draws its own sample), and an IR
 analysis of the 4.0 block at the other offsets of a bump grid common to the switch.
