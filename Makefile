@@ -17,7 +17,9 @@ SHIFT_SDC := constraints/shift.sdc
 FLOW_CONFIG := flow/config.mk
 # A setting of the layout, from flow/config.mk or from the configuration that includes it
 # A configuration that includes another (config_3_0.mk includes config_2_0.mk) names the whole chain.
-FLOW_CONFIG_CHAIN = flow/config.mk $(if $(filter flow/config_3_0.mk flow/config_4_0.mk,$(FLOW_CONFIG)),flow/config_2_0.mk) $(if $(filter flow/config_4_0.mk,$(FLOW_CONFIG)),flow/config_3_0.mk) $(filter-out flow/config.mk,$(FLOW_CONFIG))
+FLOW_CONFIG_CHAIN = flow/config.mk $(if $(filter flow/config_3_0.mk flow/config_3_2.mk flow/config_4_0.mk flow/config_4_1.mk,$(FLOW_CONFIG)),flow/config_2_0.mk) \
+    $(if $(filter flow/config_3_2.mk flow/config_4_0.mk flow/config_4_1.mk,$(FLOW_CONFIG)),flow/config_3_0.mk) $(if $(filter flow/config_4_1.mk,$(FLOW_CONFIG)),flow/config_4_0.mk) \
+    $(filter-out flow/config.mk,$(FLOW_CONFIG))
 flow_setting = $(shell sed -n 's/^export $(1) = //p' $(FLOW_CONFIG_CHAIN) | tail -n 1)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -146,6 +148,8 @@ include flow/rel21.mk
 include flow/rel30.mk
 include flow/rel31.mk
 include flow/rel40.mk
+include flow/rel32.mk
+include flow/rel41.mk
 include flow/bench31.mk
 include flow/spare_eco.mk
 include flow/eco_route.mk
