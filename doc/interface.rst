@@ -95,7 +95,8 @@ Ingress
 
 A head is accepted at a rising edge of ``clk`` at which ``in_valid`` and ``in_ready`` are both
 sampled high. ``in_valid`` may rise and fall at any edge. The parser must provide a head whose
-packet is at least the L2 header plus 20 bytes long (``pkt_len`` counts the L2 header).
+packet is at least the L2 header plus 20 bytes long (``pkt_len`` counts the L2 header), or with
+``l2_code`` 3, any length.
 
 Input descriptor
 ~~~~~~~~~~~~~~~~
@@ -160,8 +161,9 @@ Egress
      - Output descriptor, fields below
 
 A transfer happens at a rising edge at which ``out_valid`` and ``out_ready`` are both high.
-While ``out_valid`` is high and the transfer has not happened, ``out_data`` and ``out_desc``
-hold. ``out_ready`` may change at any edge. Heads leave in the order in which they were accepted.
+While ``out_valid`` is high and the transfer has not happened, ``out_valid``, ``out_data`` and
+``out_desc`` hold, unless a core reset drops the head. ``out_ready`` may change at any edge.
+Heads leave in the order in which they were accepted.
 
 ``out_data`` holds the packet's first ``64 + I`` bytes, where ``I`` is the number of inserted
 bytes (0, 28 or 48). The output is made as follows, and every byte beyond ``64 + I`` is zero:
@@ -519,16 +521,20 @@ Timing
      - Value
    * - Latency
      - A head accepted at edge ``n`` is loaded into the egress register at edge ``n + 12`` and
-       ``out_valid`` is high after it, when ``out_ready`` has been high. Back-pressure adds its
-       cycles.
+       ``out_valid`` is high after it, when ``out_ready`` has been high. Back-pressure adds at
+       most one cycle for each edge, from edge ``n - 1`` on, at which ``out_valid`` is high and
+       ``out_ready`` low.
    * - Throughput
      - One head per cycle while ``out_ready`` is high, less one cycle per table write
    * - Back-pressure
-     - When a full pipeline sees ``out_ready`` sampled low at edge ``e``, at most two heads are
-       accepted at edges after ``e`` before ``in_ready`` falls. None is lost.
+     - When every stage and the egress register hold a head and ``out_ready`` is sampled low at
+       edge ``e``, at most two heads are accepted at edges after ``e`` before ``in_ready`` falls.
+       None is lost.
 
 The pipeline stops only for back-pressure. ``in_ready`` falls for one cycle for each table write
-and otherwise follows the egress.
+and otherwise follows the egress. Apart from a core reset and the cycle of a table write,
+``in_ready`` is low at an edge only if ``out_valid`` was high and ``out_ready`` low two edges
+before.
 
 Table writes
 ------------
@@ -539,8 +545,9 @@ effect for every head accepted after that slot and for none accepted before it. 
 changes both macros, the valid bit and the version bit of the entry in the same cycle.
 
 Writes are performed in the order of their GO. Only one write is open at a time: a GO while
-BUSY reads 1 is refused. BUSY rises with GO and falls when the core has performed the write and
-the handshake between the clock domains has completed.
+BUSY reads 1 is refused. BUSY rises with GO and falls once the APB side has seen the core's
+acknowledge of the performed write. A GO that comes while the previous write's acknowledge is
+still seen waits, with BUSY at 1, until it has cleared.
 
 .. list-table:: Write targets
    :header-rows: 1
@@ -635,9 +642,17 @@ low for at least two ``clk`` periods.
 Let ``r`` be the first edge that samples ``rst_n`` high again. ``in_ready`` rises after edge
 ``r + 1`` and a head can be accepted at edge ``r + 2``.
 
-A core reset alone leaves APB in operation. BUSY reads 1 while the core is in reset. An open
-write waits and is performed after the reset ends. A write that the core had performed before
-the reset, whose handshake had not completed, is performed again, which changes nothing.
+A core reset alone leaves APB in operation. BUSY sees a core reset through a two-flop ``pclk``
+synchronizer, so a reset shorter than two ``pclk`` cycles may leave it at 0. A GO accepted during
+a core reset is performed after it. With no write open, BUSY reads 0 from the third ``pclk`` edge
+after ``clk`` edge ``r + 4``.
+
+An open write waits and is performed after the reset ends. A write that the core had performed
+before the reset is performed again, unless the reset came so late that the APB side had already
+seen its acknowledge. Let ``b`` be the first ``pclk`` edge after GO at which BUSY reads 0. A core
+reset whose pin falls earlier than two ``pclk`` periods and three ``clk`` periods before ``b``
+leaves the write in effect. One whose pin falls after that and before ``b`` may leave it in
+effect or not.
 
 APB reset
 ~~~~~~~~~
@@ -648,14 +663,14 @@ register returns to its reset value.
 
 An APB reset alone leaves traffic flowing. A write that is open when it comes is either
 performed whole or not at all. After the reset, BUSY reads 1 until the core holds no pending
-write and its acknowledge is low, so a new GO never meets the old write's acknowledge. This
-takes at least the accesses that complete at edges ``r + 2`` and ``r + 3``, so the first GO or
-staging write that can be accepted completes at edge ``r + 4`` or later. After a core reset
-BUSY also stays 1 for three ``clk`` cycles and about two ``pclk`` cycles more.
+write. This takes at least the accesses that complete at edges ``r + 2`` and ``r + 3``, so the
+first GO or staging write that can be accepted completes at edge ``r + 4`` or later. With no
+write open, BUSY reads 0 from edge ``r + 4``. A GO that meets the old write's acknowledge waits
+until it has cleared.
 
 A write to ID is ignored without an error. A CONTROL write with bit 0 clear does nothing.
-TARGET accepts the reserved codes and GO refuses them. Unused bits of TARGET and INDEX read as
-0.
+TARGET accepts the reserved codes and GO refuses them. Unused bits of CONTROL, TARGET and INDEX
+read as 0.
 
 Requests that meet
 ------------------
@@ -679,8 +694,10 @@ Requests that meet
      - Accepted and handled as any other (every VIP misses until written)
    * - APB access at edge ``r + 2`` after an APB reset
      - A read completes normally; a staging write or GO is refused with ``apb_pslverr``, because BUSY still reads 1
-   * - Core reset during a write's handshake
-     - The write is performed after the reset (again, if it already was)
+   * - Core reset after GO
+     - The write is in effect after the reset, performed again if it already was. A reset whose
+       pin falls within two ``pclk`` periods and three ``clk`` periods before BUSY first reads 0
+       may leave it in effect or not.
    * - APB reset during an open write
      - Performed whole or not at all; BUSY stays 1 until the core is idle
 

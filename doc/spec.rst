@@ -323,26 +323,34 @@ of ``constraints/synthesis.sdc``.
 
    * - Figure
      - Releases 2.0 and 2.1
-     - Release 3.0
+     - Releases 3.0 and 3.1
+     - Releases 3.2, 4.0 and 4.1
    * - Crossing bounds, ``pclk`` to ``clk`` and back
      - 909 ps
+     - 833 ps
      - 833 ps
    * - Bound from ``rst_n`` to its synchronizer
      - 909 ps
      - 833 ps
+     - 833 ps
    * - Synthesis margin (setup uncertainty in synthesis)
      - 40 ps (67 ps)
+     - 37 ps (64 ps)
      - 37 ps (64 ps)
    * - Setup repair margin
      - 20 ps
      - 20 ps
+     - 20 ps
    * - Hold repair margin after the tree
      - 5 ps
-     - 5 ps
+     - 2 ps
+     - -10 ps (only paths more than 10 ps short)
    * - Hold margin of the routed hold ECO
      - 9 ps
      - 9 ps
+     - 9 ps
    * - Slew repair margin
+     - 10%
      - 10%
      - 10%
 
@@ -458,11 +466,15 @@ stays unchanged until the write has been performed.
 A committed write holds ``in_ready`` low for one cycle once the pipeline runs. The empty slot
 carries the write down the pipeline and performs it at the read stage of its table (S1 for the
 VIP macros and state flops, S3 for the pool, S8 for the DIP banks, S10 for the configuration),
-so heads before the slot see the old contents and heads after it the new. The core then raises
-its acknowledge, and the four-phase handshake completes. If the request fell while the write
-was pending, there is no acknowledge, and a new request is captured afresh. Because no
-quasi-static signal crosses the domains, the configuration registers are a target of the same
-channel.
+so heads before the slot see the old contents and heads after it the new. Only the slot made for
+the open write carries a live marker, which clears once the write is performed, so a slot that
+is still in the pipeline after its own write never performs the next one. The core then raises
+its acknowledge. The APB side drops the request and BUSY as soon as it sees the acknowledge, so
+a core reset before that finds the request still high and the write is performed again. The
+core lowers its acknowledge when it sees the request fall, and a GO that comes before the APB
+side has seen that waits. If the request fell while the write was pending, there is no
+acknowledge, and a new request is captured afresh. Because no quasi-static signal crosses the
+domains, the configuration registers are a target of the same channel.
 
 Resets
 ------
