@@ -455,3 +455,55 @@ The layout then departed from the reviewed plan where global routing showed it w
 west and the DIP row low, 45 gcell edges were over capacity in two clusters (H21 had expected both), so
 the pools face east and the DIP row stands at the north edge (:doc:`layout`, "Release 4.0 layout", run
 r37). The drop came to 1.30% and 1.46% (H14), and the DIP banks' leads to +6 to -45 ps (H9, r38).
+
+Release 3.2 table-write mend
+----------------------------
+
+The table-write mend of release 3.2 (:doc:`spec`, "Table writes", and :doc:`interface`, "Table writes",
+"Resets" and "Requests that meet") changes the handshake between the clock domains and which slot performs a
+write. It was reviewed against the requirements, the specification and the patched RTL by working cases through
+both clock domains cycle by cycle, and by short simulations of the three changed modules with every crossing wire
+delayed by 0 to 833 ps: a sweep of core resets against BUSY's fall, a sweep of reset phases for BUSY after a core
+reset, and 16 seeds of 1,500 random writes with random stalls, core and APB resets. They found no write lost,
+torn, performed out of GO order or before its GO, and no BUSY held at 1, but for the window stated below. The
+first two rows are the faults that the mend removes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Core reset of 3 ``clk`` cycles whose pin falls 23.6 ns after a VIP write's GO, after the APB side has synchronized the acknowledge: the request still ends on that acknowledge, the core drops the request that it captures again after the reset, and BUSY falls with the VIP entry invalid. A CONFIG write is lost the same way.
+     - high
+     - BUSY falls as soon as the acknowledge is seen, with the request, and a GO that meets the old acknowledge waits for it to clear. The core's busy level is low in ACK.
+     - ``write_reset``, which fails on the 3.1 RTL
+   * - M2
+     - ``out_ready`` high at one edge in 50: a VIP write's empty slot is still near the front of the pipeline when a DIP write is committed, reaches S8 first and performs the DIP write ahead of a head accepted 384 cycles before its GO.
+     - high
+     - Only the slot made for the open write carries the live marker, which clears once the write is performed.
+     - ``write_order`` and ``write_hitless``, which fail on the 3.1 RTL
+   * - M3
+     - Core reset whose pin falls 24.0 ns before BUSY's first 0, with the ``rst_n`` wire and the acknowledge's wire each at their 833 ps bound: the write is lost, while the window first stated (two ``pclk`` and three ``clk`` periods, 22.5 ns) called it safe.
+     - medium
+     - The window is stated as two ``pclk`` periods and five ``clk`` periods (24.2 ns).
+     - the review's reset sweep; ``write_reset`` accepts either outcome inside 30 ns
+   * - M4
+     - Core reset with no write open and a ``core_busy`` wire of 400 to 833 ps, or a metastable first flop: BUSY first reads 0 at the fourth ``pclk`` edge after ``clk`` edge ``r + 4`` for some phases, where the third was stated.
+     - medium
+     - The figure is stated as the fourth edge, with 0 possible at the third.
+     - the review's phase sweep
+   * - M5
+     - The specification named S10 as the configuration's write stage, while the slot performs it in S9, from which the head reads the configuration into the S10 registers.
+     - low
+     - Corrected to S9.
+     - none needed
+   * - M6
+     - A minimum core reset between the two samples of the acknowledge makes the core redo a VIP or FLIP write in 12 ``clk`` cycles (9.996 ns), which can end a GO that lands at BUSY's fall. That GO can only carry the same staging, because an APB transfer takes two ``pclk`` cycles.
+     - none
+     - None needed. The safety rests on the two-cycle APB transfer and on the 10 ns ``pclk`` of the specification, which the three-cycle capture check also needs.
+     - reasoning only; no test

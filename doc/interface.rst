@@ -644,15 +644,16 @@ Let ``r`` be the first edge that samples ``rst_n`` high again. ``in_ready`` rise
 
 A core reset alone leaves APB in operation. BUSY sees a core reset through a two-flop ``pclk``
 synchronizer, so a reset shorter than two ``pclk`` cycles may leave it at 0. A GO accepted during
-a core reset is performed after it. With no write open, BUSY reads 0 from the third ``pclk`` edge
-after ``clk`` edge ``r + 4``.
+a core reset is performed after it. With no write open, BUSY reads 0 from the fourth ``pclk`` edge
+after ``clk`` edge ``r + 4``, and may already at the third.
 
 An open write waits and is performed after the reset ends. A write that the core had performed
 before the reset is performed again, unless the reset came so late that the APB side had already
 seen its acknowledge. Let ``b`` be the first ``pclk`` edge after GO at which BUSY reads 0. A core
-reset whose pin falls earlier than two ``pclk`` periods and three ``clk`` periods before ``b``
-leaves the write in effect. One whose pin falls after that and before ``b`` may leave it in
-effect or not.
+reset whose pin falls earlier than two ``pclk`` periods and five ``clk`` periods before ``b``
+leaves the write in effect. Three of the ``clk`` periods are the reset's own synchronizer and
+two the bounds of the ``rst_n`` wire and the acknowledge's wire. One whose pin falls after that
+and before ``b`` may leave it in effect or not.
 
 APB reset
 ~~~~~~~~~
@@ -696,7 +697,7 @@ Requests that meet
      - A read completes normally; a staging write or GO is refused with ``apb_pslverr``, because BUSY still reads 1
    * - Core reset after GO
      - The write is in effect after the reset, performed again if it already was. A reset whose
-       pin falls within two ``pclk`` periods and three ``clk`` periods before BUSY first reads 0
+       pin falls within two ``pclk`` periods and five ``clk`` periods before BUSY first reads 0
        may leave it in effect or not.
    * - APB reset during an open write
      - Performed whole or not at all; BUSY stays 1 until the core is idle

@@ -465,7 +465,7 @@ stays unchanged until the write has been performed.
 
 A committed write holds ``in_ready`` low for one cycle once the pipeline runs. The empty slot
 carries the write down the pipeline and performs it at the read stage of its table (S1 for the
-VIP macros and state flops, S3 for the pool, S8 for the DIP banks, S10 for the configuration),
+VIP macros and state flops, S3 for the pool, S8 for the DIP banks, S9 for the configuration),
 so heads before the slot see the old contents and heads after it the new. Only the slot made for
 the open write carries a live marker, which clears once the write is performed, so a slot that
 is still in the pipeline after its own write never performs the next one. The core then raises
