@@ -151,6 +151,7 @@ include flow/rel40.mk
 include flow/rel32.mk
 include flow/rel41.mk
 include flow/bench31.mk
+include flow/bench32.mk
 include flow/spare_eco.mk
 include flow/eco_route.mk
 include flow/func_eco_2_1.mk
