@@ -207,11 +207,11 @@ doc-picture: $(PICTURE_DEF)
 	python3 scripts/unit_picture.py $(PICTURE_DEF) $(abspath $(PICTURE_PNG)) > $(BUILD)/doc_picture.log 2>&1 || (tail -5 $(BUILD)/doc_picture.log; exit 1)
 	@tail -1 $(BUILD)/doc_picture.log
 
-# Sign-off: the frozen database, the kit update ECO on it and the release 1.1 ECO on that, the release 2.0
-# layout and the release 2.1 ECO on it, the release 3.0 layout and the release 3.1 metal-only ECO on it, from an
-# empty build folder, the seven sign-off runs, the project's own checks on each database, and each database
-# against the manifest. signoff-2-0, signoff-2-1, signoff-3-0 and signoff-3-1 run one release's part alone, with
-# the databases that its frozen check starts from.
+# Sign-off of the databases handed over now, the mended 3.2 in the L and 4.1 in the rectangle, from an empty build
+# folder: the 3.0 and 4.0 layouts that their frozen checks start from, both held to the manifest, the two mended
+# layouts, their views, the table-write tests, the two sign-off runs and the project's own checks on each. The
+# databases of releases 1.0 to 3.1 and their ECOs are rebuilt and signed off by make signoff at commit 5d1996b;
+# their targets below stay as they were. signoff-3-2 and signoff-4-1 run one release's part alone.
 SIGNOFF_SCRIPTS ?= check-floorplan scan-sim x-check vt-share
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 REL11_SIGNOFF_CONFIG := signoff/$(TOP)_1_1.toml
@@ -240,38 +240,58 @@ define signoff_4_0
 	$(MAKE) view-arcs-4-0 || status=1;
 endef
 
-.PHONY: signoff-2-0 signoff-2-1 signoff-3-0 signoff-3-1 signoff-4-0
+# The mended parts: the table-write tests on the 3.2 RTL and their failure on the 3.1 RTL, then for each database its
+# views against those of the database that it replaces, sign-off, own checks and hold cells
+define signoff_3_2
+	$(MAKE) bench-mend bench-mend-unmended || status=1; \
+	$(MAKE) views-3-0 views-3-2 check-views-3-2 view-arcs-3-2 || status=1; \
+	signoff run $(REL32_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_3_2 || status=1; \
+	$(call own_checks,$(REL32_RESULTS)/6_final,eco/design_3_2.json,rel_3_2,FLOORPLAN_CONFIG=$(REL32_CONFIG)) || status=1; \
+	$(MAKE) hold-cells-3-2 || status=1;
+endef
+
+define signoff_4_1
+	$(MAKE) views-4-0 views-4-1 check-views-4-1 view-arcs-4-1 || status=1; \
+	signoff run $(REL41_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_4_1 || status=1; \
+	$(call own_checks,$(REL41_RESULTS)/6_final,eco/design_3_2.json,rel_4_1,FLOORPLAN_CONFIG=$(REL41_CONFIG)) || status=1; \
+	$(MAKE) hold-cells-4-1 || status=1; \
+	python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan_4_0.def --config $(REL41_CONFIG) --expect-fail || status=1;
+endef
+
+# The layouts of the release: the 3.0 and 4.0 references side by side, then 3.2 and 4.1 side by side (six and seven
+# threads, then eight and seven)
+define release_layouts
+	$(MAKE) --no-print-directory $(KIT_DIR)/banned.txt $(REL31_RTL_DIR)/patched $(REL32_RTL_DIR)/patched
+	$(MAKE) flow-4-0 & part=$$!; $(MAKE) flow-3-0 || status=1; wait $$part || status=1; exit $${status:-0}
+	$(MAKE) flow-4-1 & part=$$!; $(MAKE) flow-3-2 || status=1; wait $$part || status=1; exit $${status:-0}
+	$(MAKE) tb-3-2
+endef
+
+.PHONY: signoff-2-0 signoff-2-1 signoff-3-0 signoff-3-1 signoff-4-0 signoff-3-2 signoff-4-1
 signoff:
-	rm -rf $(BUILD) $(ECO_DIR) $(REL11_DIR) $(REL11_RTL_DIR) $(REL20_BUILD) $(REL21_RTL_DIR) $(REL21_BUILD) \
-	    $(REL21_ALL_PATCH_DIR) $(REL21_ALL_DIR) $(REL30_BUILD) $(REL31_RTL_DIR) $(REL31_BUILD) $(REL31_PATCH_DIR) \
-	    $(REL31_DIR) $(REL31_TB_DIR) $(REL40_BUILD)
-	$(MAKE) finish
-	$(MAKE) kit-eco
-	$(MAKE) eco-1-1
-	$(MAKE) flow-2-0
-	$(MAKE) eco-2-1-all
-	$(MAKE) flow-3-0
-	$(MAKE) eco-3-1 tb-3-1
-	$(MAKE) flow-4-0
+	rm -rf $(BUILD) $(REL21_RTL_DIR) $(REL30_BUILD) $(REL31_RTL_DIR) $(REL31_TB_DIR) $(REL40_BUILD) $(REL32_RTL_DIR) \
+	    $(REL32_BUILD) $(REL32_TB_DIR) $(REL41_BUILD) build/views build/own
+	$(release_layouts)
 	status=0; \
 	$(MAKE) manifest-check || status=1; \
-	$(MAKE) views check-views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_eco || status=1; \
-	signoff run $(REL11_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1_1 || status=1; \
-	signoff run $(REL20_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_2_0 || status=1; \
-	signoff run $(REL21_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_2_1 || status=1; \
-	signoff run $(REL30_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_3_0 || status=1; \
-	signoff run $(REL31_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_3_1 || status=1; \
-	$(call own_checks,$(RESULTS)/6_final,design.json,frozen) || status=1; \
-	$(call own_checks,$(ECO_DIR)/$(TOP),design.json,eco) || status=1; \
-	$(call own_checks,$(REL11_DIR)/$(TOP),eco/design.json,eco_1_1) || status=1; \
-	$(call own_checks,$(REL20_RESULTS)/6_final,eco/design.json,rel_2_0) || status=1; \
-	$(call own_checks,$(REL21_ALL_DIR)/$(TOP),eco/design_2_1.json,rel_2_1) || status=1; \
-	$(call own_checks,$(REL30_RESULTS)/6_final,eco/design_3_0.json,rel_3_0) || status=1; \
-	$(call own_checks,$(REL31_DIR)/$(TOP),eco/design_3_1.json,rel_3_1) || status=1; \
-	$(MAKE) hold-cells-3-1 gds-layers-3-1 gds-layers-3-1-bad patch-drc-3-1 patch-drc-3-1-bad view-arcs-3-1 || status=1; \
-	$(call signoff_4_0) \
+	$(call signoff_3_2) \
+	$(call signoff_4_1) \
+	exit $$status
+
+signoff-3-2:
+	rm -rf $(REL32_RTL_DIR) $(REL32_BUILD) $(REL32_TB_DIR) $(REL41_BUILD)
+	$(release_layouts)
+	status=0; \
+	$(MAKE) manifest-check || status=1; \
+	$(call signoff_3_2) \
+	exit $$status
+
+signoff-4-1:
+	rm -rf $(REL32_RTL_DIR) $(REL32_BUILD) $(REL32_TB_DIR) $(REL41_BUILD)
+	$(release_layouts)
+	status=0; \
+	$(MAKE) manifest-check || status=1; \
+	$(call signoff_4_1) \
 	exit $$status
 
 # Release 4.0 alone: its frozen check starts from the 3.1 database, which is rebuilt first, and its view arcs are
@@ -402,18 +422,19 @@ ci-2-1: $(KIT_DIR)/banned.txt
 	grep -v "^#" eco/outer_traffic_class.registers | diff - $(REL21_PATCH_DIR)/changed.txt
 	$(MAKE) --no-print-directory patch-2-1-all
 
-# Release 4.0's part runs beside the rest, at its own seven threads, once the kit and the 3.1 RTL that both take are
-# made; its log is shown at the end
-CI_MAIN := signoff-function signoff-function-1-1 ci-2-0 ci-2-1 ci-3-0 ci-3-1 place check-floorplan check-bad-floorplan check-flow-faults equiv early scan-sim scan-sim-bad x-check x-check-bad vt-share vt-share-bad check-kit check-kit-bad
+# CI: the bench and flow of the base RTL with the failing cases of the project's checks, and release 3.2's part
+# (flow/rel32.mk). Release 4.1's part runs beside them, at its own seven threads, once the kit and the RTL that both
+# take are made; its log is shown at the end. The ECO checks of releases 1.1 to 3.1 run in CI at commit 5d1996b.
+CI_MAIN := signoff-function ci-3-2 place check-floorplan check-bad-floorplan check-flow-faults equiv early scan-sim scan-sim-bad x-check x-check-bad vt-share vt-share-bad check-kit check-kit-bad
 .PHONY: ci-main
 ci-main: $(CI_MAIN)
 
 ci:
-	$(MAKE) --no-print-directory $(KIT_DIR)/banned.txt $(REL31_RTL_DIR)/patched
+	$(MAKE) --no-print-directory $(KIT_DIR)/banned.txt $(REL31_RTL_DIR)/patched $(REL32_RTL_DIR)/patched
 	mkdir -p $(BUILD)
-	$(MAKE) --no-print-directory ci-4-0 > $(BUILD)/ci_4_0.log 2>&1 & part=$$!; \
+	$(MAKE) --no-print-directory ci-4-1 > $(BUILD)/ci_4_1.log 2>&1 & part=$$!; \
 	    status=0; start=$$(date +%s); \
 	    $(MAKE) --no-print-directory ci-main || status=1; \
-	    wait $$part || { echo "ci: ci-4-0 failed"; status=1; }; \
-	    echo "ci: release 4.0 part"; tail -n 40 $(BUILD)/ci_4_0.log; \
+	    wait $$part || { echo "ci: ci-4-1 failed"; status=1; }; \
+	    echo "ci: release 4.1 part"; tail -n 40 $(BUILD)/ci_4_1.log; \
 	    echo "ci: $$(( $$(date +%s) - start )) s after the shared inputs"; exit $$status

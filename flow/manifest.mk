@@ -1,15 +1,12 @@
 # Release manifest and GDS layer comparison
 
-# Released databases, one a line, as NAME:DEF:NETLIST:GDS
+# Databases that make signoff builds, one a line, as NAME:DEF:NETLIST:GDS: the mended 3.2 and 4.1 and the 3.0 and 4.0
+# layouts that their frozen checks start from. The manifest at commit 5d1996b holds the databases of releases 1.0
+# to 4.0.
 MANIFEST := runs/manifest.tsv
-MANIFEST_DATABASES := frozen:build/flow/orfs/results/asap7/$(TOP)/base/6_final.def:build/flow/orfs/results/asap7/$(TOP)/base/6_final.v:build/flow/orfs/results/asap7/$(TOP)/base/6_final.gds
-MANIFEST_DATABASES += 1.0:build/eco/$(TOP).def:build/eco/$(TOP).v:build/eco/$(TOP).gds
-MANIFEST_DATABASES += 1.1:build/eco_1_1/$(TOP).def:build/eco_1_1/$(TOP).v:build/eco_1_1/$(TOP).gds
-MANIFEST_DATABASES += 2.0:build/flow_2_0/orfs/results/asap7/$(TOP)/base/6_final.def:build/flow_2_0/orfs/results/asap7/$(TOP)/base/6_final.v:build/flow_2_0/orfs/results/asap7/$(TOP)/base/6_final.gds
-MANIFEST_DATABASES += 2.1:build/eco_2_1_all/$(TOP).def:build/eco_2_1_all/$(TOP).v:build/eco_2_1_all/$(TOP).gds
-MANIFEST_DATABASES += 3.0:build/flow_3_0/orfs/results/asap7/$(TOP)/base/6_final.def:build/flow_3_0/orfs/results/asap7/$(TOP)/base/6_final.v:build/flow_3_0/orfs/results/asap7/$(TOP)/base/6_final.gds
-MANIFEST_DATABASES += 3.1:build/eco_3_1/$(TOP).def:build/eco_3_1/$(TOP).v:build/eco_3_1/$(TOP).gds
-MANIFEST_DATABASES += 4.0:build/flow_4_0/orfs/results/asap7/$(TOP)/base/6_final.def:build/flow_4_0/orfs/results/asap7/$(TOP)/base/6_final.v:build/flow_4_0/orfs/results/asap7/$(TOP)/base/6_final.gds
+manifest_layout = $(1):build/$(2)/orfs/results/asap7/$(TOP)/base/6_final.def:build/$(2)/orfs/results/asap7/$(TOP)/base/6_final.v:build/$(2)/orfs/results/asap7/$(TOP)/base/6_final.gds
+MANIFEST_DATABASES := $(call manifest_layout,3.0,flow_3_0) $(call manifest_layout,4.0,flow_4_0)
+MANIFEST_DATABASES += $(call manifest_layout,3.2,flow_3_2) $(call manifest_layout,4.1,flow_4_1)
 
 manifest_flags = --manifest $(1) $(addprefix --database ,$(2))
 

@@ -31,3 +31,26 @@ flow-3-2: $(REL32_RTL_DIR)/patched $(KIT_DIR)/banned.txt
 	    FLOORPLAN_MORE='$(KIT_STAMP) flow/config.mk flow/config_2_0.mk flow/config_3_0.mk' PLACE_MORE='$(REL30_PLACE_MORE)' \
 	    CTS_MORE='$(REL30_CTS_MORE)' GRT_MORE='$(REL30_GRT_MORE)' $(REL32_TARGET)
 
+# Hold cells of the 3.2 database against the specification's 2,000, with the failing limit one below the count, as
+# for 4.0 (flow/rel40.mk)
+.PHONY: hold-cells-3-2
+hold-cells-3-2:
+	$(MAKE) --no-print-directory hold-cells-4-0 REL40_BUILD=$(REL32_BUILD)
+
+# Release 3.2 in CI: its bench with coverage and mutants by the sign-off command, the flow through placement with its
+# own checks, equivalence of the synthesized netlist with the RTL and of the placed netlist with the synthesized
+# one, the floorplan and scan check, and the early sign-off run on the placed design. The table-write tests at both
+# pool sizes and their failure on the 3.1 RTL take four bench builds of about five minutes each, so they run in make
+# signoff and not here.
+.PHONY: ci-3-2
+ci-3-2: $(REL31_RTL_DIR)/patched $(REL32_RTL_DIR)/patched $(KIT_DIR)/banned.txt
+	$(MAKE) --no-print-directory tb-3-2
+	signoff run $(REL32_SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) -j $(NUM_CORES) --out $(BUILD)/signoff_function_3_2
+	$(MAKE) flow-3-2 REL32_TARGET="place equiv-synth equiv-place-synth"
+	python3 scripts/check_floorplan.py --def $(REL32_RESULTS)/3_place.def --config $(REL32_CONFIG)
+	signoff run $(REL32_SIGNOFF_CONFIG) --early $(REL32_RESULTS)/3_place.def --out $(REL32_BUILD)/signoff_early
+
+# Picture of the 3.2 database for the documents, cells shaded by unit
+.PHONY: doc-picture-3-2
+doc-picture-3-2:
+	$(MAKE) --no-print-directory doc-picture PICTURE_DEF=$(REL32_RESULTS)/6_final.def PICTURE_PNG=doc/layout_3_2.png

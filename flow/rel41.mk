@@ -25,3 +25,22 @@ pins-4-0:
 	  echo; grep '^place_pin ' $(REL40_RESULTS)/3_2_place_iop.tcl; } > flow/pins_4_0.tcl
 	@grep -c '^place_pin ' flow/pins_4_0.tcl
 
+# Hold cells of the 4.1 database, as for 4.0
+.PHONY: hold-cells-4-1
+hold-cells-4-1:
+	$(MAKE) --no-print-directory hold-cells-4-0 REL40_BUILD=$(REL41_BUILD)
+
+# Release 4.1 in CI: the flow through placement with its own checks, equivalence of the synthesized netlist with the
+# RTL and of the placed netlist with the synthesized one, the floorplan and scan check of the rectangle and its
+# failing case, and the early sign-off run on the placed design
+.PHONY: ci-4-1
+ci-4-1: $(REL32_RTL_DIR)/patched $(KIT_DIR)/banned.txt
+	$(MAKE) flow-4-1 REL41_TARGET="place equiv-synth equiv-place-synth"
+	python3 scripts/check_floorplan.py --def $(REL41_RESULTS)/3_place.def --config $(REL41_CONFIG)
+	python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan_4_0.def --config $(REL41_CONFIG) --expect-fail
+	signoff run $(REL41_SIGNOFF_CONFIG) --early $(REL41_RESULTS)/3_place.def --out $(REL41_BUILD)/signoff_early
+
+# Picture of the 4.1 database for the documents, cells shaded by unit
+.PHONY: doc-picture-4-1
+doc-picture-4-1:
+	$(MAKE) --no-print-directory doc-picture PICTURE_DEF=$(REL41_RESULTS)/6_final.def PICTURE_PNG=doc/layout_4_1.png

@@ -1,10 +1,10 @@
 # Hand-off views
 
-# Eight databases go to integration: the frozen layout, the ECO database made from it under the updated kit,
-# the release 1.1 database made from that one by the functional ECO, the release 2.0 layout, the release 2.1
-# database made from it by the functional ECO, the release 3.0 layout, the 1.2 GHz grade, the release 3.1
-# database made from it by the metal-only ECO, and the release 4.0 layout of the 3.1 function in the derivative
-# switch's rectangle.
+# Each database that went to integration has a view set: the frozen layout, the ECO database made from it under
+# the updated kit, the release 1.1 database made from that one by the functional ECO, the release 2.0 layout, the
+# release 2.1 database made from it by the functional ECO, the release 3.0 layout, the 1.2 GHz grade, the release
+# 3.1 database made from it by the metal-only ECO, the release 4.0 layout of the 3.1 function in the derivative
+# switch's rectangle, and the layouts of the mended function, 3.2 in the L and 4.1 in the rectangle.
 # Each set holds GDS, abstract, netlist, and for each corner a timing model and parasitics, and the SDC of each mode.
 # The views are taken from each database as it stands. They never rebuild it, because a changed flow input would
 # otherwise turn a view request into a new layout.
@@ -30,13 +30,18 @@ VIEW_DB_rel_3_1 = build/eco_3_1/$(TOP)
 VIEW_OUT_rel_3_1 = $(VIEWS_ROOT)/rel_3_1
 VIEW_DB_rel_4_0 = $(REL40_RESULTS)/6_final
 VIEW_OUT_rel_4_0 = $(VIEWS_ROOT)/rel_4_0
+VIEW_DB_rel_3_2 = $(REL32_RESULTS)/6_final
+VIEW_OUT_rel_3_2 = $(VIEWS_ROOT)/rel_3_2
+VIEW_DB_rel_4_1 = $(REL41_RESULTS)/6_final
+VIEW_OUT_rel_4_1 = $(VIEWS_ROOT)/rel_4_1
 
-# Layout settings of each database, for its outline: those of the frozen layout but for release 4.0
+# Layout settings of each database, for its outline: those of the frozen layout but for releases 4.0 and 4.1
 VIEW_CONFIG_rel_4_0 = $(REL40_CONFIG)
+VIEW_CONFIG_rel_4_1 = $(REL41_CONFIG)
 view_config = $(or $(VIEW_CONFIG_$(1)),$(FLOW_CONFIG))
 
-# Functional constraints of each database: the 1.1 GHz ones but for releases 3.0, 3.1 and 4.0
-view_func_sdc = $(if $(filter rel_3_0 rel_3_1 rel_4_0,$(1)),$(REL30_SDC),$(FUNC_SDC))
+# Functional constraints of each database: the 1.1 GHz ones but for releases 3.0 to 4.1
+view_func_sdc = $(if $(filter rel_3_0 rel_3_1 rel_4_0 rel_3_2 rel_4_1,$(1)),$(REL30_SDC),$(FUNC_SDC))
 
 # Cell libraries of one corner, in every Vt; the SRAMs have a typical view only
 VIEW_LIB_CORNER_ss := SS
@@ -53,6 +58,8 @@ VIEW_LIBS_rel_2_1 = $(VIEW_LIBS_eco)
 VIEW_LIBS_rel_3_0 = $(VIEW_LIBS_eco)
 VIEW_LIBS_rel_3_1 = $(VIEW_LIBS_eco)
 VIEW_LIBS_rel_4_0 = $(VIEW_LIBS_eco)
+VIEW_LIBS_rel_3_2 = $(VIEW_LIBS_eco)
+VIEW_LIBS_rel_4_1 = $(VIEW_LIBS_eco)
 
 # Technology and cell LEFs and extraction rules, as sign-off takes them for each database
 VIEW_CELL_LEFS := $(foreach vt,L R SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -65,6 +72,8 @@ VIEW_TECH_LEF_rel_2_1 = $(VIEW_TECH_LEF_eco)
 VIEW_TECH_LEF_rel_3_0 = $(VIEW_TECH_LEF_eco)
 VIEW_TECH_LEF_rel_3_1 = $(VIEW_TECH_LEF_eco)
 VIEW_TECH_LEF_rel_4_0 = $(VIEW_TECH_LEF_eco)
+VIEW_TECH_LEF_rel_3_2 = $(VIEW_TECH_LEF_eco)
+VIEW_TECH_LEF_rel_4_1 = $(VIEW_TECH_LEF_eco)
 VIEW_LEFS_frozen = $(addprefix $(PLATFORM_DIR)/lef/,$(VIEW_CELL_LEFS))
 VIEW_LEFS_eco = $(addprefix $(KIT_DIR)/lef/,$(VIEW_CELL_LEFS))
 VIEW_LEFS_eco_1_1 = $(VIEW_LEFS_eco)
@@ -73,6 +82,8 @@ VIEW_LEFS_rel_2_1 = $(VIEW_LEFS_eco)
 VIEW_LEFS_rel_3_0 = $(VIEW_LEFS_eco)
 VIEW_LEFS_rel_3_1 = $(VIEW_LEFS_eco)
 VIEW_LEFS_rel_4_0 = $(VIEW_LEFS_eco)
+VIEW_LEFS_rel_3_2 = $(VIEW_LEFS_eco)
+VIEW_LEFS_rel_4_1 = $(VIEW_LEFS_eco)
 VIEW_RULES_frozen = $(PLATFORM_DIR)/rcx_patterns.rules
 VIEW_RULES_eco = $(KIT_DIR)/rcx_patterns.rules
 VIEW_RULES_eco_1_1 = $(VIEW_RULES_eco)
@@ -81,6 +92,8 @@ VIEW_RULES_rel_2_1 = $(VIEW_RULES_eco)
 VIEW_RULES_rel_3_0 = $(VIEW_RULES_eco)
 VIEW_RULES_rel_3_1 = $(VIEW_RULES_eco)
 VIEW_RULES_rel_4_0 = $(VIEW_RULES_eco)
+VIEW_RULES_rel_3_2 = $(VIEW_RULES_eco)
+VIEW_RULES_rel_4_1 = $(VIEW_RULES_eco)
 
 # Layers that the abstract must block over the outline
 VIEW_BLOCKED_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8 M9
@@ -129,8 +142,10 @@ define views_run
 	@ls -l $(VIEW_OUT_$(1))
 endef
 
-.PHONY: views views-frozen views-eco views-eco-1-1 views-2-0 views-2-1 views-3-0 views-3-1 views-4-0
-views: views-frozen views-eco views-eco-1-1 views-2-0 views-2-1 views-3-0 views-3-1 views-4-0
+# views and check-views take the databases that make signoff builds: the mended 3.2 and 4.1 and the 3.0 and 4.0
+# layouts that they replace in place of 3.1 and 4.0
+.PHONY: views views-frozen views-eco views-eco-1-1 views-2-0 views-2-1 views-3-0 views-3-1 views-4-0 views-3-2 views-4-1
+views: views-3-0 views-4-0 views-3-2 views-4-1
 
 views-frozen:
 	$(call views_run,frozen)
@@ -156,6 +171,12 @@ views-3-1:
 views-4-0:
 	$(call views_run,rel_4_0)
 
+views-3-2:
+	$(call views_run,rel_3_2)
+
+views-4-1:
+	$(call views_run,rel_4_1)
+
 # Check of a view set against its database: flat timing of the ports at each corner, then the comparison
 # $(1): database, $(2): output folder
 define check_views_run
@@ -172,9 +193,8 @@ define check_views_run
 endef
 
 .PHONY: check-views check-views-frozen check-views-eco check-views-eco-1-1 check-views-2-0 check-views-2-1 check-views-3-0 check-views-3-1 \
-    check-views-4-0 check-views-bad
-check-views: check-views-frozen check-views-eco check-views-eco-1-1 check-views-2-0 check-views-2-1 check-views-3-0 check-views-3-1 \
-    check-views-4-0
+    check-views-4-0 check-views-3-2 check-views-4-1 check-views-bad
+check-views: check-views-3-0 check-views-4-0 check-views-3-2 check-views-4-1
 
 check-views-frozen:
 	$(call check_views_run,frozen,$(VIEW_OUT_frozen)/check)
@@ -199,6 +219,12 @@ check-views-3-1:
 
 check-views-4-0:
 	$(call check_views_run,rel_4_0,$(VIEW_OUT_rel_4_0)/check)
+
+check-views-3-2:
+	$(call check_views_run,rel_3_2,$(VIEW_OUT_rel_3_2)/check)
+
+check-views-4-1:
+	$(call check_views_run,rel_4_1,$(VIEW_OUT_rel_4_1)/check)
 
 # Planted faults: each bad set is the good frozen set with one file broken, and the check must fail on each.
 # The faults are a pin moved in the abstract, a late clock-to-output arc 100 ps longer, the abstract as the
@@ -255,3 +281,22 @@ view-arcs-3-1:
 view-arcs-4-0:
 	for corner in $(VIEW_CORNERS); do echo "view-arcs: $$corner"; \
 	    python3 scripts/view_arcs.py $(VIEW_OUT_rel_3_1)/$(TOP)_$$corner.lib $(VIEW_OUT_rel_4_0)/$(TOP)_$$corner.lib || exit 1; done
+
+# The mended views against the views of the databases that they replace: the same abstract, the check failing on
+# an abstract with one pin moved, and the port arcs at each corner. 3.2 takes the place of 3.1, whose abstract is
+# 3.0's, and 4.1 that of 4.0.
+# $(1): views replaced, $(2): mended views
+define view_replace_run
+	python3 scripts/lef_compare.py $(1)/$(TOP).lef $(2)/$(TOP).lef
+	awk -f tests/cases/views_moved_pin.awk $(2)/$(TOP).lef > $(2)/work/moved_pin.lef
+	python3 scripts/lef_compare.py $(1)/$(TOP).lef $(2)/work/moved_pin.lef --expect-fail
+	for corner in $(VIEW_CORNERS); do echo "view-arcs: $$corner"; \
+	    python3 scripts/view_arcs.py $(1)/$(TOP)_$$corner.lib $(2)/$(TOP)_$$corner.lib || exit 1; done
+endef
+
+.PHONY: view-arcs-3-2 view-arcs-4-1
+view-arcs-3-2:
+	$(call view_replace_run,$(VIEW_OUT_rel_3_0),$(VIEW_OUT_rel_3_2))
+
+view-arcs-4-1:
+	$(call view_replace_run,$(VIEW_OUT_rel_4_0),$(VIEW_OUT_rel_4_1))
