@@ -259,12 +259,13 @@ define signoff_4_1
 endef
 
 # The layouts of the release: the 3.0 and 4.0 references side by side, then 3.2 and 4.1 side by side (six and seven
-# threads, then eight and seven)
+# threads, then eight and seven). The own checks take the base flow's placement and netlist as prerequisites, and
+# their FLOORPLAN_DEF would start that flow from a DEF, so the base flow is placed first.
 define release_layouts
 	$(MAKE) --no-print-directory $(KIT_DIR)/banned.txt $(REL31_RTL_DIR)/patched $(REL32_RTL_DIR)/patched
 	$(MAKE) flow-4-0 & part=$$!; $(MAKE) flow-3-0 || status=1; wait $$part || status=1; exit $${status:-0}
 	$(MAKE) flow-4-1 & part=$$!; $(MAKE) flow-3-2 || status=1; wait $$part || status=1; exit $${status:-0}
-	$(MAKE) tb-3-2
+	$(MAKE) place tb-3-2
 endef
 
 .PHONY: signoff-2-0 signoff-2-1 signoff-3-0 signoff-3-1 signoff-4-0 signoff-3-2 signoff-4-1

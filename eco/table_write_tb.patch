@@ -116,7 +116,7 @@
        if (open_maybe) open_closed = 1'b1;
        else open_write_commit();
        writes_done++;
-@@ -2393,6 +2458,563 @@
+@@ -2393,6 +2458,569 @@
      drain(2000);
    endtask
  
@@ -233,6 +233,8 @@
 +    valid_pct = 100;
 +    ready_mode = READY_HIGH;
 +    tm.variety = 1'b0;
++    // Take no slot from in_ready, which back-pressure also holds low
++    exact_slots = 1'b0;
 +    reset_window_ns = 2.0 * RESET_WINDOW_PCLK_NS + 5.0 * period_ns;
 +    note($sformatf("a core reset may leave the write either way within %0.1f ns before BUSY first reads 0", reset_window_ns));
 +
@@ -457,6 +459,8 @@
 +    valid_pct = 100;
 +    ready_mode = READY_HIGH;
 +    tm.variety = 1'b0;
++    // Take no slot from in_ready, which back-pressure also holds low
++    exact_slots = 1'b0;
 +
 +    note("pools 20 and 21 in both versions on DIPs 258 to 25B, DIPs 25C and 25D spare");
 +    write_config(tm.random_config());
@@ -556,6 +560,8 @@
 +    valid_pct = 100;
 +    ready_mode = READY_HIGH;
 +    tm.variety = 1'b0;
++    // Take no slot from in_ready, which back-pressure also holds low
++    exact_slots = 1'b0;
 +
 +    note("DIP regions 280, 290 and 2A0 of 12 entries, pool 30 version 0 on the first, version 1 on the third");
 +    write_config(tm.random_config());
@@ -680,7 +686,7 @@
    // Run selection
    initial begin
      #(0.1);
-@@ -2419,6 +3041,9 @@
+@@ -2419,6 +3047,9 @@
          "icmpv6":            run_vectors("icmpv6_vectors");
          "outer_tos":         run_outer_tos();
          "source_port":       run_source_port();
