@@ -13,12 +13,15 @@ models, the netlist with scan, SPEF and the SDC of each mode.
 Which database to integrate
 ---------------------------
 
-Eight databases are handed over, each with a view set. The derivative switch, with its rectangle,
-takes the 4.0 database at 1.2 GHz (below). In the switch with the L, for the 1.2 GHz grade integrate
-the 3.1 database, which replaces 3.0 (below). For the 1.1 GHz grade integrate the 2.1 database, or the 2.0
-database where a backend cannot take the copied ECN bits (below). No 1.1 GHz release carries the 3.1
-source port, so a switch that needs the port in the dynamic range runs ``clk`` at 833 ps. The
-README's status says which releases are signed off.
+Ten databases have been handed over, each with a view set. Releases 1.0 to 4.0 carry two faults of the
+table-write channel: a core reset late in a write's handshake can lose a VIP or CONFIG write, and under
+slow egress an earlier write's empty slot can perform the next write ahead of heads accepted before its GO
+(``doc/design_review.rst``, M1 and M2). Releases 3.2 and 4.1 carry the mend, and are the databases to
+integrate now. The derivative switch, with its rectangle, takes the 4.1 database at 1.2 GHz, which replaces
+4.0. In the switch with the L, for the 1.2 GHz grade integrate the 3.2 database, which replaces 3.1 (below).
+For the 1.1 GHz grade the 2.1 database, or the 2.0 database where a backend cannot take the copied ECN bits,
+are the only ones, and both carry the two faults; 3.2 closes at 833 ps, so a switch that can run ``clk``
+at 833 ps avoids them. The README's status says which releases are signed off.
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +62,14 @@ README's status says which releases are signed off.
      - a new layout of the 3.1 function at 833 ps in the rectangle (``make flow-4-0``)
      - the updated kit in ``build/kit``
      - ``build/views/rel_4_0``
+   * - 3.2
+     - a new layout of the mended 3.1 function at 833 ps in the L (``make flow-3-2``)
+     - the updated kit in ``build/kit``
+     - ``build/views/rel_3_2``
+   * - 4.1
+     - a new layout of the mended 3.1 function at 833 ps in the rectangle (``make flow-4-1``)
+     - the updated kit in ``build/kit``
+     - ``build/views/rel_4_1``
 
 The ECO database is the frozen one after the kit update. The update bans the inverters and
 buffers below x2 in all three Vt (``INVx1``, ``INVxp33``, ``INVxp67`` and ``HB1xp67`` to
@@ -213,6 +224,32 @@ do not fit the derivative's.
 * 960 spare gates in 32 bundles, 12 of them beside the header builder's S10 and S11 registers, are placed
   over the logic with their inputs tied low, as in 3.0. They are ``dont_touch`` and must stay in the
   netlist that the top reads.
+
+The 3.2 and 4.1 databases are the 3.1 function with the table-write mend (:doc:`spec`, "Table writes"),
+laid out anew with the settings of 3.0 in the L and of 4.0 in the rectangle (``runs/r40_release_3_2_4_1.rst``).
+They replace 3.1 and 4.0. A top built around the 3.1 views takes the 3.2 views in their place, and one built
+around the 4.0 views the 4.1 views.
+
+* The ports, pins, pin order and outline are those of the database replaced: sign-off's frozen check holds
+  3.2 to the 3.0 database, whose abstract 3.1 kept, and 4.1 to the 4.0 database, and the abstracts equal
+  theirs pin for pin (``make view-arcs-3-2`` and ``view-arcs-4-1``). The supply grid, the bump sites, the
+  scan chains and the port budgets are the same.
+* At the ports the function is 3.1's, cycle for cycle, but for the table-write channel. BUSY now falls as
+  soon as the APB side has seen the core's acknowledge, about two ``pclk`` cycles earlier than before, and
+  a GO in the first cycles after that waits with BUSY at 1. A write is in effect after a core reset whose
+  pin falls earlier than two ``pclk`` and five ``clk`` periods before BUSY first reads 0
+  (:doc:`interface`, "Resets"). Software that polls BUSY before each GO needs no change.
+* The cells, their places, the clock tree and the wiring are new. ``clk``'s registers take the edge at
+  229.2 ps on average at SS in 3.2, against 204.4 ps in 3.0 and 3.1, and at 216.9 ps in 4.1, against
+  217.7 ps in 4.0 (the views' ``clock_arrival_ss.txt``). A top balanced to 3.1's latency must take the
+  24.8 ps more of 3.2.
+* The Liberty views differ from those of the database replaced, at the first table point: for 3.2 against
+  3.0, setup arcs by -343 to +325 ps at SS and hold arcs by -85 to +117 ps, and the minimum period arcs of
+  ``clk`` and ``pclk`` by -213 to +9 ps; for 4.1 against 4.0, setup arcs by -211 to +208 ps and hold arcs by
+  -114 to +69 ps at SS, and the minimum period arcs by -223 to -8 ps. The largest arcs are on APB inputs, whose budgets are in
+  ns. Every port keeps its budget, which sign-off times with the block. Time the top with the new views.
+* 960 spare gates in 32 bundles are placed over the logic with their inputs tied low, as in 3.0 and 4.0.
+  They are ``dont_touch`` and must stay in the netlist that the top reads.
 
 Kit update
 ~~~~~~~~~~

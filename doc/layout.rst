@@ -991,3 +991,20 @@ Floorplan and views
     the macros inside the core with their orientations, the pins on their edges and the scan chains
     (27 checks), and ``tests/cases/bad_floorplan_4_0.def`` fails 32 of them. The abstract of the views
     blocks every layer over the whole rectangle (``make views-4-0 check-views-4-0``).
+
+Releases 3.2 and 4.1 layouts
+----------------------------
+
+The 3.2 RTL is laid out twice from synthesis (run r40). Nothing in the floorplans changed.
+
+3.2 in the L
+    The 3.0 stages and settings with the pins of the earlier releases (``flow/config_3_2.mk``), but for hold
+    repair. With 3.0's margin of 2 ps after the tree the first 3.2 layout kept 2,587 hold cells after
+    routing, over the limit of 2,000. As in 4.0, the repair after the tree takes only the paths more than
+    10 ps short, and the routed ECO pads the rest: 1,822 hold cells. Global route left 44 gcell edges over
+    capacity (3.0: 15), which detailed routing cleared with no violation.
+
+4.1 in the rectangle
+    The 4.0 stages and settings unchanged, with the pins where the 4.0 database has them
+    (``flow/config_4_1.mk``, ``flow/pins_4_0.tcl`` made by ``make pins-4-0``), so that the abstract is 4.0's:
+    1,528 hold cells, 10 gcell edges over capacity at global route.

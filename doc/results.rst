@@ -2,8 +2,8 @@ Results by database
 ===================
 
 This page gives every target and result of the three databases of releases 1.0 and 1.1 and of the
-2.0, 3.0, 2.1 and 3.1 databases, the status of each release and its open points, and what each
-release holds. The README sets the main figures of 2.1 and 3.1 beside the targets of release 4.0.
+2.0, 3.0, 2.1, 3.1, 3.2 and 4.1 databases, the status of each release and its open points, and what each
+release holds. The README gives the main figures of 3.2 and 4.1, the databases with the table-write mend.
 The frozen database is the design as signed off on the installed kit. The ECO database is the same
 layout after the late kit update, which bans the inverters and buffers below x2 and the SLVT scan flops and raises the M1 to M4 wire
 capacitance by 12%, applied by a scripted ECO. Those two are release 1.0. The 1.1 database is the
@@ -361,8 +361,97 @@ measure.
      - 3.0's, mean latency 233 ps at SS, skew 72.7 ps with the early ingress registers
      - that of 2.0, mean latency 238 ps at SS, skew 76.2 ps
 
+Releases 3.2 and 4.1
+--------------------
+
+The 3.2 and 4.1 databases are the 3.1 function with the table-write mend, laid out anew in the L with the
+3.0 settings (hold repair after the tree only past 10 ps short) and in the rectangle with the 4.0 settings
+and pins. Their figures are those of run r40 (``runs/r40_release_3_2_4_1.rst``), signed off at commit
+2883775. They replace 3.1 and 4.0.
+
+.. list-table:: Targets and results of the 3.2 and 4.1 databases
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 3.2 database (r40)
+     - 4.1 database (r40)
+   * - Setup, ``clk`` at 833 ps, SS with 5% OCV
+     - slack at least 0
+     - +50.5 ps (TT +152.9, FF +192.0)
+     - +53.9 ps (TT +148.3, FF +191.8)
+   * - Hold, every corner
+     - slack at least 0
+     - +9.2 ps at FF, +10.9 ps at SS
+     - +7.7 ps at FF, +13.1 ps at SS
+   * - Scan shift at 10 ns
+     - slack at least 0
+     - setup +4.75 ns, hold +9.2 ps at FF
+     - setup +4.75 ns, hold +7.7 ps at FF
+   * - Transitions
+     - 150 ps on data, 80 ps on clocks
+     - 116 ps on data at SS, 41 ps at clock pins
+     - 110 ps on data at SS, 41 ps at clock pins
+   * - Latency and throughput
+     - at most 13 cycles, 1,000 heads per 1,000 cycles
+     - 12 cycles in every bench run, 1,000
+     - 12 cycles in every bench run, 1,000
+   * - SLVT share of instances
+     - at most 35%
+     - 3.1% of 61,935
+     - 0.8% of 60,987
+   * - Scan chains
+     - 24, lengths within one
+     - 24 of 582 and 583 flops
+     - 24 of 582 and 583 flops
+   * - Utilization
+     - 46% at placement
+     - 48.9% of the L's 44,228 um2 at placement
+     - 49.0% of the core's 44,097 um2 at placement
+   * - Outline, ports and pins
+     - 60,025 um2 (L), 45,020 um2 (rectangle)
+     - 60,025 um2, ports, pins and order of 3.0 and 3.1
+     - 45,018.75 um2, ports, pins and order of 4.0
+   * - Static IR drop
+     - at most 3% per rail
+     - 1.31% (VDD), 1.63% (11.4 mV, VSS)
+     - 1.40% (VDD), 1.51% (10.6 mV, VSS)
+   * - Routing and DRC
+     - signals on M1 to M7, no class beyond a stock block's
+     - M2 to M7, no router violation, none in the windows drawn
+     - M2 to M7, no router violation, none in the windows drawn
+   * - Size
+     - about 50,000 placed instances, ceiling 100,000 cells
+     - 40,731 synthesized cells, 53,624 placed cells
+     - 40,731 synthesized cells, 53,064 placed cells
+   * - Hold cells, routed
+     - at most 2,000
+     - 1,822, 149 um2
+     - 1,528, 116 um2
+   * - Cell area and power on the workload, TT
+     - at most 9,250 um2 and 110 mW
+     - 8,874.8 um2, 104.5 mW
+     - 8,792.0 um2, 103.6 mW
+   * - Coverage and mutants
+     - 90% of lines and branches, 26 of 30 and 14 of 20
+     - 99.0% of lines, 98.4% of branches, 29 of 30 and 19 of 20
+     - the same RTL, bench and draw: 99.0%, 98.4%, 29 of 30 and 19 of 20
+   * - Clock tree
+     - none
+     - mean latency 229.2 ps at SS (views), skew 68.6 ps
+     - mean latency 216.9 ps at SS (views), skew 55.7 ps
+
 Status
 ------
+
+Releases 3.2 and 4.1 are the databases to integrate at 1.2 GHz: 3.1 and 4.0 with the table-write mend,
+laid out anew in the L and the rectangle (``runs/r40_release_3_2_4_1.rst``). Both ended SIGNOFF PASS in run
+r40 at commit 2883775, with the table-write tests passing on the 3.2 RTL and failing on the 3.1 RTL at both
+pool sizes. Every database of releases 1.0 to 4.0 carries the two faults that the mend removes
+(``doc/design_review.rst``, M1 and M2), and none of the 1.1 GHz grade has been rebuilt with it.
+``make signoff`` now rebuilds 3.2 and 4.1 and the 3.0 and 4.0 layouts that they are held to. The
+databases and ECOs of releases 1.0 to 3.1 are rebuilt and signed off by ``make signoff`` at commit 5d1996b
+(run r39), whose scripts and patches stay in the tree.
 
 Releases 1.0, 1.1, 2.0 and 2.1 are signed off at 1.1 GHz, and releases 3.0 and 3.1 at 1.2 GHz.
 Release 3.1 replaces 3.0. It puts the outer UDP source port of both encapsulations in the dynamic
@@ -420,6 +509,18 @@ cells (``runs/r28_spare_patch_2_1.rst``, ``runs/r29_release_2_1.rst``).
 Open points
 -----------
 
+* The databases of releases 1.0 to 4.0 carry both table-write faults: a core reset whose pin falls late in
+  a write's handshake, up to BUSY's fall, loses a VIP or CONFIG write, and under slow egress an earlier
+  write's empty slot performs the next write at that write's stage, ahead of heads accepted before its
+  GO. The 1.1 GHz grade (2.0 and 2.1) has no mended database.
+* In 3.2 and 4.1 a core reset whose pin falls within two ``pclk`` and five ``clk`` periods before BUSY
+  first reads 0 may leave the write in effect or not, as :doc:`interface` states. The mend rests on the
+  two-cycle APB transfer and the 10 ns ``pclk`` (``doc/design_review.rst``, M6).
+* Global route left 44 gcell edges over capacity in 3.2, against 15 in 3.0, which detailed routing
+  cleared with no violation; the congestion map was not studied (r40).
+* ``write_hitless`` fails on the 3.1 RTL by heads accepted before the FLIP taking the new pool. The
+  other failing case of the same fault, a head from before the FLIP taking the rewritten pool, did not
+  arise in the rounds tried.
 * Release 4.0's setup at SS is +43.4 ps, 12.6 ps under 3.1's +56.0 ps: the routed ECO now pads most of
   the hold, and the first 4.0 database, with 3.0's hold margin and 2,306 hold cells, read +57.1 ps (r38).
 * Release 4.0's DIP banks take the clock 6.4 ps ahead of (bank 0) and 14.2 to 45.0 ps after (banks 1 to 3)
@@ -573,14 +674,28 @@ routing of the new nets (``scripts/def_stub.py``, ``flow/eco_route.tcl``), the b
 database and its checks (``flow/rel31.mk``), the seventh view set, the 3.1 sign-off configuration,
 whose frozen check starts from the 3.0 database, and the manifest of the seven databases.
 
+Release 4.0 is commit 5d1996b, with the release run r39 (``runs/r39_release_4_0.rst``). It adds the
+rectangle's settings, macro and pin plans (``flow/config_4_0.mk``, ``flow/macro_plan_4_0.tcl``,
+``flow/rel40.mk``), its bump sites, the eighth view set, the 4.0 sign-off configuration and the manifest of
+the eight databases. ``make signoff`` at that commit rebuilds and signs off every database of releases
+1.0 to 4.0, with their ECOs.
+
+Releases 3.2 and 4.1 add the RTL patch ``eco/table_write.patch``, applied after the 3.1 patches in
+``build/rtl_3_2``, the bench patch ``eco/table_write_tb.patch`` with its make include
+(``flow/bench32.mk``), the 3.2 and 4.1 layout settings (``flow/config_3_2.mk``, ``flow/config_4_1.mk``,
+``flow/rel32.mk``, ``flow/rel41.mk``) with the 4.0 pin places (``flow/pins_4_0.tcl``), the two view
+sets, the two sign-off configurations and the manifest of the four databases that ``make signoff``
+builds.
+
 Build targets
 -------------
 
-``make signoff`` rebuilds the seven databases from an empty build folder, holds each to the
-manifest ``runs/manifest.tsv``, checks their views and signs each off with the sign-off command
-and the project's own scripts. ``make signoff-2-0``, ``make signoff-2-1``, ``make signoff-3-0``
-and ``make signoff-3-1`` run one release's part alone, with the database that its frozen check
-starts from. The parts can also be built alone:
+``make signoff`` builds the 3.0 and 4.0 layouts from an empty build folder and holds them to the
+manifest ``runs/manifest.tsv``, builds the 3.2 and 4.1 layouts and holds them to it too, runs the
+table-write tests, checks the views of the four databases and signs off 3.2 and 4.1 with the sign-off
+command and the project's own scripts. ``make signoff-3-2`` and ``make signoff-4-1`` run one part
+alone. The targets of the earlier releases stay; ``make signoff-2-0`` to ``signoff-4-0`` still run
+one earlier part each. The parts can also be built alone:
 
 .. list-table:: Build targets
    :header-rows: 1
@@ -637,8 +752,22 @@ starts from. The parts can also be built alone:
      - the mask layers of 3.1 that differ from 3.0, against the prediction
    * - ``make patch-drc-3-1``
      - the flow's DRC deck around the patch, against 3.0
+   * - ``make flow-4-0``
+     - the 4.0 database, from synthesis to GDS, in ``build/flow_4_0``
+   * - ``make rtl-3-2``
+     - the 3.2 RTL in ``build/rtl_3_2``
+   * - ``make tb-3-2``
+     - the 3.2 bench in ``build/tb_3_2``
+   * - ``make bench-mend``
+     - the table-write tests on the 3.2 RTL at 16 and 12 members
+   * - ``make bench-mend-unmended``
+     - the same tests on the 3.1 RTL, which must fail each
+   * - ``make flow-3-2``
+     - the 3.2 database, from synthesis to GDS, in ``build/flow_3_2``
+   * - ``make flow-4-1``
+     - the 4.1 database, from synthesis to GDS, in ``build/flow_4_1``
    * - ``make views``
-     - the hand-off views of the seven databases in ``build/views``
+     - the hand-off views of the 3.0, 4.0, 3.2 and 4.1 databases in ``build/views``
    * - ``make check-views``
      - each view set against its database
    * - ``make manifest-check``
@@ -663,3 +792,5 @@ cells shaded by the unit they belong to and the spare cell bundles as grey squar
 file). ``doc/layout_3_1.png`` shows the 3.1 patch of run r35 (``make doc-picture-3-1``), the metal
 it added and removed over the 3.0 cells. ``doc/layout_2_1.png`` is the 2.1 database,
 ``doc/layout_2_0.png`` the 2.0 database and ``doc/layout.png`` the 1.1 database.
+``doc/layout_3_2.png`` and ``doc/layout_4_1.png`` are the 3.2 and 4.1 databases of run r40 (``make
+doc-picture-3-2 doc-picture-4-1``), and ``doc/layout_4_0.png`` the 4.0 database of run r38.

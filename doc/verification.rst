@@ -41,6 +41,20 @@ applies it, and does so again whenever either changes. Run the copy from the pro
 ``build/tb_3_1/work`` unless ``BENCH_BUILD`` names another folder, and it runs every release that
 ``tb/run_bench.sh`` runs.
 
+The 3.2 bench adds the table-write tests of ``eco/table_write_tb.patch`` on top of the 3.1 bench.
+``make tb-3-2`` builds it in ``build/tb_3_2``. ``--release 3.2`` takes the RTL from
+``build/rtl_3_2/rtl`` and expects the 3.1 function, and ``--members N`` sets the pool size of the
+RTL under test (the define ``TB_MEMBERS``, 16 when it is not given):
+
+.. code-block:: sh
+
+   make tb-3-2 rtl-3-2
+   build/tb_3_2/run_bench.sh --verilator --release 3.2 --members 12 write_reset write_order write_hitless
+
+``make bench-mend`` runs the three tests on the 3.2 RTL with ``MEMBERS`` at 16 and 12, and ``make
+bench-mend-unmended`` runs them on the 3.1 RTL, which has both faults that the 3.2 mend removes, and
+passes only if each of them fails there with its fault's message.
+
 A run is selected by ``+test=NAME``, or by a list such as ``+test=vectors,icmpv6`` whose tests run
 one after the other in one simulation, and may take ``+seed=N`` (default 1) and ``+release=1.1`` or
 ``+release=2.1`` (default 1.0, see `Releases`_). ``+period_ns`` sets the
@@ -136,13 +150,34 @@ Runs
    * - ``outer_tos``
      - Release 2.1. Each of the inner bytes 0x00, 0xFF, 0x01 (ECT(1)), 0x02 (ECT(0)), 0x03 (CE), 0xB8 and 0xFC behind each L2 length, under encapsulation types 1 and 2 over inner IPv4 and IPv6 heads, between DNAT, miss and no-lookup heads. Inner IPv4 heads with options, and version nibbles that disagree with ``l3_type``. Outer IPv4 headers whose checksum sum carries out of bit 15 only because of the inner byte, and one whose checksum comes out 0x0000, made by a search over ``CONFIG``. A type change of a VIP in mid-traffic, and a core reset and an APB reset each alone in mid-traffic.
      - D1 to D4
+   * - ``write_reset``
+     - Release 3.2 bench. A VIP write and a CONFIG write with a core reset of 2 and of 3 cycles whose pin falls at each ``clk`` cycle from GO to BUSY's fall, each followed by a head that shows whether the write is in effect (the DIP, or the outer header's TTL, hop limit and source address). The write must be in effect unless the pin falls within two ``pclk`` and five ``clk`` periods before BUSY first reads 0, where either outcome is taken, and no head may mix old and new.
+     - M1, M3
+   * - ``write_order``
+     - Release 3.2 bench. Two writes of different targets in a row, for every ordered pair of VIP, pool, DIP, FLIP and CONFIG, with ``in_valid`` held high and ``out_ready`` high at one edge in 20, 50 and 80 (and in 320 for the pairs that end with a pool write). Every head accepted before the second GO must show the old contents, every head accepted after BUSY's fall the new ones, and each head in between one or the other whole.
+     - M2
+   * - ``write_hitless``
+     - Release 3.2 bench. Rounds of a rewrite of the VIP's own entry, a write of the inactive pool version, a FLIP to it and a rewrite of the now inactive pool, with ``out_ready`` high at one edge in 20 to 320 and the FLIP moved against the slow pipeline from round to round. Every head must use the old pool or the new one whole, and no head accepted before the FLIP may take the rewritten pool.
+     - M2
    * - ``source_port``
      - Release 3.1 bench. The flow hashes 0x0000, 0x0001, 0x02A5, 0x03FF, 0x3FFF, 0x4000, 0x5A5A, 0x7FFF, 0x8000, 0xA5A5, 0xBFFF, 0xC000, 0xC3C3 and 0xFFFF behind each L2 length, under types 1 and 2 over inner IPv4 and IPv6 and under DNAT of both families, between miss and no-lookup heads. The same hashes under random stalls with a CONFIG write in mid-traffic, then a core reset and an APB reset each alone in mid-traffic. The source port of each head is solved from its wanted hash, and the outer source port that each encapsulated head must show is typed in beside its hash.
      -
 
 ``eco/design_3_1.json`` runs the 3.1 bench of ``build/tb_3_1`` with ``+release=3.1``. There
 ``checksum`` and ``families`` share one run, ``+test=checksum,families``, so that ``source_port``
-fits among the twelve.
+fits among the twelve. ``eco/design_3_2.json`` runs the 3.2 bench of ``build/tb_3_2`` on the 3.2
+RTL, with the three table-write tests in the runs of ``backpressure``, ``flip`` and
+``core_reset`` (``+test=backpressure,write_order`` and so on), so that the runs stay twelve.
+
+On the 3.1 RTL ``write_reset`` loses VIP writes to resets whose pins fall 23.4 to 37.7 ns after GO
+and CONFIG writes to pins 32.8 to 57.0 ns after it. ``write_order`` fails in 14 of its 62 pair runs,
+every VIP, FLIP or pool write followed by a DIP or CONFIG write at one edge in 50 and 80, and the VIP
+and FLIP writes followed by a pool write at one edge in 320. ``write_hitless`` fails with heads
+accepted before the FLIP taking the new pool, because the FLIP was performed early by the pool
+write's slot; the other failing case of that fault, a head from before the FLIP taking the rewritten
+pool, did not arise in the rounds tried, and the run still checks for it. The ``members`` run
+assumes 16 members and fails its own check with ``--members 12``, so only the three table-write tests
+run at both sizes.
 
 ``design.json`` lists the first eleven runs for release 1.0, and ``eco/design.json`` all twelve
 with ``+release=1.1`` for release 1.1. The bench may hold twelve runs, so ``eco/design_2_1.json``
@@ -373,26 +408,25 @@ its build and by its proofs of about 8 s per mutant. Its ``vectors`` runs on mut
 Continuous integration
 ----------------------
 
-``make ci`` runs the sign-off command's lock, design, bench, coverage and mutant checks, the 1.1
-design and bench checks on the patched RTL, the flow through placement with its constraint,
-macro and supply checks, and the equivalence of the synthesized and placed netlists with the RTL.
-It then makes the early sign-off run on the placed design and runs the floorplan and scan check,
-the scan shift, unknown-output and Vt checks, and the check of the derived kit, each with its
-failing case. For release 2.0 it runs the 2.0 layout through placement, the equivalence proofs
-above, the floorplan and scan check on the placed 2.0 design and its early sign-off run. For
-release 3.0 it runs the 3.0 bench at 833 ps, the 3.0 layout through placement, its equivalence with
-the RTL, the placed netlist against the synthesized one, the comparison with the 2.1 netlist and its
-failing case, the floorplan and scan check and the early sign-off run. For release 3.1 it runs the
-3.1 bench at 833 ps, the changed registers against their list, the 3.0 layout to the end and the
-3.1 patch on it against the 3.1 netlist, each with its failing case. From a clean clone at commit
-4fd08e3 with no ``HOME`` it passed in 18 minutes 44 seconds on eight cores while a sign-off run of
-3.1 shared the machine, against the 20 minutes that CI aims at. Release 4.0's part (``make ci-4-0``)
-runs beside the rest at its own seven threads, once the kit and the 3.1 RTL that both take are made:
-the 4.0 layout through placement, its equivalence with the RTL and of the placed netlist with the
-synthesized one, the floorplan and scan check on the rectangle and its failing case, and the early
-sign-off run. From a clean clone at commit f2398c1 with no ``HOME`` the whole of ``.ci/run`` passed in
-19 minutes 49 seconds (1,189 s), 1,178 s of them after the shared kit and RTL, with the 4.0 part done
-well before the rest.
+``make ci`` runs the sign-off command's lock, design, bench, coverage and mutant checks on the 1.0 RTL,
+the base flow through placement with its constraint, macro and supply checks, and the equivalence of the
+synthesized and placed netlists with the RTL. It then makes the early sign-off run on the placed design
+and runs the floorplan and scan check, the scan shift, unknown-output and Vt checks, and the check of the
+derived kit, each with its failing case. For release 3.2 it runs the lock, design, bench, coverage and
+mutant checks on the 3.2 RTL and bench at 833 ps, the 3.2 layout through placement, its equivalence with
+the RTL and of the placed netlist with the synthesized one, the floorplan and scan check and the early
+sign-off run. Release 4.1's part (``make ci-4-1``) runs beside the rest at its own seven threads, once the
+kit and the RTL that both take are made: the 4.1 layout through placement, its equivalence with the RTL and
+of the placed netlist with the synthesized one, the floorplan and scan check on the rectangle and its
+failing case, and the early sign-off run. From a clean clone at commit 2883775 with no ``HOME`` the whole of
+``.ci/run`` passed in 11 minutes 22 seconds, 673 s of them after the shared kit and RTL, while a sign-off
+run shared the machine.
+
+The table-write tests at both pool sizes and their failure on the 3.1 RTL (``make bench-mend
+bench-mend-unmended``) take four bench builds of about five minutes each, so ``make signoff`` runs them and
+CI does not; CI runs the three tests at 16 members through the sign-off bench. The 1.1, 2.0, 2.1, 3.0 and
+3.1 parts of the earlier CI, which check the ECO patches and layouts of those releases, run at commit
+5d1996b; the last such run passed in 19 minutes 49 seconds at commit f2398c1.
 
 Where the specification is open
 -------------------------------
@@ -490,3 +524,13 @@ On release 3.1 (``signoff/l4lb_rewrite_3_1.toml``) the draw over the 3.1 RTL cau
 draw with ``--seed 2`` caught 30 of 30 and 20 of 20. Neither draw placed a mutant in the source
 port logic, which the failing case above covers. Coverage of the 3.1 RTL was 99.2% of lines and
 98.4% of branches.
+
+On release 3.2 (``signoff/l4lb_rewrite_3_2.toml``, run r40) the draw over the 3.2 RTL caught 29 of 30 and
+19 of 20 with the twelve 3.2 runs. The survivor of the first set is again the lookup flag above. The
+survivor of the control set holds the reset value of ``held_q`` in ``table_write_sync`` at 1. That
+register is read only in PENDING, which the core reaches only through a capture, and a capture sets it to
+1, so the reset value is never read and no run can tell the mutant from the design. Coverage of the 3.2
+RTL was 99.0% of lines and 98.4% of branches. The lines and branches not reached are the path in which a GO waits
+for the previous acknowledge to clear (``apb_regs.sv``), which only a GO in the first ``pclk`` cycles
+after BUSY's fall takes, the test-mode bypass of the reset synchronizer, and the default branch of the
+handshake's state machine, which no reachable state takes.

@@ -31,7 +31,8 @@ below sign-off's), r35 is the 3.1 database, made by a metal-only ECO on r32's da
 rebuilt all seven databases byte for byte with the release bars (its row gives 3.1's figures). r37
 records the trials of the 4.0 layout in the derivative switch's rectangle (four floorplans at global route,
 then the hold repair to the routed ECO; the row gives T18's ECO check), r38 is the 4.0 database, and r39
-rebuilt all eight databases byte for byte with the release bars (its row gives 4.0's figures).
+rebuilt all eight databases byte for byte with the release bars (its row gives 4.0's figures). r40 lays the
+3.2 RTL, with the table-write mend, out in the L and in the rectangle: the 3.2 and 4.1 databases.
 
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 Run   RTL                             Stage reached        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)      Record
@@ -75,6 +76,8 @@ r36   release run at b02871f          all, release bars    +56.0     0         +
 r37   3.1 RTL, rectangle (T4, T18)    routed ECO           +45.2     0         +9.0    2         0      21,727          ``r37_trials_4_0.rst``
 r38   3.1 RTL, rectangle              whole sign-off       +43.4     0         +9.0    2         0      21,727          ``r38_release_4_0.rst``
 r39   release run at 5d1996b          all, release bars    +43.4     0         +9.0    2         0      21,727          ``r39_release_4_0.rst``
+r40   3.2 RTL, L                      whole sign-off       +50.5     0         +9.2    44        0      21,819          ``r40_release_3_2_4_1.rst``
+r40   3.2 RTL, rectangle              whole sign-off       +53.9     0         +7.7    10        0      21,736          ``r40_release_3_2_4_1.rst``
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 
 The synthesis slack of r02 is by ideal clocks and wire loads by fan-out, before

@@ -95,6 +95,22 @@ l4lb_rewrite_3_1,setup_slack_ns,0.056005
 l4lb_rewrite_3_1,synth_cells,40630
 l4lb_rewrite_3_1,timed_endpoints,60823
 l4lb_rewrite_3_1,wire_length_um,445331
+l4lb_rewrite_3_2,bench_cycles,14790
+l4lb_rewrite_3_2,bench_heads_per_kcycle,1000
+l4lb_rewrite_3_2,bench_latency_cycles,12
+l4lb_rewrite_3_2,cell_area_um2,8874.8
+l4lb_rewrite_3_2,core_area_um2,58944.1
+l4lb_rewrite_3_2,die_area_um2,60025
+l4lb_rewrite_3_2,excepted_endpoints,564
+l4lb_rewrite_3_2,exceptions,12
+l4lb_rewrite_3_2,hold_slack_ns,0.009187
+l4lb_rewrite_3_2,max_delays_ns,10.833
+l4lb_rewrite_3_2,period_ns,0.833
+l4lb_rewrite_3_2,power_mw,104.502
+l4lb_rewrite_3_2,setup_slack_ns,0.050522
+l4lb_rewrite_3_2,synth_cells,40731
+l4lb_rewrite_3_2,timed_endpoints,60867
+l4lb_rewrite_3_2,wire_length_um,472236
 l4lb_rewrite_4_0,bench_cycles,17601
 l4lb_rewrite_4_0,bench_heads_per_kcycle,1000
 l4lb_rewrite_4_0,bench_latency_cycles,12
@@ -111,6 +127,22 @@ l4lb_rewrite_4_0,setup_slack_ns,0.043416
 l4lb_rewrite_4_0,synth_cells,40630
 l4lb_rewrite_4_0,timed_endpoints,60821
 l4lb_rewrite_4_0,wire_length_um,436971
+l4lb_rewrite_4_1,bench_cycles,14790
+l4lb_rewrite_4_1,bench_heads_per_kcycle,1000
+l4lb_rewrite_4_1,bench_latency_cycles,12
+l4lb_rewrite_4_1,cell_area_um2,8791.99
+l4lb_rewrite_4_1,core_area_um2,44060.5
+l4lb_rewrite_4_1,die_area_um2,45018.8
+l4lb_rewrite_4_1,excepted_endpoints,564
+l4lb_rewrite_4_1,exceptions,12
+l4lb_rewrite_4_1,hold_slack_ns,0.007726
+l4lb_rewrite_4_1,max_delays_ns,10.833
+l4lb_rewrite_4_1,period_ns,0.833
+l4lb_rewrite_4_1,power_mw,103.604
+l4lb_rewrite_4_1,setup_slack_ns,0.053918
+l4lb_rewrite_4_1,synth_cells,40731
+l4lb_rewrite_4_1,timed_endpoints,60861
+l4lb_rewrite_4_1,wire_length_um,452518
 l4lb_rewrite_eco,bench_cycles,16243
 l4lb_rewrite_eco,bench_heads_per_kcycle,1000
 l4lb_rewrite_eco,bench_latency_cycles,12
