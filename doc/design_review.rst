@@ -507,3 +507,8 @@ first two rows are the faults that the mend removes.
      - none
      - None needed. The safety rests on the two-cycle APB transfer and on the 10 ns ``pclk`` of the specification, which the three-cycle capture check also needs.
      - reasoning only; no test
+   * - M7
+     - Sign-off coverage of the first 3.2 bench: no run sends a GO while the previous acknowledge is still seen, so the path in which that GO waits (``go_waiting``) was never taken. Only a GO in the first access after BUSY's first 0 reaches it, and it can only repeat the staged write.
+     - low
+     - A case of ``write_reset`` repeats a VIP write that way, with a core reset between the two GOs so that only the repeated write can make the probe head hit.
+     - ``write_reset``; sign-off coverage reaches the path

@@ -151,8 +151,8 @@ Runs
      - Release 2.1. Each of the inner bytes 0x00, 0xFF, 0x01 (ECT(1)), 0x02 (ECT(0)), 0x03 (CE), 0xB8 and 0xFC behind each L2 length, under encapsulation types 1 and 2 over inner IPv4 and IPv6 heads, between DNAT, miss and no-lookup heads. Inner IPv4 heads with options, and version nibbles that disagree with ``l3_type``. Outer IPv4 headers whose checksum sum carries out of bit 15 only because of the inner byte, and one whose checksum comes out 0x0000, made by a search over ``CONFIG``. A type change of a VIP in mid-traffic, and a core reset and an APB reset each alone in mid-traffic.
      - D1 to D4
    * - ``write_reset``
-     - Release 3.2 bench. A VIP write and a CONFIG write with a core reset of 2 and of 3 cycles whose pin falls at each ``clk`` cycle from GO to BUSY's fall, each followed by a head that shows whether the write is in effect (the DIP, or the outer header's TTL, hop limit and source address). The write must be in effect unless the pin falls within two ``pclk`` and five ``clk`` periods before BUSY first reads 0, where either outcome is taken, and no head may mix old and new.
-     - M1, M3
+     - Release 3.2 bench. A VIP write and a CONFIG write with a core reset of 2 and of 3 cycles whose pin falls at each ``clk`` cycle from GO to BUSY's fall, each followed by a head that shows whether the write is in effect (the DIP, or the outer header's TTL, hop limit and source address). The write must be in effect unless the pin falls within two ``pclk`` and five ``clk`` periods before BUSY first reads 0, where either outcome is taken, and no head may mix old and new. Then the VIP write is repeated by a GO in the first access after BUSY first reads 0, with the first BUSY read in both ``pclk`` phases so that the GO meets the old acknowledge, with 0 to 3 idle cycles, and with no reset or a 2- or 3-cycle core reset at each ``clk`` cycle of the GO access. The GO must be accepted, BUSY must read 1 after it and 0 again within 40 ``pclk`` cycles, and where a reset cleared the entry a probe head must hit.
+     - M1, M3, M7
    * - ``write_order``
      - Release 3.2 bench. Two writes of different targets in a row, for every ordered pair of VIP, pool, DIP, FLIP and CONFIG, with ``in_valid`` held high and ``out_ready`` high at one edge in 20, 50 and 80 (and in 320 for the pairs that end with a pool write). Every head accepted before the second GO must show the old contents, every head accepted after BUSY's fall the new ones, and each head in between one or the other whole.
      - M2
@@ -530,7 +530,8 @@ On release 3.2 (``signoff/l4lb_rewrite_3_2.toml``, run r40) the draw over the 3.
 survivor of the control set holds the reset value of ``held_q`` in ``table_write_sync`` at 1. That
 register is read only in PENDING, which the core reaches only through a capture, and a capture sets it to
 1, so the reset value is never read and no run can tell the mutant from the design. Coverage of the 3.2
-RTL was 99.0% of lines and 98.4% of branches. The lines and branches not reached are the path in which a GO waits
-for the previous acknowledge to clear (``apb_regs.sv``), which only a GO in the first ``pclk`` cycles
-after BUSY's fall takes, the test-mode bypass of the reset synchronizer, and the default branch of the
+RTL was 99.0% of lines and 98.4% of branches in run r40, where no run took the path in which a GO waits
+for the previous acknowledge to clear (``apb_regs.sv``). ``write_reset`` then gained the repeated GO in
+the first access after BUSY's fall, and coverage rose to 99.6% of lines and 98.9% of branches. The
+branches not reached are the test-mode bypass of the reset synchronizer and the default branch of the
 handshake's state machine, which no reachable state takes.

@@ -116,7 +116,7 @@
        if (open_maybe) open_closed = 1'b1;
        else open_write_commit();
        writes_done++;
-@@ -2393,6 +2458,569 @@
+@@ -2393,6 +2458,719 @@
      drain(2000);
    endtask
  
@@ -152,6 +152,9 @@
 +
 +  // Stage and GO, then poll BUSY to 0. With reset_cycles above 0 a core reset starts delay cycles after GO. The
 +  // write is left open in the model for the caller to settle.
++  // pclk cycles between a timed GO and the first BUSY read
++  int poll_offset = 0;
++
 +  task automatic reset_write(input table_write_t w, input int delay, input int reset_cycles, output real idle_ns);
 +    bit err;
 +    bit busy = 1'b1;
@@ -166,6 +169,7 @@
 +        timed_go_ns = $realtime;
 +        timed_go_done = 1'b1;
 +        if (err) fail($sformatf("GO of target %0d answered with pslverr", w.target));
++        repeat (poll_offset) @(posedge pclk);
 +        while (busy && polls < 400) begin
 +          read_busy(busy);
 +          polls++;
@@ -217,6 +221,83 @@
 +    end else begin
 +      fail($sformatf("head %0d gave %0d outputs", p.seq, seen_data_q.size()));
 +    end
++  endtask
++
++  // GO repeated as the first access after BUSY first reads 0, when the acknowledge of the write before it can still
++  // be seen. With reset_cycles above 0 a core reset pin falls delay clk cycles after the idle pclk cycles. It then
++  // falls within the two pclk periods before the GO is sampled, too late for BUSY to show the reset to that GO, so
++  // the GO must be accepted.
++  localparam int REPEAT_BUSY_PCLK = 40;
++
++  function automatic void repeat_fail(input bit show, input string msg);
++    if (show) shown_fail(msg);
++    else fail(msg);
++  endfunction
++
++  task automatic repeat_go(input table_write_t w, input int idle, input int reset_cycles, input int delay,
++                           input bit show, output string when, output real fall_ns, output int busy_pclk);
++    real pclk_ns = pclk_high_ns + pclk_low_ns;
++    real idle_ns;
++    real go_ns = 0.0;
++    bit err = 1'b0;
++    bit busy = 1'b0;
++    int gap;
++    int cycles;
++
++    // first GO to the first BUSY = 0 read. The reads come every second pclk cycle, and a read that lands on the
++    // first edge of BUSY = 0 lets the next GO meet the old acknowledge, so the offset takes both phases.
++    poll_offset = delay % 2;
++    reset_write(w, 0, 0, idle_ns);
++    poll_offset = 0;
++    open_write_commit();
++
++    // the same staged write again, with the core reset beside it
++    reset_fall_ns = -1.0;
++    open_write_start(w);
++    fork
++      begin
++        repeat (idle) @(posedge pclk);
++        apb_write(A_CONTROL, 32'h1, err);
++        go_ns = $realtime;
++        if (!err) read_busy(busy);
++      end
++      begin
++        if (reset_cycles > 0) begin
++          repeat (idle) @(posedge pclk);
++          wait_cycles(delay);
++          core_reset_pulse(reset_cycles);
++        end
++      end
++    join
++    go_count++;
++    writes_done++;
++    fall_ns = reset_fall_ns - idle_ns;
++    when = $sformatf("second GO %0d idle pclk cycles after BUSY first read 0", idle);
++    if (reset_cycles > 0)
++      when = $sformatf("%s, %0d-cycle core reset whose pin fell %0.1f ns after that read (GO sampled at %0.1f ns)",
++                       when, reset_cycles, fall_ns, go_ns - idle_ns);
++    gap = int'((go_ns - idle_ns) / pclk_ns);
++    if (gap != idle + 2)
++      repeat_fail(show, $sformatf("bench: %s completed %0d pclk cycles after the BUSY read, expected %0d", when, gap,
++                                  idle + 2));
++
++    // refused, or BUSY at 1 until the write is done
++    busy_pclk = 0;
++    if (err) begin
++      sb.open_valid = 1'b0;
++      repeat_fail(show, $sformatf("%s: answered with pslverr, expected the GO to wait for the old acknowledge to clear",
++                                  when));
++      return;
++    end
++    if (!busy) repeat_fail(show, $sformatf("%s: BUSY read 0 in the access after the GO, expected 1", when));
++    while (busy && $realtime - go_ns < REPEAT_BUSY_PCLK * pclk_ns) read_busy(busy);
++    busy_pclk = int'(($realtime - go_ns) / pclk_ns);
++    if (busy) begin
++      repeat_fail(show, $sformatf("%s: BUSY still read 1 %0d pclk cycles after the GO, expected 0 within %0d", when,
++                                  busy_pclk, REPEAT_BUSY_PCLK));
++      wait_idle(cycles);
++    end
++    open_write_commit();
 +  endtask
 +
 +  task automatic run_write_reset();
@@ -385,6 +466,75 @@
 +                         reset_cycles));
 +        end
 +      end
++
++    // The repeated write is seen only where a core reset has cleared the valid bit between the two GOs, so the
++    // cases with a reset must hit and the ones without it check the handshake alone.
++    note("VIP write repeated by a GO in the first access after BUSY first reads 0");
++    for (int reset_cycles = 0; reset_cycles <= 3; reset_cycles++) begin
++      if (reset_cycles == 1) continue;
++      for (int idle = 0; idle <= 3; idle++) begin
++        int cases = (reset_cycles == 0) ? 8 : int'($floor(2.0 * (pclk_high_ns + pclk_low_ns) / period_ns));
++        int failed = 0;
++        int hits = 0;
++        int busy_min = 1000;
++        int busy_max = 0;
++        real fall_min = 1.0e9;
++        real fall_max = -1.0e9;
++        string setting = (reset_cycles == 0) ? "no core reset" :
++                         $sformatf("%0d-cycle core reset at each clk cycle of the GO access", reset_cycles);
++        for (int delay = 0; delay < cases; delay++) begin
++          vip_t v = vip_test;
++          packet_t probe;
++          result_t expected;
++          bit [1023:0] data;
++          bit [63:0] d;
++          bit seen;
++          string when;
++          real fall_ns;
++          int busy_pclk;
++          int errors_before = errors;
++          bit show = (failed < 3);
++
++          v.pool = 6'(5 + delay % 2);
++          w = vip_write_of(v, 1'b1, 1'b0);
++          repeat_go(w, idle, reset_cycles, delay, show, when, fall_ns, busy_pclk);
++          if (busy_pclk < busy_min) busy_min = busy_pclk;
++          if (busy_pclk > busy_max) busy_max = busy_pclk;
++          if (fall_ns < fall_min) fall_min = fall_ns;
++          if (fall_ns > fall_max) fall_max = fall_ns;
++
++          // probe head on the entry
++          probe = tm.packet_of(tm.flow_for(v));
++          expected = sb.model_head(probe.head, probe.desc, 1'b0);
++          probe_head(probe, data, d, seen);
++          if (seen && result_match(data, d, expected)) begin
++            if (d[37:35] == 3'(R_DONE)) hits++;
++          end else if (seen) begin
++            string what = (d[37:35] == 3'(R_MISS)) ? "the head missed, so the second GO was lost" :
++                          "the head does not show the written entry";
++            repeat_fail(show, $sformatf("%s: %s", when, what));
++            if (show) begin
++              $display("    came out %s", write_fields(data, d, probe.desc));
++              $display("    expected %s", write_fields(expected.data, expected.desc, probe.desc));
++            end
++          end
++          if (reset_cycles > 0) begin
++            repeat (4) @(posedge pclk);
++            wait_idle(cycles);
++          end
++          if (errors > errors_before) failed++;
++        end
++        if (reset_cycles == 0)
++          note($sformatf("second GO after %0d idle pclk cycles, %s: %0d cases, BUSY 0 again %0d to %0d pclk cycles after it, %0d hits",
++                         idle, setting, cases, busy_min, busy_max, hits));
++        else
++          note($sformatf("second GO after %0d idle pclk cycles, %s: %0d cases, pins falling %0.1f to %0.1f ns after BUSY first read 0, BUSY 0 again %0d to %0d pclk cycles after the GO, %0d hits",
++                         idle, setting, cases, fall_min, fall_max, busy_min, busy_max, hits));
++        if (failed > 0)
++          note($sformatf("FAIL: second GO after %0d idle pclk cycles, %s: %0d of %0d cases failed", idle, setting,
++                         failed, cases));
++      end
++    end
 +    drain(500);
 +  endtask
 +
@@ -686,7 +836,7 @@
    // Run selection
    initial begin
      #(0.1);
-@@ -2419,6 +3047,9 @@
+@@ -2419,6 +3197,9 @@
          "icmpv6":            run_vectors("icmpv6_vectors");
          "outer_tos":         run_outer_tos();
          "source_port":       run_source_port();
