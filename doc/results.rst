@@ -434,8 +434,8 @@ and pins. Their figures are those of run r40 (``runs/r40_release_3_2_4_1.rst``),
      - 8,792.0 um2, 103.6 mW
    * - Coverage and mutants
      - 90% of lines and branches, 26 of 30 and 14 of 20
-     - 99.0% of lines, 98.4% of branches, 29 of 30 and 19 of 20
-     - the same RTL, bench and draw: 99.0%, 98.4%, 29 of 30 and 19 of 20
+     - 99.6% of lines, 98.9% of branches, 29 of 30 and 19 of 20 (r41)
+     - the same RTL, bench and draw
    * - Clock tree
      - none
      - mean latency 229.2 ps at SS (views), skew 68.6 ps
@@ -447,7 +447,10 @@ Status
 Releases 3.2 and 4.1 are the databases to integrate at 1.2 GHz: 3.1 and 4.0 with the table-write mend,
 laid out anew in the L and the rectangle (``runs/r40_release_3_2_4_1.rst``). Both ended SIGNOFF PASS in run
 r40 at commit 2883775, with the table-write tests passing on the 3.2 RTL and failing on the 3.1 RTL at both
-pool sizes. Every database of releases 1.0 to 4.0 carries the two faults that the mend removes
+pool sizes. The release run r41 at commit 0e6a624 rebuilt both, and the 3.0 and 4.0 layouts that they are
+held to, byte for byte from an empty build folder beside the locked copy, ran the table-write tests again and
+ended SIGNOFF PASS under the release bars for both, with lock and record passed and the project's own
+scripts and the view checks passed (``runs/r41_release_3_2_4_1.rst``). Every database of releases 1.0 to 4.0 carries the two faults that the mend removes
 (``doc/design_review.rst``, M1 and M2), and none of the 1.1 GHz grade has been rebuilt with it.
 ``make signoff`` now rebuilds 3.2 and 4.1 and the 3.0 and 4.0 layouts that they are held to. The
 databases and ECOs of releases 1.0 to 3.1 are rebuilt and signed off by ``make signoff`` at commit 5d1996b
@@ -680,7 +683,8 @@ rectangle's settings, macro and pin plans (``flow/config_4_0.mk``, ``flow/macro_
 the eight databases. ``make signoff`` at that commit rebuilds and signs off every database of releases
 1.0 to 4.0, with their ECOs.
 
-Releases 3.2 and 4.1 add the RTL patch ``eco/table_write.patch``, applied after the 3.1 patches in
+Releases 3.2 and 4.1 are commit 0e6a624, with the release run r41 (``runs/r41_release_3_2_4_1.rst``). They add
+the RTL patch ``eco/table_write.patch``, applied after the 3.1 patches in
 ``build/rtl_3_2``, the bench patch ``eco/table_write_tb.patch`` with its make include
 (``flow/bench32.mk``), the 3.2 and 4.1 layout settings (``flow/config_3_2.mk``, ``flow/config_4_1.mk``,
 ``flow/rel32.mk``, ``flow/rel41.mk``) with the 4.0 pin places (``flow/pins_4_0.tcl``), the two view

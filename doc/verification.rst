@@ -418,8 +418,8 @@ the RTL and of the placed netlist with the synthesized one, the floorplan and sc
 sign-off run. Release 4.1's part (``make ci-4-1``) runs beside the rest at its own seven threads, once the
 kit and the RTL that both take are made: the 4.1 layout through placement, its equivalence with the RTL and
 of the placed netlist with the synthesized one, the floorplan and scan check on the rectangle and its
-failing case, and the early sign-off run. From a clean clone at commit 2883775 with no ``HOME`` the whole of
-``.ci/run`` passed in 11 minutes 22 seconds, 673 s of them after the shared kit and RTL, while a sign-off
+failing case, and the early sign-off run. From a clean clone at commit 0e6a624 with no ``HOME`` the whole of
+``.ci/run`` passed in 10 minutes 11 seconds, 596 s of them after the shared kit and RTL, while the release
 run shared the machine.
 
 The table-write tests at both pool sizes and their failure on the 3.1 RTL (``make bench-mend
