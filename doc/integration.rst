@@ -7,7 +7,7 @@ above and right of (122.5, 122.5) removed. That quadrant belongs to the switch's
 and this block puts nothing there on any layer. Release 4.0 is the same design for the derivative
 switch, which moves the meter block out of the pipeline row: its outline is the rectangle of 245 by
 183.75 um (below). The block is timed at 909 ps on ``clk`` in the 1.1 GHz grade (releases 1.0 to 2.1)
-and at 833 ps in the 1.2 GHz grade (releases 3.0, 3.1 and 4.0), and at 10 ns on ``pclk``. It is handed over as a set of views: GDS, LEF abstract, Liberty timing
+and at 833 ps in the 1.2 GHz grade (releases 3.0, 3.1, 3.2, 4.0 and 4.1), and at 10 ns on ``pclk``. It is handed over as a set of views: GDS, LEF abstract, Liberty timing
 models, the netlist with scan, SPEF and the SDC of each mode.
 
 Which database to integrate

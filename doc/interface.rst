@@ -11,14 +11,17 @@ is here.
 Releases
 --------
 
-This page describes release 3.1. Release 2.0 has the function of release 1.1, which differs
-from release 1.0 in the L4 checksum of an ICMPv6 packet after an IPv6 DNAT (see
-`DNAT (encapsulation type 0)`_). Release 2.1 differs from 2.0 in the outer header of an
+This page describes release 3.2. Release 4.1 has the same function. Release 2.0 has the function of
+release 1.1, which differs from release 1.0 in the L4 checksum of an ICMPv6 packet after an IPv6
+DNAT (see `DNAT (encapsulation type 0)`_). Release 2.1 differs from 2.0 in the outer header of an
 encapsulated packet, which carries the inner packet's DSCP and ECN byte instead of 0 (see
-`Encapsulation (types 1 and 2)`_). Release 3.0 has the function of release 2.1 at 1.2 GHz.
-Release 3.1 differs from 3.0 only in the outer UDP source port, which lies in the dynamic port
-range (see `Outer UDP source port`_). DNAT heads and heads left unchanged are the same in every
-release from 1.1 on.
+`Encapsulation (types 1 and 2)`_). Release 3.0 has the function of release 2.1 at 1.2 GHz. Release
+3.1 differs from 3.0 only in the outer UDP source port, which lies in the dynamic port range (see
+`Outer UDP source port`_). Release 4.0 has the function of 3.1, and 3.2 and 4.1 differ from 3.1 and
+4.0 only in the table-write channel (`Table writes`_): in releases 1.0 to 3.1 and in 4.0, BUSY
+falls once the handshake between the clock domains has completed, a GO never waits, and the two
+table-write faults that the README lists apply. DNAT heads and heads left unchanged are the same in
+every release from 1.1 on.
 
 .. list-table::
    :header-rows: 1
@@ -27,22 +30,32 @@ release from 1.1 on.
      - ICMPv6 checksum after an IPv6 DNAT
      - Outer traffic class
      - Outer UDP source port
+     - BUSY falls
    * - 1.0
      - Not updated. The L4 bytes are left as they are.
      - 0
      - ``h``
+     - After the handshake
    * - 1.1 and 2.0
      - Updated like the TCP checksum, at L4 offset 2
      - 0
      - ``h``
+     - After the handshake
    * - 2.1 and 3.0
      - Updated like the TCP checksum, at L4 offset 2
      - The inner DSCP and ECN byte
      - ``h``
-   * - 3.1
+     - After the handshake
+   * - 3.1 and 4.0
      - Updated like the TCP checksum, at L4 offset 2
      - The inner DSCP and ECN byte
      - ``0xC000 | (h & 0x3FFF)``
+     - After the handshake
+   * - 3.2 and 4.1
+     - Updated like the TCP checksum, at L4 offset 2
+     - The inner DSCP and ECN byte
+     - ``0xC000 | (h & 0x3FFF)``
+     - Once the acknowledge is seen
 
 Clocks and resets
 -----------------
@@ -55,7 +68,7 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 909 ps (1.1 GHz) in releases 1.0 to 2.1 and 833 ps (1.2 GHz) in releases 3.0 and 3.1. Every
+     - Core clock, 909 ps (1.1 GHz) in releases 1.0 to 2.1 and 833 ps (1.2 GHz) in releases 3.0 to 3.2, 4.0 and 4.1. Every
        port except APB and scan is timed to its rising edge.
    * - ``rst_n``
      - in
@@ -653,7 +666,8 @@ seen its acknowledge. Let ``b`` be the first ``pclk`` edge after GO at which BUS
 reset whose pin falls earlier than two ``pclk`` periods and five ``clk`` periods before ``b``
 leaves the write in effect. Three of the ``clk`` periods are the reset's own synchronizer and
 two the bounds of the ``rst_n`` wire and the acknowledge's wire. One whose pin falls after that
-and before ``b`` may leave it in effect or not.
+and before ``b`` may leave it in effect or not. Such a write may also be performed again after
+BUSY reads 0, before any later write.
 
 APB reset
 ~~~~~~~~~

@@ -10,8 +10,8 @@ IPv6/UDP header after the L2 header. The result leaves on a 1,024-bit bus with a
 descriptor towards the deparser.
 
 The block is one flat level on ASAP7, timed at the slow corner (SS, 0.63 V, 100 C) in two
-grades: 1.1 GHz (909 ps) for releases 1.0 to 2.1 and 1.2 GHz (833 ps) for releases 3.0, 3.1 and 4.0.
-It holds about 50,000 placed instances and ten SRAM macros in an L-shaped outline, and release 4.0
+grades: 1.1 GHz (909 ps) for releases 1.0 to 2.1 and 1.2 GHz (833 ps) for releases 3.0, 3.1, 3.2,
+4.0 and 4.1. It holds about 50,000 placed instances and ten SRAM macros in an L-shaped outline, and release 4.0
 puts the same design into the rectangle of the derivative switch (`Derivative outline (release 4.0)`_).
 Everything that is seen at its ports and registers is specified in :doc:`interface`. This page
 gives the structure, the pipeline, the memories, the clocking and the floorplan.
@@ -25,7 +25,7 @@ Targets
    * - Item
      - Target
    * - Core clock ``clk``
-     - 909 ps in releases 1.0 to 2.1, 833 ps in releases 3.0, 3.1 and 4.0, at SS 0.63 V 100 C with 5% OCV,
+     - 909 ps in releases 1.0 to 2.1, 833 ps in releases 3.0, 3.1, 3.2, 4.0 and 4.1, at SS 0.63 V 100 C with 5% OCV,
        hold also at FF
    * - APB clock ``pclk``
      - 10 ns, asynchronous to ``clk``
@@ -781,4 +781,7 @@ Release 4.0 is the 3.1 function for the derivative switch, in its rectangle of 2
 (``build/rtl_3_1``), synthesized with the 3.0 settings, with a new floorplan, pin plan, supply
 grid feed and clock tree, and the 3.1 design description and bench (``eco/design_3_1.json``).
 ``make flow-4-0`` lays it out in ``build/flow_4_0`` with ``flow/config_4_0.mk`` on top of the 3.0
-settings. Releases 1.0 to 3.1 are unchanged and keep the L.
+settings. Releases 1.0 to 3.2 keep the L.
+
+Releases 3.2 and 4.1 are 3.1 and 4.0 with the table-write mend (`Table writes`_), laid out anew
+in the L and in the rectangle.
