@@ -14,11 +14,13 @@ KIT_INPUTS = scripts/kit_update.py $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/set
 
 kit: $(KIT_DIR)/banned.txt
 
-# Keep the stamp beside the kit, since make clean and make signoff empty build/flow
+# Keep the stamp beside the kit, since make clean and make signoff empty build/flow. Layouts that run side by side
+# each read the stamp, so every reader writes a whole temporary file of its own, and the stamp is replaced in one
+# step and only when its content changes.
 $(KIT_STAMP): FORCE
 	@mkdir -p $(KIT_DIR)
-	@sha256sum $(KIT_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: kit inputs changed"; fi
+	@new=$@.$$$$.new; sha256sum $(KIT_INPUTS) > $$new && \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: kit inputs changed"; fi
 
 $(KIT_DIR)/banned.txt: $(KIT_STAMP)
 	python3 scripts/kit_update.py --platform $(PLATFORM_DIR) --out $(KIT_DIR)
