@@ -29,6 +29,8 @@ parser.add_argument("mode", choices=("write", "check"))
 parser.add_argument("--manifest", required=True, type=Path)
 parser.add_argument("--database", required=True, action="append", type=database, help="NAME:DEF:NETLIST:GDS")
 parser.add_argument("--expect-fail", action="store_true", help="pass only if the check fails")
+parser.add_argument("--part", action="store_true",
+                    help="check: the listed databases are part of the manifest, whose other databases are left out")
 args = parser.parse_args()
 
 began = time.time()
@@ -112,9 +114,14 @@ for name, paths in args.database:
             failures.append(f"{name} {view} is {path}, the manifest has {recorded_path}")
         if recorded_digest != digest:
             failures.append(f"{name} {view} {path} hashes {digest[:16]}, the manifest has {recorded_digest[:16]}")
-for name, view in recorded:
-    if name not in names:
-        failures.append(f"{name} {view} is in the manifest but not listed")
+left_out = sorted({name for name, _ in recorded if name not in names})
+if args.part:
+    if left_out:
+        print(f"manifest: part of the manifest, {len(left_out)} databases left out: {' '.join(left_out)}")
+else:
+    for name, view in recorded:
+        if name not in names:
+            failures.append(f"{name} {view} is in the manifest but not listed")
 
 for failure in failures:
     print(f"manifest: MISMATCH {failure}")
