@@ -207,11 +207,12 @@ doc-picture: $(PICTURE_DEF)
 	python3 scripts/unit_picture.py $(PICTURE_DEF) $(abspath $(PICTURE_PNG)) > $(BUILD)/doc_picture.log 2>&1 || (tail -5 $(BUILD)/doc_picture.log; exit 1)
 	@tail -1 $(BUILD)/doc_picture.log
 
-# Sign-off of the databases handed over now, the mended 3.2 in the L and 4.1 in the rectangle, from an empty build
-# folder: the 3.0 and 4.0 layouts that their frozen checks start from, both held to the manifest, the two mended
-# layouts, their views, the table-write tests, the two sign-off runs and the project's own checks on each. The
-# databases of releases 1.0 to 3.1 and their ECOs are rebuilt and signed off by make signoff at commit 5d1996b;
-# their targets below stay as they were. signoff-3-2 and signoff-4-1 run one release's part alone.
+# Sign-off of every database that went to integration, from an empty build folder: the frozen database, the kit
+# update ECO on it and the release 1.1 ECO on that, the release 2.0 layout and the release 2.1 ECO on it, the release
+# 3.0 layout and the release 3.1 metal-only ECO on it, the release 4.0 layout, and the mended 3.2 and 4.1 layouts.
+# Each database is held to the manifest, its views are written and checked, and it is signed off and held to the
+# project's own checks. The ten sign-off runs are the ten names that runs/signoff.csv records. signoff-2-0 to
+# signoff-4-1 run one release's part alone, with the databases that its frozen check starts from.
 SIGNOFF_SCRIPTS ?= check-floorplan scan-sim x-check vt-share
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 REL11_SIGNOFF_CONFIG := signoff/$(TOP)_1_1.toml
@@ -228,11 +229,35 @@ SIGNOFF_FLAGS ?=
 own_checks = $(MAKE) -k $(SIGNOFF_SCRIPTS) SCAN_NETLIST=$(1).v VT_DEF=$(1).def FLOORPLAN_DEF=$(1).def \
     FLOORPLAN_FLAGS=--routed X_NETLIST=$(1).v X_DESIGN=$(2) CHECK_DIR=build/own/$(3) $(4)
 
+# A part's views, unless make signoff has written every view set first: $(1) the targets
+part_views = $(if $(PART_VIEWS),$(MAKE) $(1) || status=1;)
+PART_VIEWS ?= yes
+
+# The releases 1.0 to 3.1: their seven sign-off runs, the project's own checks on each database, and the 3.1 checks
+# of the patch
+define signoff_1_0_to_3_1
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_eco || status=1; \
+	signoff run $(REL11_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1_1 || status=1; \
+	signoff run $(REL20_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_2_0 || status=1; \
+	signoff run $(REL21_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_2_1 || status=1; \
+	signoff run $(REL30_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_3_0 || status=1; \
+	signoff run $(REL31_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_3_1 || status=1; \
+	$(call own_checks,$(RESULTS)/6_final,design.json,frozen) || status=1; \
+	$(call own_checks,$(ECO_DIR)/$(TOP),design.json,eco) || status=1; \
+	$(call own_checks,$(REL11_DIR)/$(TOP),eco/design.json,eco_1_1) || status=1; \
+	$(call own_checks,$(REL20_RESULTS)/6_final,eco/design.json,rel_2_0) || status=1; \
+	$(call own_checks,$(REL21_ALL_DIR)/$(TOP),eco/design_2_1.json,rel_2_1) || status=1; \
+	$(call own_checks,$(REL30_RESULTS)/6_final,eco/design_3_0.json,rel_3_0) || status=1; \
+	$(call own_checks,$(REL31_DIR)/$(TOP),eco/design_3_1.json,rel_3_1) || status=1; \
+	$(MAKE) hold-cells-3-1 gds-layers-3-1 gds-layers-3-1-bad patch-drc-3-1 patch-drc-3-1-bad view-arcs-3-1 || status=1;
+endef
+
 # The release 4.0 part: its views, sign-off, own checks (the floorplan check on the rectangle's settings), hold
 # cells and the port arcs of its views against 3.1's
 REL40_OWN = FLOORPLAN_CONFIG=$(REL40_CONFIG)
 define signoff_4_0
-	$(MAKE) views-4-0 check-views-4-0 || status=1; \
+	$(call part_views,views-4-0 check-views-4-0) \
 	signoff run $(REL40_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_4_0 || status=1; \
 	$(call own_checks,$(REL40_RESULTS)/6_final,eco/design_3_1.json,rel_4_0,$(REL40_OWN)) || status=1; \
 	$(MAKE) hold-cells-4-0 || status=1; \
@@ -244,23 +269,25 @@ endef
 # views against those of the database that it replaces, sign-off, own checks and hold cells
 define signoff_3_2
 	$(MAKE) bench-mend bench-mend-unmended || status=1; \
-	$(MAKE) views-3-0 views-3-2 check-views-3-2 view-arcs-3-2 || status=1; \
+	$(call part_views,views-3-0 views-3-2 check-views-3-2) \
+	$(MAKE) view-arcs-3-2 || status=1; \
 	signoff run $(REL32_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_3_2 || status=1; \
 	$(call own_checks,$(REL32_RESULTS)/6_final,eco/design_3_2.json,rel_3_2,FLOORPLAN_CONFIG=$(REL32_CONFIG)) || status=1; \
 	$(MAKE) hold-cells-3-2 || status=1;
 endef
 
 define signoff_4_1
-	$(MAKE) views-4-0 views-4-1 check-views-4-1 view-arcs-4-1 || status=1; \
+	$(call part_views,views-4-0 views-4-1 check-views-4-1) \
+	$(MAKE) view-arcs-4-1 || status=1; \
 	signoff run $(REL41_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_4_1 || status=1; \
 	$(call own_checks,$(REL41_RESULTS)/6_final,eco/design_3_2.json,rel_4_1,FLOORPLAN_CONFIG=$(REL41_CONFIG)) || status=1; \
 	$(MAKE) hold-cells-4-1 || status=1; \
 	python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan_4_0.def --config $(REL41_CONFIG) --expect-fail || status=1;
 endef
 
-# The layouts of the release: the 3.0 and 4.0 references side by side, then 3.2 and 4.1 side by side (six and seven
-# threads, then eight and seven). The own checks take the base flow's placement and netlist as prerequisites, and
-# their FLOORPLAN_DEF would start that flow from a DEF, so the base flow is placed first.
+# The layouts of releases 3.0 to 4.1: the 3.0 and 4.0 layouts side by side, then 3.2 and 4.1 side by side (six and
+# seven threads, then eight and seven). The own checks take the base flow's placement and netlist as prerequisites,
+# and their FLOORPLAN_DEF would start that flow from a DEF, so the base flow is placed first.
 define release_layouts
 	$(MAKE) --no-print-directory $(KIT_DIR)/banned.txt $(REL31_RTL_DIR)/patched $(REL32_RTL_DIR)/patched
 	$(MAKE) flow-4-0 & part=$$!; $(MAKE) flow-3-0 || status=1; wait $$part || status=1; exit $${status:-0}
@@ -268,13 +295,34 @@ define release_layouts
 	$(MAKE) place tb-3-2
 endef
 
+# The whole sign-off: the frozen database and the ECO chain of releases 1.0 to 2.1 one after the other, the layouts
+# of 3.0 to 4.1, the 3.1 ECO on 3.0, the manifest, every view set and its check, then the ten sign-off runs with the
+# checks of each release
 .PHONY: signoff-2-0 signoff-2-1 signoff-3-0 signoff-3-1 signoff-4-0 signoff-3-2 signoff-4-1
 signoff:
-	rm -rf $(BUILD) $(REL21_RTL_DIR) $(REL30_BUILD) $(REL31_RTL_DIR) $(REL31_TB_DIR) $(REL40_BUILD) $(REL32_RTL_DIR) \
-	    $(REL32_BUILD) $(REL32_TB_DIR) $(REL41_BUILD) build/views build/own
+	rm -rf $(BUILD) $(ECO_DIR) $(REL11_DIR) $(REL11_RTL_DIR) $(REL20_BUILD) $(REL21_RTL_DIR) $(REL21_BUILD) \
+	    $(REL21_ALL_PATCH_DIR) $(REL21_ALL_DIR) $(REL30_BUILD) $(REL31_RTL_DIR) $(REL31_BUILD) $(REL31_PATCH_DIR) \
+	    $(REL31_DIR) $(REL31_TB_DIR) $(REL40_BUILD) $(REL32_RTL_DIR) $(REL32_BUILD) $(REL32_TB_DIR) $(REL41_BUILD) \
+	    build/views build/own
+	$(MAKE) finish
+	$(MAKE) kit-eco
+	$(MAKE) eco-1-1
+	$(MAKE) flow-2-0
+	$(MAKE) eco-2-1-all
 	$(release_layouts)
+	$(MAKE) eco-3-1 tb-3-1
 	status=0; \
 	$(MAKE) manifest-check || status=1; \
+	$(MAKE) views check-views || status=1; \
+	$(call signoff_1_0_to_3_1) \
+	$(MAKE) --no-print-directory signoff-parts PART_VIEWS= || status=1; \
+	exit $$status
+
+# The parts of releases 4.0, 3.2 and 4.1 on databases already built, with their views already written
+.PHONY: signoff-parts
+signoff-parts:
+	status=0; \
+	$(call signoff_4_0) \
 	$(call signoff_3_2) \
 	$(call signoff_4_1) \
 	exit $$status
@@ -283,7 +331,7 @@ signoff-3-2:
 	rm -rf $(REL32_RTL_DIR) $(REL32_BUILD) $(REL32_TB_DIR) $(REL41_BUILD)
 	$(release_layouts)
 	status=0; \
-	$(MAKE) manifest-check || status=1; \
+	$(MAKE) manifest-check-layouts || status=1; \
 	$(call signoff_3_2) \
 	exit $$status
 
@@ -291,7 +339,7 @@ signoff-4-1:
 	rm -rf $(REL32_RTL_DIR) $(REL32_BUILD) $(REL32_TB_DIR) $(REL41_BUILD)
 	$(release_layouts)
 	status=0; \
-	$(MAKE) manifest-check || status=1; \
+	$(MAKE) manifest-check-layouts || status=1; \
 	$(call signoff_4_1) \
 	exit $$status
 

@@ -142,10 +142,10 @@ define views_run
 	@ls -l $(VIEW_OUT_$(1))
 endef
 
-# views and check-views take the databases that make signoff builds: the mended 3.2 and 4.1 and the 3.0 and 4.0
-# layouts that they replace in place of 3.1 and 4.0
+# views and check-views take every database that make signoff builds
+VIEW_SETS := frozen eco eco-1-1 2-0 2-1 3-0 3-1 4-0 3-2 4-1
 .PHONY: views views-frozen views-eco views-eco-1-1 views-2-0 views-2-1 views-3-0 views-3-1 views-4-0 views-3-2 views-4-1
-views: views-3-0 views-4-0 views-3-2 views-4-1
+views: $(addprefix views-,$(VIEW_SETS))
 
 views-frozen:
 	$(call views_run,frozen)
@@ -194,7 +194,7 @@ endef
 
 .PHONY: check-views check-views-frozen check-views-eco check-views-eco-1-1 check-views-2-0 check-views-2-1 check-views-3-0 check-views-3-1 \
     check-views-4-0 check-views-3-2 check-views-4-1 check-views-bad
-check-views: check-views-3-0 check-views-4-0 check-views-3-2 check-views-4-1
+check-views: $(addprefix check-views-,$(VIEW_SETS))
 
 check-views-frozen:
 	$(call check_views_run,frozen,$(VIEW_OUT_frozen)/check)
