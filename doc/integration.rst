@@ -727,7 +727,7 @@ The repository builds every view from its own checkout with the installed tools.
    * - ``scripts/``
      - the project's own checks and picture scripts
    * - ``signoff/``
-     - sign-off configurations of the four databases, locked limits, open items
+     - sign-off configurations of the ten databases, locked limits, open items
    * - ``doc/``
      - specification, interface, design review, verification, model, layout and integration
        guides, results by database

@@ -33,11 +33,11 @@ Target                  Result
 ``make kit``            the updated kit views in ``build/kit``
 ``make check-kit``      the updated kit against the installed one
 ``make kit-eco``        the kit update ECO on the frozen database, in ``build/eco``
-``make views``          hand-off views of the seven databases in ``build/views``
+``make views``          hand-off views of the ten databases in ``build/views``
 ``make check-views``    each view set against its database
 ``make picture``        picture of the placed design
 ``make doc-picture``    ``doc/layout.png`` from the DEF that ``PICTURE_DEF`` names
-``make signoff``        the seven databases from an empty build folder, then sign-off
+``make signoff``        the ten databases from an empty build folder, then sign-off
 ======================  ===========================================================
 
 Each target builds what it needs before it. A stage runs again only when the
@@ -296,16 +296,16 @@ of the functional SDC without its ``set_driving_cell`` lines.
 Sign-off
 --------
 
-``make signoff`` empties ``build/flow``, ``build/eco``, ``build/eco_1_1`` and
-``build/flow_2_0``, rebuilds the frozen database to its GDS, applies the kit
-update ECO to it and the 1.1 ECO to that, lays release 2.0 out, writes and
-checks the four view sets, and runs the four sign-off configurations:
-``signoff/l4lb_rewrite.toml`` for the frozen database,
-``signoff/l4lb_rewrite_eco.toml`` for the ECO database,
-``signoff/l4lb_rewrite_1_1.toml`` for the 1.1 database and
-``signoff/l4lb_rewrite_2_0.toml`` for the 2.0 database. The project's own
-checks named by ``SIGNOFF_SCRIPTS`` then run on each final database: the
-floorplan and scan check on the routed DEF (``check-floorplan``, which traces
+``make signoff`` empties the build folders of every database, rebuilds the
+frozen database to its GDS, applies the kit update ECO to it and the 1.1 ECO
+to that, lays release 2.0 out and applies the 2.1 ECO to it, lays 3.0 and 4.0
+out side by side, then 3.2 and 4.1, applies the 3.1 ECO to 3.0, holds the ten
+databases to ``runs/manifest.tsv``, writes and checks the ten view sets, and
+runs the ten sign-off configurations ``signoff/l4lb_rewrite.toml`` (frozen),
+``signoff/l4lb_rewrite_eco.toml`` (1.0) and ``signoff/l4lb_rewrite_1_1.toml``
+to ``signoff/l4lb_rewrite_4_1.toml``, whose figures ``runs/signoff.csv``
+records. The project's own checks named by ``SIGNOFF_SCRIPTS`` then run on
+each final database: the floorplan and scan check on the routed DEF (``check-floorplan``, which traces
 the chains through hold buffers and reports rather than judges the starting
 utilization there), the shift simulation through every chain
 (``scan-sim``), the four-state simulation after each reset on the RTL and on

@@ -452,9 +452,12 @@ held to, byte for byte from an empty build folder beside the locked copy, ran th
 ended SIGNOFF PASS under the release bars for both, with lock and record passed and the project's own
 scripts and the view checks passed (``runs/r41_release_3_2_4_1.rst``). Every database of releases 1.0 to 4.0 carries the two faults that the mend removes
 (``doc/design_review.rst``, M1 and M2), and none of the 1.1 GHz grade has been rebuilt with it.
-``make signoff`` now rebuilds 3.2 and 4.1 and the 3.0 and 4.0 layouts that they are held to. The
-databases and ECOs of releases 1.0 to 3.1 are rebuilt and signed off by ``make signoff`` at commit 5d1996b
-(run r39), whose scripts and patches stay in the tree.
+``make signoff`` rebuilds and signs off all ten databases that went to integration, from the frozen database to
+3.2 and 4.1, with the ECOs between them. The release run r42 at commit 0ba5abd did so from an empty build
+folder beside the locked copy: every database came out byte for byte as ``runs/manifest.tsv`` holds it, the
+ten view sets passed their checks, and the ten sign-off runs ended SIGNOFF PASS under the release bars, with
+lock and record passed, and the project's own scripts, the 3.1 checks of the patch, the 4.0 checks and the
+table-write tests passed, in 219 minutes (``runs/r42_signoff_all.rst``).
 
 Releases 1.0, 1.1, 2.0 and 2.1 are signed off at 1.1 GHz, and releases 3.0 and 3.1 at 1.2 GHz.
 Release 3.1 replaces 3.0. It puts the outer UDP source port of both encapsulations in the dynamic
@@ -688,18 +691,19 @@ the RTL patch ``eco/table_write.patch``, applied after the 3.1 patches in
 ``build/rtl_3_2``, the bench patch ``eco/table_write_tb.patch`` with its make include
 (``flow/bench32.mk``), the 3.2 and 4.1 layout settings (``flow/config_3_2.mk``, ``flow/config_4_1.mk``,
 ``flow/rel32.mk``, ``flow/rel41.mk``) with the 4.0 pin places (``flow/pins_4_0.tcl``), the two view
-sets, the two sign-off configurations and the manifest of the four databases that ``make signoff``
-builds.
+sets, the two sign-off configurations and the manifest rows of the two databases.
 
 Build targets
 -------------
 
-``make signoff`` builds the 3.0 and 4.0 layouts from an empty build folder and holds them to the
-manifest ``runs/manifest.tsv``, builds the 3.2 and 4.1 layouts and holds them to it too, runs the
-table-write tests, checks the views of the four databases and signs off 3.2 and 4.1 with the sign-off
-command and the project's own scripts. ``make signoff-3-2`` and ``make signoff-4-1`` run one part
-alone. The targets of the earlier releases stay; ``make signoff-2-0`` to ``signoff-4-0`` still run
-one earlier part each. The parts can also be built alone:
+``make signoff`` builds the ten databases from an empty build folder and holds each to the manifest
+``runs/manifest.tsv``: the frozen database, the kit update ECO on it and the 1.1 ECO on that, the 2.0 layout
+and the 2.1 ECO on it, the 3.0 layout and the 3.1 ECO on it, the 4.0 layout, and the 3.2 and 4.1 layouts. It
+writes and checks the ten view sets, runs the checks of the 3.1 patch, the 4.0 checks and the table-write
+tests, and signs off each database with the sign-off command, under the configuration whose figures
+``runs/signoff.csv`` records, and with the project's own scripts. ``make signoff-2-0`` to ``make
+signoff-4-1`` run one release's part alone; ``signoff-3-2`` and ``signoff-4-1`` hold the 3.0, 4.0, 3.2 and 4.1
+layouts to their part of the manifest (``make manifest-check-layouts``). The parts can also be built alone:
 
 .. list-table:: Build targets
    :header-rows: 1

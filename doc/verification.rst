@@ -418,9 +418,10 @@ the RTL and of the placed netlist with the synthesized one, the floorplan and sc
 sign-off run. Release 4.1's part (``make ci-4-1``) runs beside the rest at its own seven threads, once the
 kit and the RTL that both take are made: the 4.1 layout through placement, its equivalence with the RTL and
 of the placed netlist with the synthesized one, the floorplan and scan check on the rectangle and its
-failing case, and the early sign-off run. From a clean clone at commit 0e6a624 with no ``HOME`` the whole of
-``.ci/run`` passed in 10 minutes 11 seconds, 596 s of them after the shared kit and RTL, while the release
-run shared the machine.
+failing case, and the early sign-off run. Both parts read the kit's stamp, and each make writes a temporary
+file of its own for it. From a clean clone at commit 0ba5abd with no ``HOME`` the whole of ``.ci/run`` passed
+in 15 minutes 21 seconds, 908 s of them after the shared kit and RTL, while the release run r42 shared the
+machine.
 
 The table-write tests at both pool sizes and their failure on the 3.1 RTL (``make bench-mend
 bench-mend-unmended``) take four bench builds of about five minutes each, so ``make signoff`` runs them and

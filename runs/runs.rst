@@ -33,7 +33,8 @@ records the trials of the 4.0 layout in the derivative switch's rectangle (four 
 then the hold repair to the routed ECO; the row gives T18's ECO check), r38 is the 4.0 database, and r39
 rebuilt all eight databases byte for byte with the release bars (its row gives 4.0's figures). r40 lays the
 3.2 RTL, with the table-write mend, out in the L and in the rectangle: the 3.2 and 4.1 databases, which r41
-rebuilt byte for byte with the release bars (its rows give their figures).
+rebuilt byte for byte with the release bars (its rows give their figures). r42 rebuilt all ten databases byte for
+byte with the release bars (its rows give the figures of 3.2 and 4.1).
 
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 Run   RTL                             Stage reached        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)      Record
@@ -81,6 +82,8 @@ r40   3.2 RTL, L                      whole sign-off       +50.5     0         +
 r40   3.2 RTL, rectangle              whole sign-off       +53.9     0         +7.7    10        0      21,736          ``r40_release_3_2_4_1.rst``
 r41   release run at 0e6a624, L       all, release bars    +50.5     0         +9.2    44        0      21,819          ``r41_release_3_2_4_1.rst``
 r41   release run, rectangle          all, release bars    +53.9     0         +7.7    10        0      21,736          ``r41_release_3_2_4_1.rst``
+r42   release run at 0ba5abd, L       all, release bars    +50.5     0         +9.2    44        0      21,819          ``r42_signoff_all.rst``
+r42   release run, rectangle          all, release bars    +53.9     0         +7.7    10        0      21,736          ``r42_signoff_all.rst``
 ====  ==============================  ===================  ========  ========  ======  ========  =====  ==============  ===============================
 
 The synthesis slack of r02 is by ideal clocks and wire loads by fan-out, before
